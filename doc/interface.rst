@@ -1,0 +1,570 @@
+Halmahera-DMC interface
+=======================
+
+Halmahera-DMC serves four cores, each on its own AXI4 slave port, from one
+DDR2 device reached through a DFI 1:1 PHY. Each core owns two of the eight
+banks and keeps its rows open there. Software sets the timings and the bank
+map through an AXI4-Lite register file, initializes the device with direct
+commands and then starts the controller. This page gives everything that is
+seen at the ports and registers. The reference model in ``model/`` follows it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 140 MHz (7.14 ns). Every AXI4 and DFI port is timed on it.
+   * - ``reg_clk``
+     - in
+     - Register clock, ``clk`` divided by two (14.28 ns). Its rising edges
+       coincide with every other rising edge of ``clk``.
+   * - ``test_clk``
+     - in
+     - Test clock, 100 MHz, used only while ``test_mode`` is high.
+   * - ``rst_n``
+     - in
+     - Core-domain reset, active low, asynchronous to ``clk``.
+   * - ``reg_rst_n``
+     - in
+     - Register-domain reset, active low, asynchronous to ``reg_clk``.
+   * - ``test_mode``
+     - in
+     - High selects ``test_clk`` for every flop. Held low in operation.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held low in operation.
+   * - ``scan_in[15:0]``
+     - in
+     - Scan chain inputs, one for each of the 16 chains.
+   * - ``scan_out[15:0]``
+     - out
+     - Scan chain outputs. Driven low by the RTL. Scan insertion connects
+       them.
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles and ``reg_rst_n`` for
+at least 8 ``reg_clk`` cycles. Both clocks must run during either reset.
+The length covers the two-stage reset synchronizer, the boundary-first
+assertion order (one more edge), the longest handshake between the two
+domains (four ``reg_clk`` cycles) and the DFI command register.
+
+Each reset is synchronized to its own clock. Registers whose outputs are
+sampled by logic that keeps running (every DFI output, the AXI4 and AXI4-Lite
+handshake outputs, and every value passed between the two domains) enter
+reset on a clock edge at least one edge before the rest of their domain and
+leave it at least one edge after. A port therefore never accepts a transfer
+while the logic behind it is in reset, and a reset never presents a partial
+DFI command or a half-updated value to the other domain.
+
+AXI4 ports
+----------
+
+There are four AXI4 slave ports, ``axi0_`` to ``axi3_``, one for each core.
+Every signal below exists once for each port, with the port's prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+   * - ``awid``, ``arid``, ``bid``, ``rid``
+     - in, in, out, out
+     - 6
+   * - ``awaddr``, ``araddr``
+     - in
+     - 32
+   * - ``awlen``, ``arlen``
+     - in
+     - 8
+   * - ``awsize``, ``arsize``
+     - in
+     - 3
+   * - ``awburst``, ``arburst``
+     - in
+     - 2
+   * - ``awvalid``, ``awready``, ``arvalid``, ``arready``
+     - in, out, in, out
+     - 1
+   * - ``wdata``, ``wstrb``, ``wlast``, ``wvalid``, ``wready``
+     - in, in, in, in, out
+     - 64, 8, 1, 1, 1
+   * - ``bresp``, ``bvalid``, ``bready``
+     - out, out, in
+     - 2, 1, 1
+   * - ``rdata``, ``rresp``, ``rlast``, ``rvalid``, ``rready``
+     - out, out, out, out, in
+     - 64, 2, 1, 1, 1
+
+Address map
+~~~~~~~~~~~
+
+Each port addresses its own 128 MiB. The address splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Use
+   * - ``[4:0]``
+     - byte within the 32-byte block that one BL8 burst carries
+   * - ``[11:5]``
+     - column bits 9 to 3 (column bits 2 to 0 are zero on DFI)
+   * - ``[12]``
+     - bank select: 0 takes the core's first bank, 1 its second
+   * - ``[26:13]``
+     - row
+   * - ``[31:27]``
+     - must be zero
+
+The bank map register (``BANK_MAP``) gives each core's two banks. Block
+``b`` of the device's byte space for core ``n`` holds the core's bytes
+``32*b`` to ``32*b+31``. In the device, the 32-bit beat ``k`` (0 to 7) of a
+burst carries bytes ``4k`` to ``4k+3`` of the block, so the 64-bit AXI word
+``w`` of a block (address bits ``[4:3]``) is beats ``2w`` (low half) and
+``2w+1`` (high half).
+
+Accepted transfers
+~~~~~~~~~~~~~~~~~~
+
+Every accepted transfer maps to exactly one BL8 burst.
+
+- A read is accepted when ``arburst`` is INCR (1) or WRAP (2), ``arsize`` is
+  at most 3, ``arlen`` is at most 3, WRAP bursts have 2 or 4 beats and an
+  address aligned to the size, and every beat lies in the 32-byte block of
+  the first beat.
+- A write follows the same rules with ``awsize`` of 2 or 3 (4 or 8 bytes).
+- Byte strobes are honoured per 32-bit half of each 64-bit word. A half
+  whose four strobes are all low is left unchanged in memory. A half with
+  some, but not all, strobes high (a partly strobed half) makes the whole
+  write fail: it receives SLVERR and memory does not change.
+- A half that no beat of the write touches is left unchanged in memory.
+  When several beats of one write touch the same half, the last beat wins.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Response
+     - Memory
+   * - accepted transfer
+     - OKAY
+     - read or written
+   * - address bits ``[31:27]`` not zero, or the core's bank map entry
+       disabled
+     - DECERR
+     - not accessed
+   * - any other transfer outside the accepted forms, or a partly strobed
+       half
+     - SLVERR
+     - not accessed
+   * - read beat whose 64-bit word holds an uncorrectable (double-bit) error
+       in either half
+     - SLVERR on that beat, data as read
+     - read
+   * - read beat with single-bit errors only
+     - OKAY, data corrected
+     - read
+
+A read that fails returns ``arlen+1`` beats with ``rdata`` zero and the last
+beat marked ``rlast``. A write that fails still takes all its W beats before
+its B response.
+
+Responses of each port come back in the order in which the requests were
+accepted, B in AW order and R in AR order, whatever their IDs. ``rdata`` of
+a narrow beat carries the whole 64-bit word at the beat's address, so the
+bytes the beat addresses are on their usual lanes.
+
+Ordering
+~~~~~~~~
+
+Each core has its own queue, and every request of a core is served in queue
+order. The queue entry is the ordering point.
+
+- A read enters its queue two cycles after its AR handshake.
+- A write's ordering cycle is the cycle of the later of its AW handshake and
+  its last W handshake. The write enters its queue one cycle after its
+  ordering cycle.
+- A read whose AR handshake is earlier than a write's ordering cycle is
+  queued ahead of that write, and returns the data from before the write. A
+  read whose AR handshake is in or after the write's ordering cycle is
+  queued behind it, and returns the written data. This order holds whatever
+  the entry cycles are, so when a read and a write enter in the same cycle
+  the read goes first.
+- A read never waits for W data of an earlier write.
+- The write's B response is sent no earlier than its queue entry. A read
+  whose AR handshake follows the B handshake therefore sees the new data.
+- A write's column command is issued only once all of its data has reached
+  the write buffer's SRAM and the data path's write staging register. The
+  wait counts in the latency bound.
+
+Between cores there is no shared address: each core's requests reach only
+its own two banks, so the order between cores is free. Their commands are
+served as described under Command arbitration.
+
+Flow control
+~~~~~~~~~~~~
+
+Each core may have 16 reads and, separately, 16 writes in flight
+(``OUTSTANDING``, settable from 8 to 24 when the block is built). A read is
+in flight from its AR handshake to its last R handshake, and a write from
+its AW handshake until its data has left the write buffer for the data
+path. ``arready`` and ``awready`` are low while the table is full. The ports
+accept no transfer while the controller is not running (``STATUS.RUNNING``
+low): ``awready``, ``wready`` and ``arready`` are low then, except that
+``wready`` stays high for the W beats of writes accepted before a stop.
+
+DFI
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Description
+   * - ``dfi_address[13:0]``, ``dfi_bank[2:0]``
+     - out
+     - Command address and bank.
+   * - ``dfi_ras_n``, ``dfi_cas_n``, ``dfi_we_n``, ``dfi_cs_n``
+     - out
+     - Command. ``dfi_cs_n`` is low only in a cycle that carries a command.
+   * - ``dfi_cke``
+     - out
+     - Clock enable, low from reset until ``CTRL.CKE`` is set.
+   * - ``dfi_odt``
+     - out
+     - On-die termination, high in the cycles of ``dfi_wrdata_en`` when
+       ``CTRL.ODT`` is set.
+   * - ``dfi_wrdata_en``, ``dfi_wrdata[79:0]``, ``dfi_wrdata_mask[9:0]``
+     - out
+     - Write data, ``TIMING2.WRLAT`` cycles after the write command, for 4
+       cycles.
+   * - ``dfi_rddata_en``
+     - out
+     - High for 4 cycles, ``TIMING2.RDEN`` cycles after a read command.
+   * - ``dfi_rddata[79:0]``, ``dfi_rddata_valid``
+     - in
+     - Read data, 4 cycles of ``dfi_rddata_valid`` for each read command, in
+       command order.
+   * - ``dfi_init_start``
+     - out
+     - High from the end of a core reset until ``dfi_init_complete`` is seen
+       high.
+   * - ``dfi_init_complete``
+     - in
+     - PHY initialization done. No command is issued while it is low.
+
+Commands use the DDR2 encoding on ``dfi_cs_n``, ``dfi_ras_n``, ``dfi_cas_n``
+and ``dfi_we_n``: ACT 0011, READ 0101, WRITE 0100, PRE 0010 with
+``dfi_address[10]`` low and PREA with it high, REF 0001, MRS and EMRS 0000
+(bank selects the register), NOP 0111, and deselect with ``dfi_cs_n`` high.
+READ and WRITE carry the column on ``dfi_address[9:0]`` with bits 2 to 0 and
+bit 10 (no auto-precharge) low. Idle cycles are deselects.
+
+Each DFI data cycle carries two DDR2 beats as two 40-bit phases, phase 0 in
+bits ``[39:0]`` and phase 1 in ``[79:40]``. A phase holds the 32 data bits
+in ``[31:0]``, the seven check bits in ``[38:32]`` and a zero in bit 39, so
+that it is five byte lanes. ``dfi_wrdata_mask`` has one bit for each lane,
+bits ``[4:0]`` for phase 0 and ``[9:5]`` for phase 1, and a set bit masks
+the lane. A half that is left unchanged is masked on all five of its lanes,
+check lane included. Data cycle ``k`` of a burst (0 to 3) carries AXI word
+``k`` of the block.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The check bits form a (39,32) Hsiao code over each 32-bit beat. Check bit
+``i`` is the even parity of the data bits whose column in the matrix below
+has bit ``i`` set. The columns are the 32 weight-3 columns of seven rows in
+ascending numeric order, starting with ``0000111``. A syndrome equal to one
+column corrects that data bit, a syndrome of weight 1 is a check-bit error
+and is corrected silently, and any other non-zero syndrome is an
+uncorrectable error. The reference model lists the columns.
+
+Command arbitration
+~~~~~~~~~~~~~~~~~~~
+
+The controller issues at most one command a cycle. Each core's queue head
+offers the next command for its oldest request: PRE when another row is
+open in the bank, ACT when the bank is closed, and READ or WRITE when the
+request's row is open. Among offers that meet every DDR2 timing constraint,
+the head that has waited longest since it became head wins. Column
+commands also follow a round-robin order among the cores whose head is a
+row hit with tRCD met and, for a write, its data staged: while such a core
+waits for its turn, the other cores' column commands are held, and their
+PRE and ACT go on. Bus turnaround (tWTR and read-to-write) therefore delays
+the core whose turn it is, but never passes it over. A request waits for at
+most three column commands of other cores besides the timing of its own
+bank. Refresh takes the command bus when its interval expires.
+
+Timing constraints
+~~~~~~~~~~~~~~~~~~
+
+Every constraint below is checked in every cycle. Values are in ``clk``
+cycles, from the register fields. Each field's minimum legal value is 2,
+because the arbiter corrects its registered ready flags only for the
+previous cycle's grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Least spacing
+   * - ACT
+     - READ or WRITE, same bank
+     - tRCD
+   * - ACT
+     - PRE, same bank
+     - tRAS
+   * - ACT
+     - ACT, same bank
+     - tRC
+   * - ACT
+     - ACT, other bank
+     - tRRD
+   * - any four ACT
+     - the fifth ACT
+     - tFAW window
+   * - PRE
+     - ACT, same bank
+     - tRP
+   * - PREA
+     - ACT or REF
+     - tRPA
+   * - READ
+     - READ or WRITE
+     - 4 to a READ; tRTW to a WRITE
+   * - WRITE
+     - WRITE
+     - 4
+   * - WRITE
+     - READ
+     - CL - 1 + 4 + tWTR
+   * - READ
+     - PRE, same bank
+     - 4 + tRTP - 2 (at least 2)
+   * - WRITE
+     - PRE, same bank
+     - CL - 1 + 4 + tWR
+   * - REF
+     - any command
+     - tRFC
+   * - MRS or EMRS
+     - any command
+     - tMRD (2)
+
+Refresh
+~~~~~~~
+
+While the controller is running, a refresh falls due every ``TIMING2.REFI``
+cycles. When it falls due the controller stops granting ACT, waits for
+every open bank's tRAS, tWR and tRTP, issues PREA, and after tRPA issues
+REF. Heads that were waiting keep their requests. Every open-row register
+is cleared by the PREA, so the next request of each core starts with ACT.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` low alone
+     - All core-domain traffic is dropped without responses. The DFI outputs
+       go to deselect with ``dfi_cke`` low. The AXI4 ports close. The
+       register file keeps its contents, ``STATUS.RUNNING`` reads 0 and
+       ``STATUS.CORE_RESET`` reads 1 until the reset has ended.
+   * - after ``rst_n`` ends
+     - ``dfi_init_start`` rises. The ports stay closed until software has
+       initialized the device with direct commands, starting with PREA, and
+       written ``CTRL.RUN`` to 1 again.
+   * - ``reg_rst_n`` low alone
+     - Every register returns to its default. The controller keeps running
+       on its shadow copy of the timings and bank map, and its traffic goes
+       on. An AXI4-Lite transfer in progress is dropped without a response.
+   * - after ``reg_rst_n`` ends
+     - The AXI4-Lite port accepts a transfer in the first ``reg_clk`` cycle.
+   * - both resets together
+     - As after power-up.
+   * - direct command written while ``rst_n`` is low
+     - SLVERR, and no command is issued.
+
+A transfer offered in the first cycle after a reset has ended is accepted
+or refused as the table above says, and never half taken.
+
+Register file
+-------------
+
+The register file is an AXI4-Lite slave on ``reg_clk`` with a 12-bit address
+and 32-bit data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+   * - ``axil_awaddr``, ``axil_araddr``
+     - in
+     - 12
+   * - ``axil_awvalid``, ``axil_awready``, ``axil_arvalid``, ``axil_arready``
+     - in, out, in, out
+     - 1
+   * - ``axil_wdata``, ``axil_wstrb``, ``axil_wvalid``, ``axil_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+   * - ``axil_bresp``, ``axil_bvalid``, ``axil_bready``
+     - out, out, in
+     - 2, 1, 1
+   * - ``axil_rdata``, ``axil_rresp``, ``axil_rvalid``, ``axil_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+   * - ``irq``
+     - out
+     - 1
+
+The port takes one transfer at a time and each direction completes in order.
+Byte strobes are honoured. An address that is not in the map below, or not a
+multiple of 4, returns SLVERR and changes nothing. Writes to read-only fields
+are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Fields (bits, access, default)
+   * - 0x000
+     - ``ID``
+     - ``[31:0]`` RO 0x444D4332
+   * - 0x004
+     - ``CTRL``
+     - ``RUN`` [0] RW 0, ``CKE`` [1] RW 0, ``ODT`` [2] RW 0,
+       ``IRQ_EN`` [3] RW 0
+   * - 0x008
+     - ``STATUS``
+     - ``RUNNING`` [0] RO, ``IDLE`` [1] RO, ``INIT_DONE`` [2] RO,
+       ``DCMD_BUSY`` [3] RO, ``CORE_RESET`` [4] RO
+   * - 0x00C
+     - ``DCMD``
+     - ``OP`` [2:0], ``BANK`` [5:3], ``ADDR`` [19:6]; WO
+   * - 0x010
+     - ``TIMING0``
+     - ``RCD`` [3:0] 3, ``RP`` [7:4] 3, ``RPA`` [11:8] 4, ``RAS`` [16:12] 7,
+       ``RC`` [21:17] 9, ``RRD`` [25:22] 2, ``WTR`` [29:26] 2
+   * - 0x014
+     - ``TIMING1``
+     - ``WR`` [3:0] 3, ``RTP`` [7:4] 2, ``RTW`` [11:8] 6, ``FAW`` [16:12] 7,
+       ``RFC`` [24:17] 18, ``CL`` [28:25] 3
+   * - 0x018
+     - ``TIMING2``
+     - ``REFI`` [11:0] 1092, ``WRLAT`` [15:12] 1, ``RDEN`` [19:16] 2
+   * - 0x01C
+     - ``BANK_MAP``
+     - for core ``n``, ``[8n+2:8n]`` first bank (default ``2n``),
+       ``[8n+5:8n+3]`` second bank (default ``2n+1``), ``[8n+7]`` enable
+       (default 1)
+   * - 0x020
+     - ``ECC_COUNT``
+     - ``CORRECTED`` [15:0], ``UNCORRECTED`` [31:16]; RO, saturating, any
+       write clears both
+   * - 0x024
+     - ``ECC_ADDR``
+     - last uncorrectable error: ``COL`` [6:0] (column bits 9 to 3),
+       ``ROW`` [20:7], ``BANK`` [23:21], ``CORE`` [25:24]; RO
+   * - 0x028
+     - ``IRQ_STATUS``
+     - ``UNCORRECTED`` [0], ``CORRECTED`` [1]; write 1 to clear
+   * - 0x02C
+     - ``HIT_COUNT``
+     - row-hit column commands since the last write, saturating; any write
+       clears it
+
+``irq`` is high while ``CTRL.IRQ_EN`` is set and either bit of
+``IRQ_STATUS`` is set.
+
+Operating state
+~~~~~~~~~~~~~~~
+
+The timings and the bank map reach the controller only through its shadow
+copy, which is loaded when the controller starts. Writing ``CTRL`` with
+``RUN`` set while ``STATUS.RUNNING`` is low starts the controller: it loads
+the shadow copy, issues PREA (after tRPA has passed since any earlier
+command that needs it), clears every open-row register, and opens the AXI4
+ports. ``STATUS.RUNNING`` then reads 1. Writing ``RUN`` as 0 stops it: the
+ports close for new AW and AR, requests already accepted complete, and
+``STATUS.RUNNING`` falls once every queue is empty and every response has
+been sent. Writing ``RUN`` as 1 while running changes nothing; the timings
+and bank map of a running controller are changed only by a stop and a new
+start. A start needs ``STATUS.INIT_DONE`` (``dfi_init_complete`` seen high)
+and ``CTRL.CKE`` set; a start written without them waits for them.
+
+Direct commands
+~~~~~~~~~~~~~~~
+
+A write to ``DCMD`` issues one command while the controller is stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OP``
+     - Command
+   * - 0
+     - NOP
+   * - 1
+     - PREA
+   * - 2
+     - REF
+   * - 3
+     - MRS or EMRS, ``BANK`` selecting the mode register, ``ADDR`` its value
+   * - 4
+     - PRE of ``BANK``
+
+The command is issued once ``dfi_init_complete`` is high, ``CKE`` is set
+(NOP aside) and every timing constraint above is met. The B response of the
+``DCMD`` write is sent when the command has been issued. A ``DCMD`` write
+returns SLVERR, and nothing is issued, while ``rst_n`` holds the core domain
+in reset, while the controller is running, or for ``OP`` values 5 to 7.
+
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``, ``reg_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``test_clk``, shifting one group in each cycle
+   * - ``capture``
+     - 1
+     - 0
+     - ``test_clk`` to every group
+
+The 16 scan chains form four groups, chains ``4g`` to ``4g+3`` in group
+``g``. In shift, group ``g`` shifts on the ``test_clk`` rising edges
+``4k+g+1`` counted from the first edge with ``scan_en`` high, so each group
+shifts at 25 MHz and group 0 first. A tester shifts a bit into chain ``c``
+by holding ``scan_in[c]`` over its group's edge, and reads ``scan_out[c]``
+after that edge. Every SRAM is idle while ``scan_en`` is high. The reset
+synchronizers are bypassed while ``test_mode`` is high, so that ``rst_n``
+and ``reg_rst_n`` reach the flops directly.

@@ -1,0 +1,31 @@
+include = "signoff/halmahera_dmc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/halmahera_dmc/synth/synth.v"
+odb = "build/halmahera_dmc/final/final.odb"
+gds = "build/halmahera_dmc/final/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"
