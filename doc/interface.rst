@@ -367,9 +367,10 @@ Refresh
 ~~~~~~~
 
 While the controller is running, a refresh falls due every ``TIMING2.REFI``
-cycles. When it falls due the controller stops granting ACT, waits for
-every open bank's tRAS, tWR and tRTP, issues PREA, and after tRPA issues
-REF. Heads that were waiting keep their requests. Every open-row register
+cycles. When it falls due the controller stops granting ACT, READ and
+WRITE, waits for every open bank's tRAS, tWR and tRTP, issues PREA, and
+after tRPA issues REF. Column commands are held too, because a stream of
+writes would otherwise keep some bank's write-to-PRE spacing pending. Heads that were waiting keep their requests. Every open-row register
 is cleared by the PREA, so the next request of each core starts with ACT.
 
 Resets

@@ -186,8 +186,8 @@ which drives the DFI command ports directly.
        ``maintenance_address``, ``maintenance_urgent``
      - in
      - 1, 3, 3, 14, 1
-     - request from ``dmc_refresh``; urgent stops ACT grants so that
-       banks can be closed for PREA
+     - request from ``dmc_refresh``; urgent stops ACT, READ and WRITE
+       grants so that banks can be closed for PREA
    * - ``maintenance_grant``
      - out
      - 1
