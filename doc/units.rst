@@ -197,9 +197,9 @@ which drives the DFI command ports directly.
      - 8
      - registered, a bank is open in the device
    * - ``cas_valid``, ``cas_write``, ``cas_core``, ``cas_slot``,
-       ``cas_bank``, ``cas_row``, ``cas_column``, ``cas_hit``
+       ``cas_bank``, ``cas_row``, ``cas_column``
      - out
-     - 1, 1, 2, 5, 3, 14, 7, 1
+     - 1, 1, 2, 5, 3, 14, 7
      - registered with the DFI command: a READ or WRITE leaves in this
        cycle
    * - ``dfi_address``, ``dfi_bank``, ``dfi_ras_n``, ``dfi_cas_n``,
@@ -457,11 +457,13 @@ dmc_clock_control
 -----------------
 
 For each domain a ``dmc_clock_mux`` that selects ``test_clk`` while
-``test_mode`` is high, followed by four ``dmc_clock_gate`` group gates. A
+``test_mode`` is high. The core domain has four ``dmc_clock_gate`` group
+gates. The register domain holds only the register file, which shifts with
+group 3, so it has that one group gate (``reg_clk_group3``). A
 group gate's enable is high unless ``scan_en`` is high, and then only while
 the two-bit phase counter equals its group. The counter runs on the muxed
 core clock, counts while ``scan_en`` is high and is held at zero while it is
-low. Outputs ``clk_group[3:0]`` and ``reg_clk_group[3:0]``.
+low. Outputs ``clk_group[3:0]`` and ``reg_clk_group3``.
 
 dmc_reset_sync
 --------------

@@ -26,7 +26,6 @@ module dmc_arbiter (
     output reg  [2:0]  cas_bank,
     output wire [13:0] cas_row,
     output reg  [6:0]  cas_column,
-    output reg         cas_hit,
     output reg  [13:0] dfi_address,
     output reg  [2:0]  dfi_bank,
     output reg         dfi_ras_n,
@@ -484,7 +483,6 @@ module dmc_arbiter (
             cas_slot <= 5'd0;
             cas_bank <= 3'd0;
             cas_column <= 7'd0;
-            cas_hit <= 1'b0;
         end else begin
             cas_valid <= granted_column;
             cas_write <= granted_write;
@@ -492,7 +490,6 @@ module dmc_arbiter (
             cas_slot <= next_slot;
             cas_bank <= next_bank;
             cas_column <= next_address[9:3];
-            cas_hit <= granted_hit;
         end
     end
 

@@ -14,6 +14,7 @@ module dmc_config_shadow (
     input  wire        traffic_idle,
     input  wire        init_done,
     input  wire        cke_enable,
+    input  wire        odt_enable,
     output reg         start_prea,
     input  wire        start_prea_done,
     output reg         running,
@@ -47,7 +48,8 @@ module dmc_config_shadow (
     output reg  [3:0]  t_rden,
     output reg  [11:0] bank_first,
     output reg  [11:0] bank_second,
-    output reg  [3:0]  map_enable
+    output reg  [3:0]  map_enable,
+    output reg         odt_shadow
 );
 
     localparam [1:0] STOPPED = 2'd0;
@@ -171,7 +173,9 @@ module dmc_config_shadow (
             bank_first <= 12'hD10;
             bank_second <= 12'hF59;
             map_enable <= 4'hF;
+            odt_shadow <= 1'b0;
         end else if (stopped) begin
+            odt_shadow <= odt_enable;
             t_rcd <= reg_timing0[3:0];
             t_rp <= reg_timing0[7:4];
             t_rpa <= reg_timing0[11:8];

@@ -124,7 +124,7 @@ module dmc_refresh (
             dfi_init_start <= 1'b0;
             init_done <= 1'b0;
         end else begin
-            dfi_cke <= cke_enable;
+            dfi_cke <= cke_enable | running;
             dfi_init_start <= !init_seen & !init_done;
             init_done <= dfi_init_complete;
         end
