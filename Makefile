@@ -5,17 +5,34 @@ TOP := halmahera_dmc
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench model signoff ci clean
+.PHONY: all lint bench signoff-function early ci clean
 
 all: place
 
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+RTL_FILES := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  -Wno-PINCONNECTEMPTY --top-module $(TOP) \
-	  $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+	verilator --lint-only -Wall -Wno-SPECIFYIGN -DFUNCTIONAL --timing --timescale 1ns/1ps --top-module $(TOP) \
+	  scripts/lint.vlt $(RTL_FILES) $(KIT_MODELS)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(TOP)/place/place.odb --out $(BUILD)/signoff/early
+
+ci:
+	scripts/ci.sh
 
 include tb/tb.mk
 include model/model.mk

@@ -239,7 +239,8 @@ DFI
      - Command. ``dfi_cs_n`` is low only in a cycle that carries a command.
    * - ``dfi_cke``
      - out
-     - Clock enable, low from reset until ``CTRL.CKE`` is set.
+     - Clock enable, low from reset until ``CTRL.CKE`` is set, and held
+       high while the controller runs.
    * - ``dfi_odt``
      - out
      - On-die termination, high in the cycles of ``dfi_wrdata_en`` when
@@ -262,6 +263,10 @@ DFI
    * - ``dfi_init_complete``
      - in
      - PHY initialization done. No command is issued while it is low.
+
+A ``WRLAT`` or ``RDEN`` of 0 acts as 1. The controller tracks at most eight
+read bursts between ``dfi_rddata_en`` and the return of their data, so
+``RDEN`` plus the PHY's read latency must not exceed 28 cycles.
 
 Commands use the DDR2 encoding on ``dfi_cs_n``, ``dfi_ras_n``, ``dfi_cas_n``
 and ``dfi_we_n``: ACT 0011, READ 0101, WRITE 0100, PRE 0010 with
