@@ -217,7 +217,11 @@ Each core may have 16 reads and, separately, 16 writes in flight
 (``OUTSTANDING``, settable from 8 to 24 when the block is built). A read is
 in flight from its AR handshake to its last R handshake, and a write from
 its AW handshake until its data has left the write buffer for the data
-path. ``arready`` and ``awready`` are low while the table is full. The ports
+path. ``arready`` and ``awready`` are low while the table is full, and
+``arready`` and ``wready`` also drop while the queue's four-entry intake
+could overflow. ``wready`` stays low until the AW of the write it belongs to
+has been accepted, so a write's ordering cycle is always that of its last W
+handshake. The ports
 accept no transfer while the controller is not running (``STATUS.RUNNING``
 low): ``awready``, ``wready`` and ``arready`` are low then, except that
 ``wready`` stays high for the W beats of writes accepted before a stop.

@@ -1,0 +1,35 @@
+module dmc_sram_256x64 (
+    input  wire        clk,
+    input  wire        enable,
+    input  wire        write,
+    input  wire [7:0]  address,
+    input  wire [63:0] write_data,
+    input  wire [63:0] write_mask,
+    output wire [63:0] read_data,
+    input  wire        scan_en
+);
+
+    // the macro stays idle through scan shift so that shift current is the flops' alone
+    wire macro_enable = enable & ~scan_en;
+
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK(clk),
+        .A_MEN(macro_enable),
+        .A_WEN(write),
+        .A_REN(~write),
+        .A_ADDR(address),
+        .A_DIN(write_data),
+        .A_DLY(1'b1),
+        .A_DOUT(read_data),
+        .A_BM(write_mask),
+        .A_BIST_CLK(1'b0),
+        .A_BIST_EN(1'b0),
+        .A_BIST_MEN(1'b0),
+        .A_BIST_WEN(1'b0),
+        .A_BIST_REN(1'b0),
+        .A_BIST_ADDR(8'd0),
+        .A_BIST_DIN(64'd0),
+        .A_BIST_BM(64'd0)
+    );
+
+endmodule
