@@ -37,7 +37,7 @@ fail never become entries.
 dmc_core_slice
 --------------
 
-Parameters ``CORE`` (0 to 3) and ``OUTSTANDING``. Instantiates
+Parameter ``OUTSTANDING``. Instantiates
 ``dmc_axi_front``, ``dmc_request_queue``, ``dmc_queue_head``,
 ``dmc_write_buffer`` and ``dmc_read_buffer`` with the core's three SRAM
 wrappers.

@@ -1,5 +1,4 @@
 module dmc_core_slice #(
-    parameter CORE = 0,
     parameter OUTSTANDING = 16
 ) (
     input  wire        clk,

@@ -230,7 +230,6 @@ module halmahera_dmc #(
     assign traffic_idle = (&slice_idle) & datapath_idle;
 
     dmc_core_slice #(
-        .CORE        (0),
         .OUTSTANDING (OUTSTANDING)
     ) slice0 (
         .clk            (clk_group[0]),
@@ -292,7 +291,6 @@ module halmahera_dmc #(
     );
 
     dmc_core_slice #(
-        .CORE        (1),
         .OUTSTANDING (OUTSTANDING)
     ) slice1 (
         .clk            (clk_group[1]),
@@ -354,7 +352,6 @@ module halmahera_dmc #(
     );
 
     dmc_core_slice #(
-        .CORE        (2),
         .OUTSTANDING (OUTSTANDING)
     ) slice2 (
         .clk            (clk_group[2]),
@@ -416,7 +413,6 @@ module halmahera_dmc #(
     );
 
     dmc_core_slice #(
-        .CORE        (3),
         .OUTSTANDING (OUTSTANDING)
     ) slice3 (
         .clk            (clk_group[3]),
