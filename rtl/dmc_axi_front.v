@@ -89,7 +89,7 @@ module dmc_axi_front #(
     localparam [1:0] DECERR = 2'b11;
 
     // pointers carry a phase bit above the index so that a full table differs from an empty one
-    function [5:0] advance;
+    function automatic [5:0] advance;
         input [5:0] pointer;
         begin
             if (pointer[4:0] == LAST_INDEX)
@@ -99,7 +99,7 @@ module dmc_axi_front #(
         end
     endfunction
 
-    function [1:0] response_code;
+    function automatic [1:0] response_code;
         input [4:0]  address;
         input [7:0]  length;
         input [2:0]  size;
@@ -129,7 +129,7 @@ module dmc_axi_front #(
         end
     endfunction
 
-    function [4:0] following_address;
+    function automatic [4:0] following_address;
         input [4:0] address;
         input [1:0] size;
         input       wrap;

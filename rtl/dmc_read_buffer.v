@@ -31,7 +31,7 @@ module dmc_read_buffer #(
 
     localparam INDEX_BITS = OUTSTANDING > 16 ? 5 : OUTSTANDING > 8 ? 4 : 3;
 
-    function [4:0] following_address;
+    function automatic [4:0] following_address;
         input [4:0] address;
         input [1:0] size;
         input       wrap;

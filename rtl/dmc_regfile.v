@@ -66,7 +66,7 @@ module dmc_regfile (
     localparam [3:0] READ_WAIT = 4'd7;
     localparam [3:0] READ_RESPONSE = 4'd8;
 
-    function [31:0] merge;
+    function automatic [31:0] merge;
         input [31:0] current;
         input [31:0] data;
         input [3:0] strobe;

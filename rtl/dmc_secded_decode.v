@@ -6,7 +6,7 @@ module dmc_secded_decode (
     output wire        uncorrectable
 );
 
-    function [6:0] hsiao_column;
+    function automatic [6:0] hsiao_column;
         input integer index;
         integer value;
         integer position;

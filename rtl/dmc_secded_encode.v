@@ -4,7 +4,7 @@ module dmc_secded_encode (
 );
 
     // data bits whose column has this row set, columns being the weight-3 values of seven bits in ascending order
-    function [31:0] hsiao_row;
+    function automatic [31:0] hsiao_row;
         input integer row;
         integer value;
         integer position;
