@@ -248,7 +248,9 @@ DFI
    * - ``dfi_odt``
      - out
      - On-die termination, high in the cycles of ``dfi_wrdata_en`` when
-       ``CTRL.ODT`` is set.
+       ``CTRL.ODT`` was set at the last start. The running controller takes
+       it from its shadow copy, like the timings, so a register reset alone
+       does not change it.
    * - ``dfi_wrdata_en``, ``dfi_wrdata[79:0]``, ``dfi_wrdata_mask[9:0]``
      - out
      - Write data, ``TIMING2.WRLAT`` cycles after the write command, for 4
