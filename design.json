@@ -32,18 +32,20 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "halmahera_dmc_tb",
-    "files": ["tb/halmahera_dmc_tb.sv"],
+    "files": ["tb/dmc_tb_pkg.sv", "tb/dmc_tb_dfi_device.sv", "tb/halmahera_dmc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=read_stream", "+test=latency", "+test=ordering", "+test=narrow",
+                 "+test=ecc", "+test=refresh", "+test=registers", "+test=core_reset", "+test=reg_reset",
+                 "+test=resets", "+test=random +seed=1"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dmc_model.tcl",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/halmahera_dmc/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/halmahera_dmc/setup.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_cycles_per_burst", "claimed": 4.0},
   "lineage": {"kind": "own", "documents": []}
 }

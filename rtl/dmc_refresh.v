@@ -57,7 +57,7 @@ module dmc_refresh (
 
     // start and direct requests
     wire start_wanted = (start_pending & !granted_start) | start_prea;
-    wire direct_wanted = direct_valid & !direct_taken & !granted_direct & (dfi_cke | (direct_op == 3'd0));
+    wire direct_wanted = direct_valid & !direct_taken & !granted_direct & ((dfi_cke & cke_enable) | (direct_op == 3'd0));
     reg [2:0] direct_cmd;
 
     always @(*) begin
@@ -124,7 +124,7 @@ module dmc_refresh (
             dfi_init_start <= 1'b0;
             init_done <= 1'b0;
         end else begin
-            dfi_cke <= cke_enable | running;
+            dfi_cke <= cke_enable | running | maintenance_grant;
             dfi_init_start <= !init_seen & !init_done;
             init_done <= dfi_init_complete;
         end

@@ -1,0 +1,2254 @@
+module halmahera_dmc_tb;
+  import dmc_tb_pkg::*;
+
+  localparam int CORES = 4;
+`ifdef DMC_OUTSTANDING
+  localparam int OUTSTANDING = `DMC_OUTSTANDING;
+`else
+  localparam int OUTSTANDING = 16;
+`endif
+  localparam int RESET_GRACE = 6;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int REG_RESET_CYCLES = 8;
+  localparam int CYCLE_LIMIT = 150000;
+  localparam int ERROR_LIMIT = 20;
+  localparam int LITE_TIMEOUT = 4000;
+  localparam int NEVER = -1000000;
+
+  typedef enum logic [1:0] {STOPPED, STARTING, RUNNING, STOPPING} run_state_t;
+
+  typedef struct packed {
+    logic [5:0] awid;
+    logic [31:0] awaddr;
+    logic [7:0] awlen;
+    logic [2:0] awsize;
+    logic [1:0] awburst;
+    logic awvalid;
+    logic [63:0] wdata;
+    logic [7:0] wstrb;
+    logic wlast;
+    logic wvalid;
+    logic bready;
+    logic [5:0] arid;
+    logic [31:0] araddr;
+    logic [7:0] arlen;
+    logic [2:0] arsize;
+    logic [1:0] arburst;
+    logic arvalid;
+    logic rready;
+  } axi_drive_t;
+
+  typedef struct packed {
+    logic [3:0] command;
+    logic [2:0] bank;
+    logic [13:0] address;
+  } direct_t;
+
+  // clocks
+  real period_ns = 7.14;
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic test_clk = 0;
+  int cycle = 0;
+  realtime clk_edge_time = 0;
+  realtime reg_edge_time = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.14;
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      clk_edge_time = $realtime;
+      if (!reg_clk) reg_edge_time = $realtime;
+      clk = 1;
+      reg_clk = !reg_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // pins
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic [5:0] awid [CORES];
+  logic [31:0] awaddr [CORES];
+  logic [7:0] awlen [CORES];
+  logic [2:0] awsize [CORES];
+  logic [1:0] awburst [CORES];
+  logic awvalid [CORES];
+  logic awready [CORES];
+  logic [63:0] wdata [CORES];
+  logic [7:0] wstrb [CORES];
+  logic wlast [CORES];
+  logic wvalid [CORES];
+  logic wready [CORES];
+  logic [5:0] bid [CORES];
+  logic [1:0] bresp [CORES];
+  logic bvalid [CORES];
+  logic bready [CORES];
+  logic [5:0] arid [CORES];
+  logic [31:0] araddr [CORES];
+  logic [7:0] arlen [CORES];
+  logic [2:0] arsize [CORES];
+  logic [1:0] arburst [CORES];
+  logic arvalid [CORES];
+  logic arready [CORES];
+  logic [5:0] rid [CORES];
+  logic [63:0] rdata [CORES];
+  logic [1:0] rresp [CORES];
+  logic rlast [CORES];
+  logic rvalid [CORES];
+  logic rready [CORES];
+
+  logic [13:0] dfi_address;
+  logic [2:0] dfi_bank;
+  logic dfi_ras_n;
+  logic dfi_cas_n;
+  logic dfi_we_n;
+  logic dfi_cs_n;
+  logic dfi_cke;
+  logic dfi_odt;
+  logic dfi_wrdata_en;
+  logic [79:0] dfi_wrdata;
+  logic [9:0] dfi_wrdata_mask;
+  logic dfi_rddata_en;
+  logic [79:0] dfi_rddata;
+  logic dfi_rddata_valid;
+  logic dfi_init_start;
+  logic dfi_init_complete;
+
+  logic [11:0] axil_awaddr = '0;
+  logic axil_awvalid = 0;
+  logic axil_awready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0] axil_wstrb = '0;
+  logic axil_wvalid = 0;
+  logic axil_wready;
+  logic [1:0] axil_bresp;
+  logic axil_bvalid;
+  logic axil_bready = 0;
+  logic [11:0] axil_araddr = '0;
+  logic axil_arvalid = 0;
+  logic axil_arready;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+  logic axil_rvalid;
+  logic axil_rready = 0;
+  logic irq;
+
+  halmahera_dmc dut (
+    .clk(clk),
+    .reg_clk(reg_clk),
+    .test_clk(test_clk),
+    .rst_n(rst_n),
+    .reg_rst_n(reg_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .axi0_awid(awid[0]),
+    .axi0_awaddr(awaddr[0]),
+    .axi0_awlen(awlen[0]),
+    .axi0_awsize(awsize[0]),
+    .axi0_awburst(awburst[0]),
+    .axi0_awvalid(awvalid[0]),
+    .axi0_awready(awready[0]),
+    .axi0_wdata(wdata[0]),
+    .axi0_wstrb(wstrb[0]),
+    .axi0_wlast(wlast[0]),
+    .axi0_wvalid(wvalid[0]),
+    .axi0_wready(wready[0]),
+    .axi0_bid(bid[0]),
+    .axi0_bresp(bresp[0]),
+    .axi0_bvalid(bvalid[0]),
+    .axi0_bready(bready[0]),
+    .axi0_arid(arid[0]),
+    .axi0_araddr(araddr[0]),
+    .axi0_arlen(arlen[0]),
+    .axi0_arsize(arsize[0]),
+    .axi0_arburst(arburst[0]),
+    .axi0_arvalid(arvalid[0]),
+    .axi0_arready(arready[0]),
+    .axi0_rid(rid[0]),
+    .axi0_rdata(rdata[0]),
+    .axi0_rresp(rresp[0]),
+    .axi0_rlast(rlast[0]),
+    .axi0_rvalid(rvalid[0]),
+    .axi0_rready(rready[0]),
+    .axi1_awid(awid[1]),
+    .axi1_awaddr(awaddr[1]),
+    .axi1_awlen(awlen[1]),
+    .axi1_awsize(awsize[1]),
+    .axi1_awburst(awburst[1]),
+    .axi1_awvalid(awvalid[1]),
+    .axi1_awready(awready[1]),
+    .axi1_wdata(wdata[1]),
+    .axi1_wstrb(wstrb[1]),
+    .axi1_wlast(wlast[1]),
+    .axi1_wvalid(wvalid[1]),
+    .axi1_wready(wready[1]),
+    .axi1_bid(bid[1]),
+    .axi1_bresp(bresp[1]),
+    .axi1_bvalid(bvalid[1]),
+    .axi1_bready(bready[1]),
+    .axi1_arid(arid[1]),
+    .axi1_araddr(araddr[1]),
+    .axi1_arlen(arlen[1]),
+    .axi1_arsize(arsize[1]),
+    .axi1_arburst(arburst[1]),
+    .axi1_arvalid(arvalid[1]),
+    .axi1_arready(arready[1]),
+    .axi1_rid(rid[1]),
+    .axi1_rdata(rdata[1]),
+    .axi1_rresp(rresp[1]),
+    .axi1_rlast(rlast[1]),
+    .axi1_rvalid(rvalid[1]),
+    .axi1_rready(rready[1]),
+    .axi2_awid(awid[2]),
+    .axi2_awaddr(awaddr[2]),
+    .axi2_awlen(awlen[2]),
+    .axi2_awsize(awsize[2]),
+    .axi2_awburst(awburst[2]),
+    .axi2_awvalid(awvalid[2]),
+    .axi2_awready(awready[2]),
+    .axi2_wdata(wdata[2]),
+    .axi2_wstrb(wstrb[2]),
+    .axi2_wlast(wlast[2]),
+    .axi2_wvalid(wvalid[2]),
+    .axi2_wready(wready[2]),
+    .axi2_bid(bid[2]),
+    .axi2_bresp(bresp[2]),
+    .axi2_bvalid(bvalid[2]),
+    .axi2_bready(bready[2]),
+    .axi2_arid(arid[2]),
+    .axi2_araddr(araddr[2]),
+    .axi2_arlen(arlen[2]),
+    .axi2_arsize(arsize[2]),
+    .axi2_arburst(arburst[2]),
+    .axi2_arvalid(arvalid[2]),
+    .axi2_arready(arready[2]),
+    .axi2_rid(rid[2]),
+    .axi2_rdata(rdata[2]),
+    .axi2_rresp(rresp[2]),
+    .axi2_rlast(rlast[2]),
+    .axi2_rvalid(rvalid[2]),
+    .axi2_rready(rready[2]),
+    .axi3_awid(awid[3]),
+    .axi3_awaddr(awaddr[3]),
+    .axi3_awlen(awlen[3]),
+    .axi3_awsize(awsize[3]),
+    .axi3_awburst(awburst[3]),
+    .axi3_awvalid(awvalid[3]),
+    .axi3_awready(awready[3]),
+    .axi3_wdata(wdata[3]),
+    .axi3_wstrb(wstrb[3]),
+    .axi3_wlast(wlast[3]),
+    .axi3_wvalid(wvalid[3]),
+    .axi3_wready(wready[3]),
+    .axi3_bid(bid[3]),
+    .axi3_bresp(bresp[3]),
+    .axi3_bvalid(bvalid[3]),
+    .axi3_bready(bready[3]),
+    .axi3_arid(arid[3]),
+    .axi3_araddr(araddr[3]),
+    .axi3_arlen(arlen[3]),
+    .axi3_arsize(arsize[3]),
+    .axi3_arburst(arburst[3]),
+    .axi3_arvalid(arvalid[3]),
+    .axi3_arready(arready[3]),
+    .axi3_rid(rid[3]),
+    .axi3_rdata(rdata[3]),
+    .axi3_rresp(rresp[3]),
+    .axi3_rlast(rlast[3]),
+    .axi3_rvalid(rvalid[3]),
+    .axi3_rready(rready[3]),
+    .dfi_address(dfi_address),
+    .dfi_bank(dfi_bank),
+    .dfi_ras_n(dfi_ras_n),
+    .dfi_cas_n(dfi_cas_n),
+    .dfi_we_n(dfi_we_n),
+    .dfi_cs_n(dfi_cs_n),
+    .dfi_cke(dfi_cke),
+    .dfi_odt(dfi_odt),
+    .dfi_wrdata_en(dfi_wrdata_en),
+    .dfi_wrdata(dfi_wrdata),
+    .dfi_wrdata_mask(dfi_wrdata_mask),
+    .dfi_rddata_en(dfi_rddata_en),
+    .dfi_rddata(dfi_rddata),
+    .dfi_rddata_valid(dfi_rddata_valid),
+    .dfi_init_start(dfi_init_start),
+    .dfi_init_complete(dfi_init_complete),
+    .axil_awaddr(axil_awaddr),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_bresp(axil_bresp),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_araddr(axil_araddr),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .irq(irq)
+  );
+
+  // only the bench-outstanding make target defines DMC_OUTSTANDING, and sign-off builds the default
+`ifdef DMC_OUTSTANDING
+  defparam dut.OUTSTANDING = OUTSTANDING;
+`endif
+
+  // bench state
+  int errors = 0;
+  logic checking = 0;
+  string test_name = "workload";
+  int seed = 1;
+
+  run_state_t run_state = STOPPED;
+  timing_t shadow_timing;
+  logic [31:0] shadow_map = BANK_MAP_DEFAULT;
+  logic bound_check_on = 1;
+  logic cke_allowed = 0;
+  logic odt_expected = 0;
+  logic odt_known = 1;
+  int odt_settle = 0;
+  int core_reset_cycles = 0;
+  int reg_reset_cycles = 0;
+
+  int unsigned latency_bound [64];
+
+  axi_request_t requests [int unsigned];
+  int aw_cycle [int unsigned];
+  int wlast_cycle [int unsigned];
+  int b_cycle [int unsigned];
+  int r_cycle [int unsigned];
+  int order_cycle [int unsigned];
+  int ar_cycle [int unsigned];
+  int cas_cycle [int unsigned];
+  int latency_of [int unsigned];
+  logic [1:0] write_resp [int unsigned];
+
+  int unsigned aw_queue [CORES][$];
+  int unsigned w_queue [CORES][$];
+  int unsigned ar_queue [CORES][$];
+  int unsigned order_queue [CORES][$];
+  int unsigned b_queue [CORES][$];
+  read_expect_t r_queue [CORES][$];
+  column_entry_t column_queue [CORES][$];
+  int cas_history [CORES][$];
+  write_word_t wdata_queue [$];
+  direct_t direct_expect [$];
+
+  int open_requests [CORES];
+  int reads_in_flight [CORES];
+  int w_beat [CORES];
+  logic aw_fired [CORES];
+  logic w_fired [CORES];
+  logic ar_fired [CORES];
+  logic r_hold [CORES];
+  logic b_hold [CORES];
+  logic [72:0] r_previous [CORES];
+  logic [7:0] b_previous [CORES];
+  axi_drive_t drive [CORES];
+  // a column command counts as a row hit when its core issued no PRE or ACT since its previous one
+  logic miss_seen [CORES];
+  int act_count [CORES];
+  int pre_count [CORES];
+  int cas_count [CORES];
+  int running_since = NEVER;
+  int idle_deadline = NEVER;
+
+  int narrow_offsets [6] = '{0, 3, 8, 13, 20, 28};
+  logic [7:0] partial_strobes [4] = '{8'h07, 8'h1F, 8'hFE, 8'h80};
+  logic [11:0] rw_registers [4] = '{REG_TIMING0, REG_TIMING1, REG_TIMING2, REG_BANK_MAP};
+  logic [11:0] unmapped [5] = '{12'h030, 12'h100, 12'hFFC, 12'h002, 12'h011};
+
+  int valid_gap_percent = 0;
+  int w_gap_percent = 0;
+  int rready_percent = 100;
+  int bready_percent = 100;
+
+  // reference memory, keyed by device bank, row and column
+  logic [255:0] reference [logic [23:0]];
+  logic [7:0] unknown [logic [23:0]];
+  logic [319:0] flips [logic [23:0]];
+
+  // counters that the register file must match
+  int expect_hits = 0;
+  int expect_corrected = 0;
+  int expect_uncorrected = 0;
+  logic [1:0] expect_irq_status = 0;
+  logic [31:0] expect_ecc_addr = 0;
+  logic ecc_addr_known = 0;
+
+  // throughput window
+  logic [3:0] measure_command = CMD_NONE;
+  int measure_skip = 0;
+  int measure_limit = 0;
+  int measure_seen = 0;
+  int gap_sum = 0;
+  int gap_count = 0;
+  int last_measured = NEVER;
+  logic refresh_between = 0;
+
+  // register model
+  logic [31:0] reg_model [16];
+
+  // axi4-lite master
+  typedef enum logic [1:0] {LITE_IDLE, LITE_ADDRESS, LITE_RESPONSE} lite_state_t;
+
+  typedef struct packed {
+    logic write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobes;
+    logic [1:0] expected;
+    logic checked;
+    logic compare;
+    logic direct;
+  } lite_op_t;
+
+  lite_state_t lite_state = LITE_IDLE;
+  lite_op_t lite_ops [$];
+  lite_op_t lite_op = '0;
+  int lite_issued = 0;
+  int lite_finished = 0;
+  int lite_waited = 0;
+  logic lite_aborted = 0;
+  logic [1:0] lite_resp = '0;
+  logic [31:0] lite_rdata = '0;
+  logic lite_aw_done = 0;
+  logic lite_w_done = 0;
+  logic [11:0] lite_next_awaddr = '0;
+  logic lite_next_awvalid = 0;
+  logic [31:0] lite_next_wdata = '0;
+  logic [3:0] lite_next_wstrb = '0;
+  logic lite_next_wvalid = 0;
+  logic lite_next_bready = 0;
+  logic [11:0] lite_next_araddr = '0;
+  logic lite_next_arvalid = 0;
+  logic lite_next_rready = 0;
+
+  logic [3:0] device_command;
+  logic [7:0] device_bank_open;
+  logic [7:0][13:0] device_bank_row;
+  int device_errors;
+  int refresh_count;
+
+  dmc_tb_dfi_device u_device (
+    .clk(clk),
+    .cycle(cycle),
+    .checking(checking),
+    .rst_n(rst_n),
+    .timing(shadow_timing),
+    .running(run_state == RUNNING),
+    .cke_allowed(cke_allowed),
+    .odt_expected(odt_expected),
+    .odt_check(odt_settle == 0 && rst_n && odt_known),
+    .dfi_address(dfi_address),
+    .dfi_bank(dfi_bank),
+    .dfi_ras_n(dfi_ras_n),
+    .dfi_cas_n(dfi_cas_n),
+    .dfi_we_n(dfi_we_n),
+    .dfi_cs_n(dfi_cs_n),
+    .dfi_cke(dfi_cke),
+    .dfi_odt(dfi_odt),
+    .dfi_wrdata_en(dfi_wrdata_en),
+    .dfi_wrdata(dfi_wrdata),
+    .dfi_wrdata_mask(dfi_wrdata_mask),
+    .dfi_rddata_en(dfi_rddata_en),
+    .dfi_rddata(dfi_rddata),
+    .dfi_rddata_valid(dfi_rddata_valid),
+    .dfi_init_start(dfi_init_start),
+    .dfi_init_complete(dfi_init_complete),
+    .command(device_command),
+    .bank_open(device_bank_open),
+    .bank_row(device_bank_row),
+    .errors(device_errors),
+    .refresh_count(refresh_count)
+  );
+
+  initial begin
+    shadow_timing = timing_of(TIMING0_DEFAULT, TIMING1_DEFAULT, TIMING2_DEFAULT);
+    reset_register_model();
+    for (int c = 0; c < CORES; c++) begin
+      open_requests[c] = 0;
+      reads_in_flight[c] = 0;
+      w_beat[c] = 0;
+      aw_fired[c] = 0;
+      w_fired[c] = 0;
+      ar_fired[c] = 0;
+      r_hold[c] = 0;
+      b_hold[c] = 0;
+      r_previous[c] = '0;
+      b_previous[c] = '0;
+      drive[c] = '0;
+      miss_seen[c] = 1;
+      act_count[c] = 0;
+      pre_count[c] = 0;
+      cas_count[c] = 0;
+      awid[c] = '0;
+      awaddr[c] = '0;
+      awlen[c] = '0;
+      awsize[c] = '0;
+      awburst[c] = '0;
+      awvalid[c] = 0;
+      wdata[c] = '0;
+      wstrb[c] = '0;
+      wlast[c] = 0;
+      wvalid[c] = 0;
+      bready[c] = 0;
+      arid[c] = '0;
+      araddr[c] = '0;
+      arlen[c] = '0;
+      arsize[c] = '0;
+      arburst[c] = '0;
+      arvalid[c] = 0;
+      rready[c] = 0;
+    end
+  end
+
+  function automatic timing_t timing_of(logic [31:0] t0, logic [31:0] t1, logic [31:0] t2);
+    timing_t t;
+    t.rcd = t0[3:0];
+    t.rp = t0[7:4];
+    t.rpa = t0[11:8];
+    t.ras = t0[16:12];
+    t.rc = t0[21:17];
+    t.rrd = t0[25:22];
+    t.wtr = t0[29:26];
+    t.wr = t1[3:0];
+    t.rtp = t1[7:4];
+    t.rtw = t1[11:8];
+    t.faw = t1[16:12];
+    t.rfc = t1[24:17];
+    t.cl = t1[28:25];
+    t.refi = t2[11:0];
+    t.wrlat = t2[15:12];
+    t.rden = t2[19:16];
+    return t;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic note(input string message);
+    $display("note cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic finish_bench();
+    if (errors + device_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors + device_errors);
+    $finish;
+  endtask
+
+  // address helpers
+  function automatic logic [31:0] address_of(int bank_select, int row, int column, int offset = 0);
+    return {5'b0, row[13:0], bank_select[0], column[6:0], offset[4:0]};
+  endfunction
+
+  function automatic logic [2:0] map_bank(int core, logic bank_select);
+    return bank_select ? shadow_map[8*core + 3 +: 3] : shadow_map[8*core +: 3];
+  endfunction
+
+  function automatic logic map_enabled(int core);
+    return shadow_map[8*core + 7];
+  endfunction
+
+  function automatic logic [23:0] device_key(int core, logic [31:0] addr);
+    return {map_bank(core, addr[12]), addr[26:13], addr[11:5]};
+  endfunction
+
+  function automatic int bank_owner(logic [2:0] bank);
+    for (int c = 0; c < CORES; c++)
+      if (map_enabled(c) && (map_bank(c, 0) == bank || map_bank(c, 1) == bank)) return c;
+    return -1;
+  endfunction
+
+  function automatic logic [255:0] reference_block(logic [23:0] key);
+    return reference.exists(key) ? reference[key] : '0;
+  endfunction
+
+  function automatic logic [7:0] unknown_halves(logic [23:0] key);
+    return unknown.exists(key) ? unknown[key] : '0;
+  endfunction
+
+  function automatic logic [319:0] flipped_bits(logic [23:0] key);
+    return flips.exists(key) ? flips[key] : '0;
+  endfunction
+
+  function automatic logic [1:0] transfer_response(int core, axi_request_t r);
+    logic [7:0] strobes;
+    if (r.addr[31:27] != 0 || !map_enabled(core)) return RESP_DECERR;
+    if (!form_ok(r.write, r.addr, r.len, r.size, r.burst)) return RESP_SLVERR;
+    if (r.write)
+      for (int i = 0; i <= int'(r.len); i++) begin
+        strobes = r.strb[i % 4];
+        for (int h = 0; h < 2; h++)
+          if (strobes[4*h +: 4] != 4'h0 && strobes[4*h +: 4] != 4'hF) return RESP_SLVERR;
+      end
+    return RESP_OKAY;
+  endfunction
+
+  // written halves and their data, last beat wins
+  function automatic logic [263:0] write_content(axi_request_t r);
+    logic [7:0] halves;
+    logic [255:0] block;
+    logic [31:0] address;
+    logic [7:0] strobes;
+    int word;
+    halves = '0;
+    block = '0;
+    for (int i = 0; i <= int'(r.len); i++) begin
+      address = beat_address(r.addr, r.len, r.size, r.burst, i);
+      word = int'(address[4:3]);
+      strobes = r.strb[i % 4];
+      for (int h = 0; h < 2; h++)
+        if (strobes[4*h +: 4] == 4'hF) begin
+          halves[2*word + h] = 1;
+          block[(2*word + h)*32 +: 32] = r.data[i % 4][32*h +: 32];
+        end
+    end
+    return {halves, block};
+  endfunction
+
+  function automatic logic [3:0] uncorrectable_words(logic [23:0] key);
+    logic [319:0] bits;
+    logic [3:0] words;
+    bits = flipped_bits(key);
+    words = '0;
+    for (int h = 0; h < 8; h++)
+      if ($countones(bits[h*40 +: 39]) >= 2) words[h/2] = 1;
+    return words;
+  endfunction
+
+  // per-cycle model of the four masters and the scoreboard
+  function automatic logic eligible(axi_request_t r, int drive_cycle);
+    if (drive_cycle < r.start) return 0;
+    case (r.after_kind)
+      AFTER_AW: return aw_cycle.exists(r.after_tag) && drive_cycle >= aw_cycle[r.after_tag] + r.after_offset;
+      AFTER_B: return b_cycle.exists(r.after_tag) && drive_cycle >= b_cycle[r.after_tag] + r.after_offset;
+      AFTER_WLAST: return wlast_cycle.exists(r.after_tag) && drive_cycle >= wlast_cycle[r.after_tag] + r.after_offset;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic logic write_data_owed(int core);
+    return w_queue[core].size() != 0 && aw_cycle.exists(w_queue[core][0]);
+  endfunction
+
+  task automatic order_write(input int core, input int unsigned tag, input int ordered);
+    axi_request_t r;
+    logic [1:0] resp;
+    logic [263:0] content;
+    logic [23:0] key;
+    logic [255:0] block;
+    column_entry_t entry;
+    r = requests[tag];
+    resp = transfer_response(core, r);
+    order_cycle[tag] = ordered;
+    write_resp[tag] = resp;
+    if (resp != RESP_OKAY) return;
+    content = write_content(r);
+    key = device_key(core, r.addr);
+    block = reference_block(key);
+    for (int h = 0; h < 8; h++)
+      if (content[256 + h]) block[h*32 +: 32] = content[h*32 +: 32];
+    reference[key] = block;
+    unknown[key] = unknown_halves(key) & ~content[263:256];
+    if (flips.exists(key))
+      for (int h = 0; h < 8; h++)
+        if (content[256 + h]) flips[key][h*40 +: 40] = '0;
+    entry = '0;
+    entry.tag = tag;
+    entry.write = 1;
+    entry.key = key;
+    entry.bank = key[23:21];
+    entry.row = key[20:7];
+    entry.column = key[6:0];
+    entry.order_cycle = ordered;
+    entry.entry_cycle = ordered + 1;
+    entry.halves = content[263:256];
+    entry.block = block;
+    column_queue[core].push_back(entry);
+  endtask
+
+  task automatic accept_read(input int core, input int unsigned tag);
+    axi_request_t r;
+    read_expect_t e;
+    column_entry_t entry;
+    logic [23:0] key;
+    r = requests[tag];
+    ar_cycle[tag] = cycle;
+    reads_in_flight[core]++;
+    if (reads_in_flight[core] > OUTSTANDING)
+      fail($sformatf("core %0d has %0d reads in flight, OUTSTANDING is %0d", core, reads_in_flight[core], OUTSTANDING));
+    e = '0;
+    e.tag = tag;
+    e.id = r.id;
+    e.addr = r.addr;
+    e.len = r.len;
+    e.size = r.size;
+    e.burst = r.burst;
+    e.resp = transfer_response(core, r);
+    e.ar_cycle = cycle;
+    if (e.resp == RESP_OKAY) begin
+      key = device_key(core, r.addr);
+      e.block = reference_block(key);
+      e.skip = unknown_halves(key);
+      e.ecc_error = uncorrectable_words(key);
+      entry = '0;
+      entry.tag = tag;
+      entry.key = key;
+      entry.bank = key[23:21];
+      entry.row = key[20:7];
+      entry.column = key[6:0];
+      entry.order_cycle = cycle;
+      entry.entry_cycle = cycle + 2;
+      column_queue[core].push_back(entry);
+    end
+    r_queue[core].push_back(e);
+  endtask
+
+  task automatic check_read_beat(input int core);
+    read_expect_t e;
+    logic [31:0] address;
+    int word;
+    if (r_queue[core].size() == 0) begin
+      fail($sformatf("core %0d R beat with no read outstanding", core));
+      return;
+    end
+    e = r_queue[core][0];
+    address = beat_address(e.addr, e.len, e.size, e.burst, e.beat);
+    word = int'(address[4:3]);
+    if (rid[core] != e.id) fail($sformatf("core %0d RID %h, expected %h", core, rid[core], e.id));
+    if (rlast[core] != (e.beat == int'(e.len)))
+      fail($sformatf("core %0d RLAST %b on beat %0d of %0d", core, rlast[core], e.beat, int'(e.len) + 1));
+    if (e.resp != RESP_OKAY) begin
+      if (rresp[core] != e.resp) fail($sformatf("core %0d RRESP %0d, expected %0d for %h", core, rresp[core], e.resp, e.addr));
+      if (rdata[core] != 0) fail($sformatf("core %0d failed read returns data %h", core, rdata[core]));
+    end else if (e.skip[2*word +: 2] == 0) begin
+      if (e.ecc_error[word]) begin
+        if (rresp[core] != RESP_SLVERR) fail($sformatf("core %0d RRESP %0d on an uncorrectable word at %h", core, rresp[core], address));
+      end else begin
+        if (rresp[core] != RESP_OKAY) fail($sformatf("core %0d RRESP %0d at %h", core, rresp[core], address));
+        if (rdata[core] != e.block[word*64 +: 64])
+          fail($sformatf("core %0d read %h beat %0d data %h, expected %h", core, e.addr, e.beat, rdata[core], e.block[word*64 +: 64]));
+      end
+    end
+    e.beat++;
+    if (e.beat > int'(e.len)) begin
+      void'(r_queue[core].pop_front());
+      reads_in_flight[core]--;
+      open_requests[core]--;
+      r_cycle[e.tag] = cycle;
+    end else begin
+      r_queue[core][0] = e;
+    end
+  endtask
+
+  task automatic check_write_response(input int core);
+    int unsigned tag;
+    if (b_queue[core].size() == 0) begin
+      fail($sformatf("core %0d B with no write outstanding", core));
+      return;
+    end
+    tag = b_queue[core][0];
+    if (!order_cycle.exists(tag)) begin
+      fail($sformatf("core %0d B before the write's ordering cycle", core));
+      return;
+    end
+    if (cycle <= order_cycle[tag]) fail($sformatf("core %0d B in the write's ordering cycle", core));
+    if (bid[core] != requests[tag].id) fail($sformatf("core %0d BID %h, expected %h", core, bid[core], requests[tag].id));
+    if (bresp[core] != write_resp[tag])
+      fail($sformatf("core %0d BRESP %0d, expected %0d for %h", core, bresp[core], write_resp[tag], requests[tag].addr));
+    void'(b_queue[core].pop_front());
+    b_cycle[tag] = cycle;
+    open_requests[core]--;
+  endtask
+
+  task automatic sample_core(input int core);
+    logic aw_fire;
+    logic w_fire;
+    logic ar_fire;
+    logic r_fire;
+    logic b_fire;
+    int unsigned tag;
+    logic core_held;
+    aw_fire = awvalid[core] && awready[core];
+    w_fire = wvalid[core] && wready[core];
+    ar_fire = arvalid[core] && arready[core];
+    r_fire = rvalid[core] && rready[core];
+    b_fire = bvalid[core] && bready[core];
+    aw_fired[core] = aw_fire;
+    w_fired[core] = w_fire;
+    ar_fired[core] = ar_fire;
+    core_held = !rst_n && core_reset_cycles > RESET_GRACE;
+
+    if (checking) begin
+      if (core_held) begin
+        if (awready[core] || wready[core] || arready[core]) fail($sformatf("core %0d ready while rst_n is low", core));
+        if (bvalid[core] || rvalid[core]) fail($sformatf("core %0d response while rst_n is low", core));
+      end else if (rst_n && run_state == STOPPED) begin
+        if (awready[core] || arready[core]) fail($sformatf("core %0d accepts requests while stopped", core));
+        if (wready[core] && !write_data_owed(core)) fail($sformatf("core %0d WREADY while stopped", core));
+      end
+      if (!core_held && r_hold[core] && (!rvalid[core] || r_previous[core] != {rid[core], rdata[core], rresp[core], rlast[core]}))
+        fail($sformatf("core %0d R changed before RREADY", core));
+      if (!core_held && b_hold[core] && (!bvalid[core] || b_previous[core] != {bid[core], bresp[core]}))
+        fail($sformatf("core %0d B changed before BREADY", core));
+      if (bvalid[core] && b_queue[core].size() != 0 && !order_cycle.exists(b_queue[core][0]))
+        fail($sformatf("core %0d BVALID before the write's ordering cycle", core));
+    end
+    r_hold[core] = rvalid[core] && !rready[core] && rst_n;
+    b_hold[core] = bvalid[core] && !bready[core] && rst_n;
+    r_previous[core] = {rid[core], rdata[core], rresp[core], rlast[core]};
+    b_previous[core] = {bid[core], bresp[core]};
+
+    if (aw_fire) begin
+      if (aw_queue[core].size() == 0) fail($sformatf("core %0d AW handshake with nothing driven", core));
+      else begin
+        tag = aw_queue[core].pop_front();
+        aw_cycle[tag] = cycle;
+        b_queue[core].push_back(tag);
+      end
+    end
+    if (w_fire) begin
+      if (w_queue[core].size() == 0) fail($sformatf("core %0d W handshake with nothing driven", core));
+      else begin
+        tag = w_queue[core][0];
+        if (w_beat[core] == int'(requests[tag].len)) begin
+          wlast_cycle[tag] = cycle;
+          void'(w_queue[core].pop_front());
+          w_beat[core] = 0;
+        end else begin
+          w_beat[core]++;
+        end
+      end
+    end
+    while (order_queue[core].size() != 0 && aw_cycle.exists(order_queue[core][0])
+           && wlast_cycle.exists(order_queue[core][0])) begin
+      tag = order_queue[core].pop_front();
+      order_write(core, tag, (aw_cycle[tag] > wlast_cycle[tag]) ? aw_cycle[tag] : wlast_cycle[tag]);
+    end
+    if (ar_fire) begin
+      if (ar_queue[core].size() == 0) fail($sformatf("core %0d AR handshake with nothing driven", core));
+      else accept_read(core, ar_queue[core].pop_front());
+    end
+    if (r_fire) check_read_beat(core);
+    if (b_fire) check_write_response(core);
+  endtask
+
+  task automatic prepare_core(input int core);
+    axi_drive_t d;
+    axi_request_t r;
+    int upcoming;
+    d = drive[core];
+    upcoming = cycle + 1;
+
+    if (!(awvalid[core] && !aw_fired[core])) begin
+      d.awvalid = 0;
+      if (aw_queue[core].size() != 0 && $urandom_range(99) >= valid_gap_percent) begin
+        r = requests[aw_queue[core][0]];
+        if (eligible(r, upcoming)) begin
+          d.awvalid = 1;
+          d.awid = r.id;
+          d.awaddr = r.addr;
+          d.awlen = r.len;
+          d.awsize = r.size;
+          d.awburst = r.burst;
+        end
+      end
+    end
+
+    if (!(wvalid[core] && !w_fired[core])) begin
+      d.wvalid = 0;
+      if (w_queue[core].size() != 0 && $urandom_range(99) >= w_gap_percent) begin
+        r = requests[w_queue[core][0]];
+        if (w_beat[core] != 0 || upcoming >= r.w_start) begin
+          d.wvalid = 1;
+          d.wdata = r.data[w_beat[core] % 4];
+          d.wstrb = r.strb[w_beat[core] % 4];
+          d.wlast = w_beat[core] == int'(r.len);
+        end
+      end
+    end
+
+    if (!(arvalid[core] && !ar_fired[core])) begin
+      d.arvalid = 0;
+      if (ar_queue[core].size() != 0 && $urandom_range(99) >= valid_gap_percent) begin
+        r = requests[ar_queue[core][0]];
+        if (eligible(r, upcoming)) begin
+          d.arvalid = 1;
+          d.arid = r.id;
+          d.araddr = r.addr;
+          d.arlen = r.len;
+          d.arsize = r.size;
+          d.arburst = r.burst;
+        end
+      end
+    end
+
+    d.rready = $urandom_range(99) < rready_percent;
+    d.bready = $urandom_range(99) < bready_percent;
+    if (!rst_n) begin
+      d.awvalid = 0;
+      d.wvalid = 0;
+      d.arvalid = 0;
+    end
+    drive[core] = d;
+  endtask
+
+  always @(negedge clk) begin
+    for (int c = 0; c < CORES; c++) begin
+      awid[c] <= drive[c].awid;
+      awaddr[c] <= drive[c].awaddr;
+      awlen[c] <= drive[c].awlen;
+      awsize[c] <= drive[c].awsize;
+      awburst[c] <= drive[c].awburst;
+      awvalid[c] <= drive[c].awvalid;
+      wdata[c] <= drive[c].wdata;
+      wstrb[c] <= drive[c].wstrb;
+      wlast[c] <= drive[c].wlast;
+      wvalid[c] <= drive[c].wvalid;
+      bready[c] <= drive[c].bready;
+      arid[c] <= drive[c].arid;
+      araddr[c] <= drive[c].araddr;
+      arlen[c] <= drive[c].arlen;
+      arsize[c] <= drive[c].arsize;
+      arburst[c] <= drive[c].arburst;
+      arvalid[c] <= drive[c].arvalid;
+      rready[c] <= drive[c].rready;
+    end
+  end
+
+  // dfi commands against the core queues
+  function automatic logic direct_match(logic [3:0] command);
+    direct_t d;
+    if (direct_expect.size() == 0) return 0;
+    d = direct_expect[0];
+    if (d.command != command) return 0;
+    if ((command == CMD_MRS || command == CMD_PRE) && d.bank != dfi_bank) return 0;
+    if (command == CMD_MRS && d.address != dfi_address) return 0;
+    void'(direct_expect.pop_front());
+    return 1;
+  endfunction
+
+  function automatic int queue_position(int core, int entry_cycle);
+    int waiting;
+    waiting = 0;
+    for (int i = cas_history[core].size() - 1; i >= 0; i--) begin
+      if (cas_history[core][i] < entry_cycle) break;
+      waiting++;
+    end
+    return waiting;
+  endfunction
+
+  task automatic account_ecc(input int core, input column_entry_t entry);
+    logic [319:0] bits;
+    logic corrected;
+    logic uncorrected;
+    int count;
+    bits = flipped_bits(entry.key);
+    corrected = 0;
+    uncorrected = 0;
+    for (int h = 0; h < 8; h++) begin
+      count = $countones(bits[h*40 +: 32]);
+      if ($countones(bits[h*40 +: 39]) >= 2) uncorrected = 1;
+      else if (count == 1) corrected = 1;
+    end
+    if (corrected) begin
+      if (expect_corrected < 16'hFFFF) expect_corrected++;
+      expect_irq_status[1] = 1;
+    end
+    if (uncorrected) begin
+      if (expect_uncorrected < 16'hFFFF) expect_uncorrected++;
+      expect_irq_status[0] = 1;
+      expect_ecc_addr = {6'b0, 2'(core), entry.bank, entry.row, entry.column};
+      ecc_addr_known = 1;
+    end
+  endtask
+
+  task automatic column_command(input int core, input logic write);
+    column_entry_t entry;
+    write_word_t word;
+    int latency;
+    int position;
+    int unsigned bound;
+    entry = column_queue[core].pop_front();
+    if (entry.write != write || entry.bank != dfi_bank || entry.column != dfi_address[9:3])
+      fail($sformatf("core %0d %s bank %0d column %h, head is %s bank %0d column %h", core,
+                     write ? "WRITE" : "READ", dfi_bank, dfi_address[9:3],
+                     entry.write ? "write" : "read", entry.bank, entry.column));
+    if (!device_bank_open[dfi_bank] || device_bank_row[dfi_bank] != entry.row)
+      fail($sformatf("core %0d column command to bank %0d row %h, request row %h", core, dfi_bank,
+                     device_bank_row[dfi_bank], entry.row));
+    latency = cycle - entry.order_cycle;
+    position = queue_position(core, entry.entry_cycle);
+    latency_of[entry.tag] = latency;
+    cas_cycle[entry.tag] = cycle;
+    if (bound_check_on) begin
+      bound = latency_bound[(position > 63) ? 63 : position];
+      if (latency > int'(bound))
+        fail($sformatf("core %0d %s latency %0d cycles with %0d waiting ahead, bound %0d", core,
+                       write ? "write" : "read", latency, position, bound));
+    end
+    cas_history[core].push_back(cycle);
+    if (cas_history[core].size() > 64) void'(cas_history[core].pop_front());
+    if (!miss_seen[core]) expect_hits++;
+    miss_seen[core] = 0;
+    cas_count[core]++;
+    if (write) begin
+      for (int k = 0; k < 4; k++) begin
+        word.key = entry.key;
+        word.halves = entry.halves;
+        word.word = 2'(k);
+        for (int p = 0; p < 2; p++) begin
+          word.data[40*p +: 40] = secded_phase(entry.block[(2*k + p)*32 +: 32]);
+          word.mask[5*p +: 5] = entry.halves[2*k + p] ? 5'b00000 : 5'b11111;
+        end
+        wdata_queue.push_back(word);
+      end
+    end else begin
+      account_ecc(core, entry);
+    end
+    if (write ? measure_command == CMD_WRITE : measure_command == CMD_READ) begin
+      measure_seen++;
+      if (measure_seen > measure_skip && gap_count < measure_limit && last_measured != NEVER && !refresh_between) begin
+        gap_sum += cycle - last_measured;
+        gap_count++;
+      end
+      last_measured = cycle;
+      refresh_between = 0;
+    end
+  endtask
+
+  task automatic sample_dfi();
+    int owner;
+    logic active;
+    column_entry_t head;
+    write_word_t word;
+    logic [3:0] command;
+    command = device_command;
+    active = run_state == RUNNING || run_state == STOPPING;
+    if (checking && command != CMD_NONE && command != CMD_ILLEGAL) begin
+      owner = bank_owner(dfi_bank);
+      case (command)
+        CMD_ACT, CMD_READ, CMD_WRITE: begin
+          if (!active) fail($sformatf("command %0d to bank %0d while the controller is not running", command, dfi_bank));
+          else if (owner < 0) fail($sformatf("command %0d to bank %0d, which no enabled core owns", command, dfi_bank));
+          else if (column_queue[owner].size() == 0) fail($sformatf("command %0d to bank %0d with no request of core %0d", command, dfi_bank, owner));
+          else if (command == CMD_ACT) begin
+            head = column_queue[owner][0];
+            if (head.bank != dfi_bank || head.row != dfi_address)
+              fail($sformatf("ACT bank %0d row %h, core %0d head is bank %0d row %h", dfi_bank, dfi_address, owner, head.bank, head.row));
+            miss_seen[owner] = 1;
+            act_count[owner]++;
+          end else begin
+            column_command(owner, command == CMD_WRITE);
+          end
+        end
+        CMD_PRE: begin
+          if (run_state == STOPPED && direct_match(command)) ;
+          else if (!active) fail($sformatf("PRE of bank %0d while the controller is not running", dfi_bank));
+          else if (owner < 0) fail($sformatf("PRE of bank %0d, which no enabled core owns", dfi_bank));
+          else if (column_queue[owner].size() == 0) fail($sformatf("PRE of bank %0d with no request of core %0d", dfi_bank, owner));
+          else begin
+            head = column_queue[owner][0];
+            if (head.bank != dfi_bank || !device_bank_open[dfi_bank] || device_bank_row[dfi_bank] == head.row)
+              fail($sformatf("PRE of bank %0d does not serve core %0d head (bank %0d row %h)", dfi_bank, owner, head.bank, head.row));
+            miss_seen[owner] = 1;
+            pre_count[owner]++;
+          end
+        end
+        CMD_PREA: begin
+          if (run_state == STARTING) run_state = RUNNING;
+          else if (active) refresh_between = 1;
+          else if (!direct_match(command)) fail("PREA while stopped with no direct command");
+        end
+        CMD_REF: begin
+          if (active) refresh_between = 1;
+          else if (!direct_match(command)) fail("REF while stopped with no direct command");
+        end
+        default: begin
+          if (!direct_match(command)) fail($sformatf("command %0d bank %0d address %h with no direct command", command, dfi_bank, dfi_address));
+        end
+      endcase
+    end
+
+    if (checking && dfi_wrdata_en && rst_n) begin
+      if (wdata_queue.size() == 0) fail("write data with no WRITE outstanding");
+      else begin
+        word = wdata_queue.pop_front();
+        if (dfi_wrdata_mask != word.mask)
+          fail($sformatf("write data mask %b, expected %b (block %h word %0d)", dfi_wrdata_mask, word.mask, word.key, word.word));
+        for (int p = 0; p < 2; p++)
+          if (!word.mask[5*p] && dfi_wrdata[40*p +: 40] != word.data[40*p +: 40])
+            fail($sformatf("write data phase %0d %h, expected %h (block %h word %0d)", p, dfi_wrdata[40*p +: 40],
+                           word.data[40*p +: 40], word.key, word.word));
+      end
+    end
+  endtask
+
+  // a core reset drops everything in flight, so the blocks it may have half written become unknown
+  task automatic flush_core_domain();
+    for (int c = 0; c < CORES; c++) begin
+      foreach (column_queue[c][i])
+        if (column_queue[c][i].write) unknown[column_queue[c][i].key] = unknown_halves(column_queue[c][i].key) | column_queue[c][i].halves;
+      aw_queue[c].delete();
+      w_queue[c].delete();
+      ar_queue[c].delete();
+      order_queue[c].delete();
+      b_queue[c].delete();
+      r_queue[c].delete();
+      column_queue[c].delete();
+      cas_history[c].delete();
+      open_requests[c] = 0;
+      reads_in_flight[c] = 0;
+      w_beat[c] = 0;
+      r_hold[c] = 0;
+      b_hold[c] = 0;
+      miss_seen[c] = 1;
+    end
+    foreach (wdata_queue[i]) unknown[wdata_queue[i].key] = unknown_halves(wdata_queue[i].key) | wdata_queue[i].halves;
+    wdata_queue.delete();
+    run_state = STOPPED;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) core_reset_cycles++;
+    else core_reset_cycles = 0;
+    if (core_reset_cycles == RESET_GRACE + 1) flush_core_domain();
+    if (odt_settle > 0) odt_settle--;
+    if (!rst_n) odt_settle = 16;
+    if (run_state != RUNNING) running_since = NEVER;
+    else if (running_since == NEVER) running_since = cycle;
+
+    take_submissions();
+    for (int c = 0; c < CORES; c++) sample_core(c);
+    sample_dfi();
+    for (int c = 0; c < CORES; c++) prepare_core(c);
+
+    if (checking && scan_out != 0) fail("scan_out not low");
+    if (idle_deadline != NEVER && cycle > idle_deadline) begin
+      for (int c = 0; c < CORES; c++)
+        $display("core %0d: open %0d, AW %0d, W %0d, AR %0d, B %0d, R %0d, column %0d", c, open_requests[c],
+                 aw_queue[c].size(), w_queue[c].size(), ar_queue[c].size(), b_queue[c].size(),
+                 r_queue[c].size(), column_queue[c].size());
+      fail("watchdog: traffic did not drain");
+      finish_bench();
+    end
+    if (cycle > CYCLE_LIMIT) begin
+      fail("watchdog: cycle limit reached");
+      finish_bench();
+    end
+    if (errors + device_errors > ERROR_LIMIT) begin
+      $display("stopping after %0d errors", errors + device_errors);
+      finish_bench();
+    end
+  end
+
+  // outputs change only in the timestep of their own clock edge
+  for (genvar c = 0; c < CORES; c++) begin : core_outputs
+    wire [85:0] value = {awready[c], wready[c], bid[c], bresp[c], bvalid[c], arready[c], rid[c], rdata[c],
+                         rresp[c], rlast[c], rvalid[c]};
+    always @(value)
+      if (checking && $realtime != clk_edge_time) fail($sformatf("core %0d AXI output changed between clk edges", c));
+  end
+
+  wire [115:0] dfi_outputs = {dfi_address, dfi_bank, dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_cs_n, dfi_cke, dfi_odt,
+                              dfi_wrdata_en, dfi_wrdata, dfi_wrdata_mask, dfi_rddata_en, dfi_init_start};
+  always @(dfi_outputs)
+    if (checking && $realtime != clk_edge_time) fail("DFI output changed between clk edges");
+
+  wire [41:0] lite_outputs = {axil_awready, axil_wready, axil_bresp, axil_bvalid, axil_arready, axil_rdata,
+                              axil_rresp, axil_rvalid, irq};
+  always @(lite_outputs)
+    if (checking && $realtime != reg_edge_time) fail("AXI4-Lite output changed between reg_clk edges");
+
+  // register model
+  function automatic logic [31:0] writable_bits(logic [11:0] address);
+    case (address)
+      REG_CTRL: return 32'h0000000F;
+      REG_TIMING0: return 32'h3FFFFFFF;
+      REG_TIMING1: return 32'h1FFFFFFF;
+      REG_TIMING2: return 32'h000FFFFF;
+      REG_BANK_MAP: return 32'hBFBFBFBF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic reset_register_model();
+    for (int i = 0; i < 16; i++) reg_model[i] = '0;
+    reg_model[REG_ID >> 2] = ID_VALUE;
+    reg_model[REG_TIMING0 >> 2] = TIMING0_DEFAULT;
+    reg_model[REG_TIMING1 >> 2] = TIMING1_DEFAULT;
+    reg_model[REG_TIMING2 >> 2] = TIMING2_DEFAULT;
+    reg_model[REG_BANK_MAP >> 2] = BANK_MAP_DEFAULT;
+    expect_corrected = 0;
+    expect_uncorrected = 0;
+    expect_irq_status = 0;
+    expect_hits = 0;
+    ecc_addr_known = 0;
+    // the running controller keeps the ODT of its shadow copy
+    if (run_state == STOPPED) begin
+      if (odt_expected) odt_settle = 16;
+      odt_expected = 0;
+      odt_known = 1;
+    end else if (run_state == STARTING) begin
+      odt_known = 0;
+    end
+  endtask
+
+  task automatic finish_register_op();
+    logic [31:0] lanes;
+    logic [31:0] mask;
+    lanes = {{8{lite_op.strobes[3]}}, {8{lite_op.strobes[2]}}, {8{lite_op.strobes[1]}}, {8{lite_op.strobes[0]}}};
+    if (lite_op.checked && lite_resp != lite_op.expected)
+      fail($sformatf("register %s %h response %0d, expected %0d", lite_op.write ? "write" : "read",
+                     lite_op.address, lite_resp, lite_op.expected));
+    if (lite_op.compare && lite_resp == RESP_OKAY) begin
+      mask = (lite_op.address == REG_ID) ? 32'hFFFFFFFF : writable_bits(lite_op.address);
+      if ((lite_rdata & mask) != (reg_model[lite_op.address >> 2] & mask))
+        fail($sformatf("register %h reads %h, expected %h", lite_op.address, lite_rdata & mask,
+                       reg_model[lite_op.address >> 2] & mask));
+    end
+    if (lite_op.direct && lite_resp == RESP_OKAY && direct_expect.size() != 0) begin
+      fail("DCMD answered before its command was issued");
+      direct_expect.delete();
+    end
+    if (!lite_op.write || lite_resp != RESP_OKAY) return;
+    reg_model[lite_op.address >> 2] = (reg_model[lite_op.address >> 2] & ~(lanes & writable_bits(lite_op.address)))
+                                      | (lite_op.data & lanes & writable_bits(lite_op.address));
+    case (lite_op.address)
+      REG_CTRL: begin
+        if (run_state == STOPPED || run_state == STARTING) begin
+          if (odt_expected != reg_model[REG_CTRL >> 2][2]) odt_settle = 16;
+          odt_expected = reg_model[REG_CTRL >> 2][2];
+          odt_known = 1;
+        end
+      end
+      REG_ECC_COUNT: begin
+        expect_corrected = 0;
+        expect_uncorrected = 0;
+      end
+      REG_IRQ_STATUS: expect_irq_status = expect_irq_status & ~(lite_op.data[1:0] & {2{lite_op.strobes[0]}});
+      REG_HIT_COUNT: expect_hits = 0;
+      default: ;
+    endcase
+  endtask
+
+  // axi4-lite master on reg_clk
+  always @(posedge reg_clk) begin
+    logic aw_fire;
+    logic w_fire;
+    logic ar_fire;
+    logic b_fire;
+    logic r_fire;
+    aw_fire = axil_awvalid && axil_awready;
+    w_fire = axil_wvalid && axil_wready;
+    ar_fire = axil_arvalid && axil_arready;
+    b_fire = axil_bvalid && axil_bready;
+    r_fire = axil_rvalid && axil_rready;
+    if (!reg_rst_n) reg_reset_cycles++;
+    else reg_reset_cycles = 0;
+
+    if (checking) begin
+      if (!reg_rst_n && reg_reset_cycles > RESET_GRACE / 2) begin
+        if (axil_awready || axil_wready || axil_arready) fail("AXI4-Lite ready while reg_rst_n is low");
+        if (axil_bvalid || axil_rvalid) fail("AXI4-Lite response while reg_rst_n is low");
+      end
+      if (axil_bvalid && !(lite_state == LITE_RESPONSE && lite_op.write)) fail("AXI4-Lite B with no write outstanding");
+      if (axil_rvalid && !(lite_state == LITE_RESPONSE && !lite_op.write)) fail("AXI4-Lite R with no read outstanding");
+    end
+
+    if (lite_state == LITE_IDLE) lite_waited = 0;
+    else lite_waited++;
+    if (lite_waited > LITE_TIMEOUT) begin
+      fail($sformatf("AXI4-Lite %s of %h timed out", lite_op.write ? "write" : "read", lite_op.address));
+      finish_bench();
+    end
+
+    if (!reg_rst_n) begin
+      if (lite_state != LITE_IDLE) begin
+        lite_aborted = 1;
+        lite_state = LITE_IDLE;
+        lite_finished++;
+      end
+      lite_next_awvalid = 0;
+      lite_next_wvalid = 0;
+      lite_next_arvalid = 0;
+      lite_next_bready = 0;
+      lite_next_rready = 0;
+    end else begin
+      case (lite_state)
+        LITE_IDLE: begin
+          if (lite_ops.size() != 0) begin
+            lite_op = lite_ops.pop_front();
+            lite_state = LITE_ADDRESS;
+            lite_aborted = 0;
+            lite_aw_done = 0;
+            lite_w_done = 0;
+            if (lite_op.write) begin
+              if (lite_op.address == REG_CTRL && lite_op.strobes[0] && lite_op.data[1]) cke_allowed = 1;
+              lite_next_awaddr = lite_op.address;
+              lite_next_awvalid = 1;
+              lite_next_wdata = lite_op.data;
+              lite_next_wstrb = lite_op.strobes;
+              lite_next_wvalid = 1;
+            end else begin
+              lite_next_araddr = lite_op.address;
+              lite_next_arvalid = 1;
+            end
+          end
+        end
+        LITE_ADDRESS: begin
+          if (lite_op.write) begin
+            if (aw_fire) begin
+              lite_aw_done = 1;
+              lite_next_awvalid = 0;
+            end
+            if (w_fire) begin
+              lite_w_done = 1;
+              lite_next_wvalid = 0;
+            end
+            if (lite_aw_done && lite_w_done) begin
+              lite_state = LITE_RESPONSE;
+              lite_next_bready = 1;
+            end
+          end else if (ar_fire) begin
+            lite_next_arvalid = 0;
+            lite_state = LITE_RESPONSE;
+            lite_next_rready = 1;
+          end
+        end
+        LITE_RESPONSE: begin
+          if (lite_op.write ? b_fire : r_fire) begin
+            lite_resp = lite_op.write ? axil_bresp : axil_rresp;
+            lite_rdata = axil_rdata;
+            lite_next_bready = 0;
+            lite_next_rready = 0;
+            lite_state = LITE_IDLE;
+            finish_register_op();
+            lite_finished++;
+          end
+        end
+        default: lite_state = LITE_IDLE;
+      endcase
+    end
+  end
+
+  always @(negedge clk) begin
+    if (reg_clk) begin
+      axil_awaddr <= lite_next_awaddr;
+      axil_awvalid <= lite_next_awvalid;
+      axil_wdata <= lite_next_wdata;
+      axil_wstrb <= lite_next_wstrb;
+      axil_wvalid <= lite_next_wvalid;
+      axil_bready <= lite_next_bready;
+      axil_araddr <= lite_next_araddr;
+      axil_arvalid <= lite_next_arvalid;
+      axil_rready <= lite_next_rready;
+    end
+  end
+
+  task automatic tick(input int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // register accesses queue up for the master and are checked when they finish
+  task automatic reg_launch(input logic write, input logic [11:0] address, input logic [31:0] data = '0,
+                            input logic [3:0] strobes = 4'hF, input logic [1:0] expected = RESP_OKAY,
+                            input logic checked = 0, input logic compare = 0, input logic direct = 0);
+    lite_ops.push_back({write, address, data, strobes, expected, checked, compare, direct});
+    lite_issued++;
+  endtask
+
+  task automatic reg_collect(output logic [1:0] resp, output logic [31:0] value, output logic aborted);
+    while (lite_finished < lite_issued) tick();
+    resp = lite_resp;
+    value = lite_rdata;
+    aborted = lite_aborted;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes = 4'hF,
+                           input logic [1:0] expected = RESP_OKAY);
+    reg_launch(1, address, data, strobes, expected, 1);
+    while (lite_finished < lite_issued) tick();
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value,
+                          input logic [1:0] expected = RESP_OKAY);
+    reg_launch(0, address, '0, 4'hF, expected, 1);
+    while (lite_finished < lite_issued) tick();
+    value = lite_rdata;
+  endtask
+
+  task automatic check_register(input logic [11:0] address);
+    reg_launch(0, address, '0, 4'hF, RESP_OKAY, 1, 1);
+    while (lite_finished < lite_issued) tick();
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    tick(24);
+    reg_read(REG_ECC_COUNT, value);
+    if (value != {16'(expect_uncorrected), 16'(expect_corrected)})
+      fail($sformatf("ECC_COUNT %h, expected %h", value, {16'(expect_uncorrected), 16'(expect_corrected)}));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[1:0] != expect_irq_status) fail($sformatf("IRQ_STATUS %b, expected %b", value[1:0], expect_irq_status));
+    if (ecc_addr_known) begin
+      reg_read(REG_ECC_ADDR, value);
+      if (value[25:0] != expect_ecc_addr[25:0]) fail($sformatf("ECC_ADDR %h, expected %h", value[25:0], expect_ecc_addr[25:0]));
+    end
+    if (irq != (reg_model[REG_CTRL >> 2][3] && expect_irq_status != 0))
+      fail($sformatf("irq %b with IRQ_EN %b and IRQ_STATUS %b", irq, reg_model[REG_CTRL >> 2][3], expect_irq_status));
+  endtask
+
+  task automatic check_hits();
+    logic [31:0] value;
+    tick(24);
+    reg_read(REG_HIT_COUNT, value);
+    if (value != 32'(expect_hits)) fail($sformatf("HIT_COUNT %0d, expected %0d", value, expect_hits));
+  endtask
+
+  task automatic wait_status(input int field, input logic level, input int limit = 200);
+    logic [31:0] value;
+    for (int i = 0; i < limit; i++) begin
+      reg_read(REG_STATUS, value);
+      if (value[field] == level) return;
+    end
+    fail($sformatf("STATUS bit %0d did not become %b", field, level));
+  endtask
+
+  // direct commands and operating state
+  task automatic direct(input int op, input int bank = 0, input int address = 0, input logic [1:0] expected = RESP_OKAY);
+    direct_t d;
+    if (expected == RESP_OKAY) begin
+      d.command = (op == 0) ? CMD_NOP : (op == 1) ? CMD_PREA : (op == 2) ? CMD_REF : (op == 3) ? CMD_MRS : CMD_PRE;
+      d.bank = bank[2:0];
+      d.address = address[13:0];
+      direct_expect.push_back(d);
+    end
+    reg_launch(1, REG_DCMD, {12'b0, address[13:0], bank[2:0], op[2:0]}, 4'hF, expected, 1, 0, 1);
+    while (lite_finished < lite_issued) tick();
+  endtask
+
+  task automatic initialize(input logic start = 1);
+    reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT);
+    wait_status(2, 1);
+    direct(0);
+    direct(1);
+    direct(3, 2, 0);
+    direct(3, 3, 0);
+    direct(3, 1, 14'h0004);
+    direct(3, 0, 14'h0732);
+    direct(1);
+    direct(2);
+    direct(2);
+    direct(3, 0, 14'h0632);
+    if (start) start_controller();
+  endtask
+
+  task automatic start_controller(input logic [31:0] extra = CTRL_IRQ_EN);
+    shadow_timing = timing_of(reg_model[REG_TIMING0 >> 2], reg_model[REG_TIMING1 >> 2], reg_model[REG_TIMING2 >> 2]);
+    shadow_map = reg_model[REG_BANK_MAP >> 2];
+    bound_check_on = reg_model[REG_TIMING0 >> 2] == TIMING0_DEFAULT && reg_model[REG_TIMING1 >> 2] == TIMING1_DEFAULT
+                     && reg_model[REG_TIMING2 >> 2] == TIMING2_DEFAULT;
+    run_state = STARTING;
+    reg_write(REG_CTRL, CTRL_RUN | CTRL_CKE | CTRL_ODT | extra);
+    wait_status(0, 1);
+    if (run_state != RUNNING) fail("controller running without a PREA at start");
+    run_state = RUNNING;
+  endtask
+
+  task automatic stop_controller();
+    run_state = STOPPING;
+    reg_write(REG_CTRL, reg_model[REG_CTRL >> 2] & ~CTRL_RUN);
+    wait_status(0, 0);
+    for (int c = 0; c < CORES; c++)
+      if (r_queue[c].size() != 0 || b_queue[c].size() != 0 || column_queue[c].size() != 0)
+        fail($sformatf("STATUS.RUNNING fell with core %0d requests outstanding", c));
+    run_state = STOPPED;
+  endtask
+
+  // traffic helpers
+  task automatic take_submissions();
+    axi_request_t r;
+    while (traffic::pending.size() != 0) begin
+      r = traffic::pending.pop_front();
+      requests[r.tag] = r;
+      open_requests[r.core]++;
+      if (r.write) begin
+        aw_queue[r.core].push_back(r.tag);
+        w_queue[r.core].push_back(r.tag);
+        order_queue[r.core].push_back(r.tag);
+      end else begin
+        ar_queue[r.core].push_back(r.tag);
+      end
+    end
+  endtask
+
+  task automatic write_block(input int core, input logic [31:0] addr, input int start = 0);
+    void'(traffic::add(core, 1, addr, 3, 3, BURST_INCR, start));
+  endtask
+
+  task automatic read_block(input int core, input logic [31:0] addr, input int start = 0);
+    void'(traffic::add(core, 0, addr, 3, 3, BURST_INCR, start));
+  endtask
+
+  function automatic logic traffic_idle();
+    if (traffic::pending.size() != 0) return 0;
+    for (int c = 0; c < CORES; c++)
+      if (open_requests[c] != 0 || column_queue[c].size() != 0) return 0;
+    return wdata_queue.size() == 0;
+  endfunction
+
+  task automatic wait_idle(input int limit = 20000);
+    idle_deadline = cycle + limit;
+    while (!traffic_idle()) tick();
+    idle_deadline = NEVER;
+    tick(8);
+  endtask
+
+  function automatic int last_refresh();
+    return (u_device.last_ref > running_since) ? u_device.last_ref : running_since;
+  endfunction
+
+  // keep a measurement clear of the next refresh
+  task automatic avoid_refresh(input int room = 300);
+    int count;
+    if (cycle - last_refresh() > int'(shadow_timing.refi) - room) begin
+      count = refresh_count;
+      while (refresh_count == count) tick();
+      tick(40);
+    end
+  endtask
+
+  task automatic random_traffic(input int per_core, input int rows = 3, input int columns = 8,
+                                input int error_percent = 5);
+    int start [CORES];
+    int count;
+    for (int c = 0; c < CORES; c++) start[c] = cycle + 2;
+    count = per_core * CORES;
+    for (int i = 0; i < count; i++)
+      start[i % CORES] = traffic::add_random(i % CORES, start[i % CORES], rows, columns, error_percent);
+  endtask
+
+  task automatic read_back(input int core, input int rows = 3, input int columns = 8);
+    int count;
+    count = 2 * rows * columns;
+    for (int i = 0; i < count; i++) read_block(core, address_of(i / (rows * columns), 1 + (i / columns) % rows, i % columns));
+  endtask
+
+  // resets at their minimum length, from a random point within a cycle
+  task automatic random_phase();
+    int percent;
+    percent = $urandom_range(95, 5);
+    if (percent == 50) percent = 49;
+    #(period_ns * percent / 100.0);
+  endtask
+
+  task automatic pulse_resets(input logic core, input logic registers);
+    random_phase();
+    if (core) rst_n = 0;
+    if (registers) begin
+      reg_rst_n = 0;
+      reset_register_model();
+    end
+    if (core && registers) cke_allowed = 0;
+    #(CORE_RESET_CYCLES * period_ns);
+    rst_n = 1;
+    reg_rst_n = 1;
+    tick();
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int count;
+    initialize();
+    measure_command = CMD_WRITE;
+    measure_skip = 64;
+    measure_limit = 1200;
+    count = 400 * CORES;
+    for (int i = 0; i < count; i++) write_block(i % CORES, address_of(0, 16 + i % CORES, (i / CORES) % 128));
+    wait_idle(40000);
+    if (gap_count < measure_limit) fail($sformatf("only %0d bursts measured", gap_count));
+    else $display("FIGURE cycles_per_burst %0.3f", real'(gap_sum) / real'(gap_count));
+    measure_command = CMD_NONE;
+    count = 8 * CORES;
+    for (int i = 0; i < count; i++) read_block(i % CORES, address_of(0, 16 + i % CORES, 127 - 9 * (i / CORES)));
+  endtask
+
+  task automatic run_read_stream();
+    int count;
+    initialize();
+    count = 16 * CORES;
+    for (int i = 0; i < count; i++) write_block(i % CORES, address_of(1, 20 + i % CORES, 8 * (i / CORES)));
+    wait_idle();
+    measure_command = CMD_READ;
+    measure_skip = 64;
+    measure_limit = 1200;
+    count = 400 * CORES;
+    for (int i = 0; i < count; i++) read_block(i % CORES, address_of(1, 20 + i % CORES, 8 * ((i / CORES) % 16)));
+    wait_idle(40000);
+    if (gap_count < measure_limit) fail($sformatf("only %0d bursts measured", gap_count));
+    else $display("FIGURE read_cycles_per_burst %0.3f", real'(gap_sum) / real'(gap_count));
+    measure_command = CMD_NONE;
+  endtask
+
+  task automatic check_spacing(input int unsigned tags [$], input int refreshes, input string name);
+    int times [$];
+    foreach (tags[i]) times.push_back(cas_cycle.exists(tags[i]) ? cas_cycle[tags[i]] : NEVER);
+    times.sort();
+    if (refresh_count != refreshes) return;
+    for (int i = 1; i < times.size(); i++)
+      if (times[i] - times[i - 1] != 4)
+        fail($sformatf("%s column commands at %0d and %0d, not 4 cycles apart", name, times[i - 1], times[i]));
+  endtask
+
+  task automatic run_latency();
+    int unsigned tags [$];
+    int unsigned tag;
+    int worst;
+    int earlier;
+    int counts [3];
+    int start;
+    int core;
+    initialize();
+    for (core = 0; core < CORES; core++) write_block(core, address_of(0, 2, core));
+    wait_idle();
+    for (core = 0; core < CORES; core++) read_block(core, address_of(0, 2, core));
+    wait_idle();
+
+    // uncontended row hits
+    worst = 0;
+    avoid_refresh();
+    for (core = 0; core < CORES; core++) begin
+      earlier = act_count[core];
+      tag = traffic::add(core, 0, address_of(0, 2, core));
+      wait_idle();
+      if (act_count[core] != earlier) fail($sformatf("core %0d row-hit read needed an ACT", core));
+      if (latency_of[tag] > worst) worst = latency_of[tag];
+    end
+    $display("FIGURE hit_read_latency_cycles %0d", worst);
+
+    // one row miss is one PRE, one ACT and one column command
+    avoid_refresh();
+    for (core = 0; core < CORES; core++) begin
+      counts = '{pre_count[core], act_count[core], cas_count[core]};
+      earlier = refresh_count;
+      read_block(core, address_of(0, 7, core));
+      wait_idle();
+      if (refresh_count == earlier && (pre_count[core] != counts[0] + 1 || act_count[core] != counts[1] + 1
+                                      || cas_count[core] != counts[2] + 1))
+        fail($sformatf("core %0d row miss took %0d PRE, %0d ACT, %0d column commands", core, pre_count[core] - counts[0],
+                       act_count[core] - counts[1], cas_count[core] - counts[2]));
+    end
+
+    // column commands of four cores back to back
+    for (int pass = 0; pass < 3; pass++) begin
+      avoid_refresh();
+      earlier = refresh_count;
+      start = cycle + 4;
+      tags.delete();
+      for (core = 0; core < CORES; core++)
+        tags.push_back(traffic::add(core, pass == 1 || (pass == 2 && core % 2 == 1), address_of(0, 7, core), 3, 3,
+                                    BURST_INCR, start));
+      wait_idle();
+      if (pass < 2) check_spacing(tags, earlier, pass == 0 ? "READ" : "WRITE");
+    end
+
+    // activates of every bank close together
+    for (int pass = 0; pass < 2; pass++) begin
+      start = cycle + 4;
+      for (int i = 0; i < 2 * CORES; i++)
+        void'(traffic::add(i / 2, pass == 1, address_of(i % 2, 9 + pass, i / 2), 3, 3, BURST_INCR, start));
+      wait_idle();
+    end
+  endtask
+
+  task automatic run_ordering();
+    int unsigned write;
+    int unsigned read;
+    logic [31:0] block;
+    int start;
+    int shift;
+    int beats;
+    int row;
+    initialize();
+    block = address_of(0, 4, 10);
+    write_block(0, block);
+    wait_idle();
+
+    // same-cycle AR and AW with the W beats 200 cycles late
+    start = cycle + 4;
+    write = traffic::add(0, 1, block, 3, 3, BURST_INCR, start, start + 200);
+    read = traffic::add(0, 0, block, 3, 3, BURST_INCR, start);
+    while (!r_cycle.exists(read) && cycle < start + 190) tick();
+    if (!r_cycle.exists(read)) fail("read waited for the W beats of an earlier write");
+    else if (ar_cycle[read] != aw_cycle[write]) note("AR and AW were not accepted in one cycle");
+    wait_idle();
+
+    // AR one cycle after AW, W late
+    start = cycle + 4;
+    write = traffic::add(0, 1, block, 3, 3, BURST_INCR, start, start + 20);
+    read = traffic::add(0, 0, block, 3, 3, BURST_INCR, 0, -1, 32'hFFFFFFFF, 0, write, AFTER_AW, 1);
+    wait_idle();
+    if (ar_cycle[read] != aw_cycle[write] + 1) note("AR was not accepted one cycle after AW");
+
+    // AR after B
+    write = traffic::add(0, 1, block);
+    read = traffic::add(0, 0, block, 3, 3, BURST_INCR, 0, -1, 32'hFFFFFFFF, 0, write, AFTER_B, 1);
+    wait_idle();
+
+    // AR around the last W handshake
+    for (int i = 0; i < 6; i++) begin
+      beats = (i < 3) ? 1 : 4;
+      shift = i % 3 - 1;
+      start = cycle + 4;
+      write = traffic::add(0, 1, block, beats - 1, 3, BURST_INCR, start, start + 6);
+      read = traffic::add(0, 0, block, 3, 3, BURST_INCR, start + 6 + beats - 1 + shift);
+      wait_idle();
+      if (ar_cycle[read] - wlast_cycle[write] != shift)
+        note($sformatf("AR landed %0d cycles from the last W, not %0d", ar_cycle[read] - wlast_cycle[write], shift));
+    end
+
+    // four queued writes behind row misses, then a one-beat write right behind them
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass == 2)
+        for (int i = 0; i < 36; i++) read_block(1 + i % 3, address_of(i % 2, 3 + i % 3, i / 3));
+      start = cycle + 4;
+      for (int i = 0; i < 4; i++) write_block(0, address_of(1, 30 + 4 * pass + i, 5), start);
+      row = 30 + 4 * pass + 3 * (pass % 2);
+      void'(traffic::add(0, 1, address_of(1, row, 6 - pass % 2, 8), 0, 3, BURST_INCR, start));
+      wait_idle();
+      for (int i = 0; i < 4; i++) read_block(0, address_of(1, 30 + 4 * pass + i, 5));
+      read_block(0, address_of(1, row, 6 - pass % 2));
+      wait_idle();
+    end
+  endtask
+
+  task automatic run_narrow();
+    logic [31:0] block;
+    int size;
+    int len;
+    int offset;
+    initialize();
+    for (int i = 0; i < 4 * CORES; i++) write_block(i % CORES, address_of(0, 6, i / CORES));
+    wait_idle();
+
+    // every read form on one block, legal or not
+    block = address_of(0, 6, 0);
+    for (int i = 0; i < 160; i++) begin
+      size = i / 40;
+      len = (i / 10) % 4;
+      if (i % 10 < 6) begin
+        offset = narrow_offsets[i % 10];
+        void'(traffic::add(i % CORES, 0, block + offset, len, size));
+      end else begin
+        offset = (8 * (i % 10 - 6)) & ~((1 << size) - 1);
+        void'(traffic::add(size, 0, block + offset, len, size, BURST_WRAP));
+      end
+    end
+    wait_idle();
+
+    // 32-bit writes and half strobes
+    block = address_of(0, 6, 1);
+    for (int i = 0; i < 24; i++)
+      void'(traffic::add(0, 1, block + (narrow_offsets[i % 6] & ~3), i / 6, 2, BURST_INCR, 0, -1, 32'hFFFFFFFF, 1));
+    void'(traffic::add(0, 1, block + 8, 3, 2, BURST_WRAP, 0, -1, 32'hFFFFFFFF, 1));
+    void'(traffic::add(0, 1, block + 4, 1, 2, BURST_WRAP, 0, -1, 32'hFFFFFFFF, 1));
+    block = address_of(0, 6, 2);
+    void'(traffic::add(1, 1, block, 3, 3, BURST_INCR, 0, -1, 32'h00F00FFF));
+    void'(traffic::add(1, 1, block + 16, 0, 3, BURST_INCR, 0, -1, 32'h000000F0));
+    void'(traffic::add(1, 1, block + 8, 0, 3, BURST_INCR, 0, -1, 32'h00000000));
+
+    // partly strobed halves change nothing
+    block = address_of(0, 6, 3);
+    foreach (partial_strobes[k])
+      void'(traffic::add(2, 1, block, 3, 3, BURST_INCR, 0, -1, ~(32'hFF << (8 * k)) | (32'(partial_strobes[k]) << (8 * k))));
+
+    // forms that must fail
+    void'(traffic::add(3, 1, block, 1, 1));
+    void'(traffic::add(3, 1, block, 0, 0));
+    void'(traffic::add(3, 1, block, 4));
+    void'(traffic::add(3, 1, block, 15));
+    void'(traffic::add(3, 1, block, 3, 3, BURST_FIXED));
+    void'(traffic::add(3, 1, block, 3, 3, 2'd3));
+    void'(traffic::add(3, 1, block, 2, 3, BURST_WRAP));
+    void'(traffic::add(3, 1, block + 8, 3, 3, BURST_WRAP));
+    void'(traffic::add(3, 1, block + 16, 3));
+    void'(traffic::add(3, 0, block, 0, 4));
+    void'(traffic::add(3, 0, block, 7));
+    void'(traffic::add(3, 0, block, 1, 3, BURST_FIXED));
+    void'(traffic::add(3, 0, block + 24, 1));
+    for (int bit_index = 27; bit_index < 32; bit_index++)
+      void'(traffic::add(bit_index % CORES, bit_index % 2 == 1, block | (32'h1 << bit_index)));
+    wait_idle();
+
+    for (int i = 0; i < 4 * CORES; i++) read_block(i % CORES, address_of(0, 6, i / CORES));
+    wait_idle();
+  endtask
+
+  task automatic inject(input int core, input logic [31:0] addr, input int phase, input logic [39:0] bits);
+    logic [23:0] key;
+    logic [319:0] current;
+    key = device_key(core, addr);
+    u_device.flip_bits(key, phase, bits);
+    current = flipped_bits(key);
+    current[phase*40 +: 40] = current[phase*40 +: 40] ^ bits;
+    flips[key] = current;
+  endtask
+
+  task automatic run_ecc();
+    logic [31:0] block [6];
+    initialize();
+    reg_write(REG_ECC_COUNT, 0);
+    reg_write(REG_IRQ_STATUS, 3);
+    for (int i = 0; i < 6; i++) begin
+      block[i] = address_of(i % 2, 3, i);
+      write_block(i % CORES, block[i]);
+    end
+    wait_idle();
+    check_counters();
+
+    // one data bit
+    inject(0, block[0], 3, 40'h20);
+    read_block(0, block[0]);
+    wait_idle();
+    check_counters();
+    reg_write(REG_IRQ_STATUS, 2);
+    check_counters();
+
+    // one bit in several halves of one burst
+    inject(1, block[1], 0, 40'h1);
+    inject(1, block[1], 1, 40'h80000000);
+    inject(1, block[1], 6, 40'h20000);
+    read_block(1, block[1]);
+    wait_idle();
+    check_counters();
+
+    // a check bit is corrected without a data error
+    inject(2, block[2], 2, 40'h400000000);
+    read_block(2, block[2]);
+    wait_idle();
+    reg_write(REG_ECC_COUNT, 0);
+    reg_write(REG_IRQ_STATUS, 3);
+    check_counters();
+
+    // two bits in one half
+    inject(3, block[3], 4, 40'h204);
+    read_block(3, block[3]);
+    wait_idle();
+    check_counters();
+    void'(traffic::add(3, 0, block[3] + 16, 0));
+    void'(traffic::add(3, 0, block[3], 0));
+    wait_idle();
+    check_counters();
+    inject(0, block[4], 7, 40'h100000001);
+    read_block(0, block[4]);
+    wait_idle();
+    check_counters();
+    reg_write(REG_IRQ_STATUS, 1);
+    check_counters();
+
+    // a masked half leaves its old check bits valid
+    write_block(1, block[5]);
+    wait_idle();
+    void'(traffic::add(1, 1, block[5] + 8, 0, 3, BURST_INCR, 0, -1, 32'h0000000F));
+    void'(traffic::add(1, 1, block[5] + 16, 0, 3, BURST_INCR, 0, -1, 32'h000000F0));
+    void'(traffic::add(1, 1, block[5] + 28, 0, 2, BURST_INCR, 0, -1, 32'hFFFFFFFF, 1));
+    wait_idle();
+    read_block(1, block[5]);
+    wait_idle();
+    check_counters();
+
+    // rewritten blocks read clean
+    reg_write(REG_ECC_COUNT, 0);
+    for (int i = 0; i < 5; i++) write_block(i % CORES, block[i]);
+    wait_idle();
+    for (int i = 0; i < 5; i++) read_block(i % CORES, block[i]);
+    wait_idle();
+    check_counters();
+  endtask
+
+  task automatic run_refresh();
+    int first;
+    int base;
+    int row;
+    initialize();
+    first = refresh_count;
+    random_traffic(120, 3, 16, 0);
+    wait_idle(40000);
+    if (refresh_count - first < 2) fail($sformatf("only %0d refreshes under traffic", refresh_count - first));
+
+    // row misses and hits that meet the refresh
+    for (int pass = 0; pass < 2; pass++) begin
+      first = refresh_count;
+      while (refresh_count == first) tick();
+      base = u_device.last_ref;
+      for (int c = 0; c < CORES; c++) read_block(c, address_of(0, 1, c));
+      wait_idle();
+      for (int k = 0; k < 24; k++) begin
+        row = (k % 3 == 2) ? 1 : 2 + k % 5;
+        void'(traffic::add(k % CORES, k % 3 == 0, address_of((k / 4) % 2, row, k), 3, 3, BURST_INCR,
+                           base + int'(shadow_timing.refi) - 48 + 4 * k));
+      end
+      wait_idle();
+      if (refresh_count == first + 1) note("no refresh met the staggered requests");
+    end
+  endtask
+
+  task automatic check_all_registers();
+    for (int i = 0; i < 12; i++) if (i != 2 && i != 3) check_register(12'(4 * i));
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [11:0] address;
+    initialize(0);
+
+    // defaults and read-back
+    check_all_registers();
+    reg_read(REG_ECC_COUNT, value);
+    if (value != 0) fail($sformatf("ECC_COUNT %h after reset", value));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[1:0] != 0) fail($sformatf("IRQ_STATUS %h after reset", value));
+    reg_read(REG_STATUS, value);
+    if (value[4:0] != 5'b00110) fail($sformatf("STATUS %b when stopped and initialized", value[4:0]));
+    foreach (rw_registers[k]) begin
+      address = rw_registers[k];
+      value = reg_model[address >> 2];
+      reg_write(address, 32'hFFFFFFFF);
+      check_register(address);
+      reg_write(address, 32'h0);
+      check_register(address);
+      reg_write(address, 32'h5A5A5A5A, 4'b0010);
+      check_register(address);
+      reg_write(address, 32'hA5A5A5A5, 4'b1101);
+      check_register(address);
+      reg_write(address, value);
+      check_register(address);
+    end
+    reg_write(REG_CTRL, ~CTRL_RUN);
+    check_register(REG_CTRL);
+    reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT);
+    check_register(REG_CTRL);
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFFFFFF);
+    foreach (unmapped[k]) begin
+      reg_read(unmapped[k], value, RESP_SLVERR);
+      reg_write(unmapped[k], 32'hFFFFFFFF, 4'hF, RESP_SLVERR);
+    end
+    check_all_registers();
+
+    // direct commands
+    direct(4, 5);
+    direct(5, 0, 0, RESP_SLVERR);
+    direct(6, 0, 0, RESP_SLVERR);
+    direct(7, 0, 0, RESP_SLVERR);
+    direct(1);
+    wait_status(3, 0);
+
+    // other timings through the shadow copy
+    reg_write(REG_TIMING0, {2'b0, 4'd3, 4'd3, 5'd13, 5'd9, 4'd5, 4'd4, 4'd5});
+    reg_write(REG_TIMING1, {3'b0, 4'd4, 8'd22, 5'd12, 4'd8, 4'd3, 4'd4});
+    reg_write(REG_TIMING2, {12'b0, 4'd3, 4'd2, 12'd500});
+    start_controller();
+    direct(1, 0, 0, RESP_SLVERR);
+    random_traffic(24, 3, 4, 0);
+    wait_idle();
+    check_register(REG_CTRL);
+
+    // stop with traffic in flight, then requests held while stopped
+    random_traffic(16, 3, 4, 0);
+    tick(40);
+    stop_controller();
+    reg_write(REG_TIMING0, TIMING0_DEFAULT);
+    reg_write(REG_TIMING1, TIMING1_DEFAULT);
+    reg_write(REG_TIMING2, TIMING2_DEFAULT);
+    tick(50);
+    start_controller();
+    wait_idle();
+
+    // cores 0 and 1 swap banks
+    for (int i = 0; i < 8; i++) write_block(i / 4, address_of(i % 2, 8, i % 4));
+    wait_idle();
+    stop_controller();
+    reg_write(REG_BANK_MAP, {BANK_MAP_DEFAULT[31:16], 8'h88, 8'h9A});
+    start_controller();
+    for (int i = 0; i < 8; i++) read_block(i / 4, address_of(i % 2, 8, i % 4));
+    wait_idle();
+
+    // a disabled core answers DECERR
+    stop_controller();
+    reg_write(REG_BANK_MAP, {8'h3E, BANK_MAP_DEFAULT[23:0]});
+    start_controller();
+    random_traffic(8, 2, 4, 0);
+    wait_idle();
+    stop_controller();
+    reg_write(REG_BANK_MAP, BANK_MAP_DEFAULT);
+    start_controller();
+
+    // row-hit count
+    reg_write(REG_HIT_COUNT, 0);
+    for (int i = 0; i < 4; i++) read_block(0, address_of(0, 12, 3));
+    read_block(1, address_of(1, 12, 3));
+    wait_idle();
+    check_hits();
+    reg_read(REG_STATUS, value);
+    if (value[2:0] != 3'b111) fail($sformatf("STATUS %b when running and idle", value[4:0]));
+    check_counters();
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    logic [31:0] kept;
+    initialize();
+    kept = address_of(1, 40, 0);
+    write_block(2, kept);
+    wait_idle();
+    random_traffic(60, 3, 8, 0);
+    tick($urandom_range(300, 100));
+
+    random_phase();
+    rst_n = 0;
+    tick(RESET_GRACE + 2);
+    reg_read(REG_STATUS, value);
+    if (value[0] || !value[4]) fail($sformatf("STATUS %b during a core reset", value[4:0]));
+    direct(1, 0, 0, RESP_SLVERR);
+    read_block(2, kept);
+    tick(60);
+    random_phase();
+    rst_n = 1;
+    tick(12);
+    reg_read(REG_STATUS, value);
+    if (value[0] || value[4]) fail($sformatf("STATUS %b after a core reset", value[4:0]));
+    check_register(REG_CTRL);
+    check_register(REG_TIMING0);
+    tick(100);
+    initialize();
+    wait_idle();
+    random_traffic(40, 3, 8, 0);
+    wait_idle();
+    for (int c = 0; c < CORES; c++) read_back(c);
+    wait_idle();
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic aborted;
+    initialize(0);
+    reg_write(REG_TIMING2, {12'b0, 4'd2, 4'd1, 12'd800});
+    start_controller();
+    random_traffic(80, 3, 8, 0);
+    tick(200);
+
+    reg_launch(0, REG_STATUS);
+    tick(3);
+    random_phase();
+    reg_rst_n = 0;
+    reset_register_model();
+    #(2 * REG_RESET_CYCLES * period_ns);
+    reg_collect(resp, value, aborted);
+    if (!aborted) note("the AXI4-Lite read completed before reg_rst_n");
+    reg_launch(0, REG_ID);
+    tick(2);
+    reg_rst_n = 1;
+    reg_collect(resp, value, aborted);
+    if (aborted || resp != RESP_OKAY || value != ID_VALUE)
+      fail($sformatf("first AXI4-Lite read after reg_rst_n returned %h response %0d", value, resp));
+
+    check_all_registers();
+    reg_read(REG_STATUS, value);
+    if (!value[0]) fail("STATUS.RUNNING low after a register reset");
+    random_traffic(20, 3, 8, 0);
+    wait_idle(40000);
+    stop_controller();
+    start_controller();
+    random_traffic(20, 3, 8, 0);
+    wait_idle();
+  endtask
+
+  task automatic quick_check();
+    random_traffic(6, 2, 4, 0);
+    wait_idle();
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic aborted;
+    direct_t d;
+    initialize();
+
+    // core, register and both resets from random traffic
+    for (int which = 0; which < 3; which++) begin
+      random_traffic(30, 3, 8, 0);
+      tick($urandom_range(250, 40));
+      pulse_resets(which != 1, which != 0);
+      if (which == 1) begin
+        wait_idle(40000);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_CKE | CTRL_ODT);
+      end else begin
+        tick(20);
+        initialize();
+      end
+      quick_check();
+    end
+    stop_controller();
+
+    // a register reset in each cycle of a start
+    for (int offset = 0; offset < 12; offset++) begin
+      shadow_timing = timing_of(reg_model[REG_TIMING0 >> 2], reg_model[REG_TIMING1 >> 2], reg_model[REG_TIMING2 >> 2]);
+      run_state = STARTING;
+      reg_launch(1, REG_CTRL, CTRL_RUN | CTRL_CKE | CTRL_ODT);
+      while (lite_state == LITE_IDLE) tick();
+      tick(offset);
+      pulse_resets(0, 1);
+      reg_collect(resp, value, aborted);
+      tick(60);
+      reg_read(REG_STATUS, value);
+      if (value[0] && run_state != RUNNING) fail("running after a register reset without a PREA at start");
+      if (!value[0] && run_state == RUNNING) fail("a register reset stopped a started controller");
+      if (value[0]) stop_controller();
+      else run_state = STOPPED;
+      start_controller();
+      quick_check();
+      stop_controller();
+    end
+
+    // a core reset in each cycle of a direct command
+    d.command = CMD_PREA;
+    d.bank = 0;
+    d.address = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      direct_expect.push_back(d);
+      reg_launch(1, REG_DCMD, 32'h1);
+      while (lite_state == LITE_IDLE) tick();
+      tick(offset);
+      pulse_resets(1, 0);
+      reg_collect(resp, value, aborted);
+      if (resp == RESP_OKAY && direct_expect.size() != 0) fail("DCMD answered OKAY but never issued");
+      if (resp == RESP_SLVERR && direct_expect.size() == 0) fail("DCMD answered SLVERR but was issued");
+      if (resp != RESP_OKAY && resp != RESP_SLVERR) fail($sformatf("DCMD answered %0d", resp));
+      direct_expect.delete();
+      tick(20);
+      initialize(0);
+    end
+
+    // a register reset in each cycle of a direct command
+    for (int offset = 0; offset < 12; offset++) begin
+      direct_expect.push_back(d);
+      reg_launch(1, REG_DCMD, 32'h1);
+      while (lite_state == LITE_IDLE) tick();
+      tick(offset);
+      pulse_resets(0, 1);
+      reg_collect(resp, value, aborted);
+      if (!aborted && resp == RESP_OKAY && direct_expect.size() != 0) fail("DCMD answered OKAY but never issued");
+      tick(20);
+      reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT);
+      tick(60);
+      direct_expect.delete();
+    end
+    initialize();
+    quick_check();
+  endtask
+
+  task automatic run_random();
+    initialize();
+    valid_gap_percent = 20;
+    w_gap_percent = 20;
+    rready_percent = 70;
+    bready_percent = 70;
+    random_traffic(150, 3, 8, 5);
+    wait_idle(60000);
+    valid_gap_percent = 0;
+    w_gap_percent = 0;
+    rready_percent = 100;
+    bready_percent = 100;
+    for (int c = 0; c < CORES; c++) read_back(c);
+    wait_idle();
+
+    // every timing at its least legal value
+    stop_controller();
+    reg_write(REG_TIMING0, {2'b0, 4'd2, 4'd2, 5'd2, 5'd2, 4'd2, 4'd2, 4'd2});
+    reg_write(REG_TIMING1, {3'b0, 4'd2, 8'd2, 5'd2, 4'd2, 4'd2, 4'd2});
+    reg_write(REG_TIMING2, {12'b0, 4'd2, 4'd2, 12'd300});
+    start_controller();
+    random_traffic(60, 3, 8, 0);
+    wait_idle();
+    for (int c = 0; c < CORES; c++) read_back(c);
+    wait_idle();
+  endtask
+
+  task automatic load_bounds(input string file);
+    int handle;
+    int missing;
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      fail($sformatf("latency bound table %s cannot be read", file));
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i < 64; i++) latency_bound[i] = 0;
+    $readmemh(file, latency_bound);
+    missing = 0;
+    for (int i = 0; i < 64; i++) if (latency_bound[i] == 0) missing++;
+    if (missing != 0) fail($sformatf("latency bound table %s lacks %0d of its 64 entries", file, missing));
+  endtask
+
+  initial begin
+    string bound_file;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("latency_bound=%s", bound_file)) bound_file = "tests/cases/latency_bound.hex";
+    load_bounds(bound_file);
+
+    // power-up with both resets
+    rst_n = 0;
+    reg_rst_n = 0;
+    tick(8);
+    checking = 1;
+    tick(12);
+    random_phase();
+    reg_rst_n = 1;
+    rst_n = 1;
+    tick(4);
+
+    case (test_name)
+      "workload": run_workload();
+      "read_stream": run_read_stream();
+      "latency": run_latency();
+      "ordering": run_ordering();
+      "narrow": run_narrow();
+      "ecc": run_ecc();
+      "refresh": run_refresh();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "resets": run_resets();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    if (direct_expect.size() != 0) fail("direct commands never issued");
+    finish_bench();
+  end
+
+endmodule

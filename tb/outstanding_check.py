@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+LIMIT = 4.0
+
+value = sys.argv[1]
+failed = False
+for log, figure in zip(sys.argv[2::2], sys.argv[3::2]):
+    try:
+        lines = open(log).read().splitlines()
+    except OSError as error:
+        print(f"OUTSTANDING {value}: {error}")
+        failed = True
+        continue
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    found = [float(m.group(1)) for line in lines
+             if (m := re.fullmatch(rf"FIGURE {figure} (\S+)", line.strip()))]
+    if not verdicts or verdicts[-1] != "BENCH PASS" or any(v.startswith("BENCH FAIL") for v in verdicts):
+        print(f"OUTSTANDING {value}: {log} did not pass")
+        failed = True
+    if not found:
+        print(f"OUTSTANDING {value}: {log} has no {figure}")
+        failed = True
+    elif found[-1] > LIMIT:
+        print(f"OUTSTANDING {value}: {figure} {found[-1]} over {LIMIT}")
+        failed = True
+    else:
+        print(f"OUTSTANDING {value}: {figure} {found[-1]}")
+sys.exit(1 if failed else 0)
