@@ -391,6 +391,12 @@ sent back to the core's slice four words in a row.
      - out
      - 1
      - no burst staged-and-granted or read outstanding
+   * - ``stage_clk``, ``queue_clk``
+     - in
+     - 4, 1
+     - group clocks: core ``n``'s staging register shifts on
+       ``stage_clk[n]``, the outstanding-read queue on ``queue_clk``, so
+       that the four scan groups hold a quarter of the flops each
    * - ``odt_enable``, ``t_wrlat``, ``t_rden``
      - in
      - 1, 4, 4

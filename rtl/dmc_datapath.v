@@ -1,5 +1,7 @@
 module dmc_datapath (
     input  wire         clk,
+    input  wire [3:0]   stage_clk,
+    input  wire         queue_clk,
     input  wire         rst_n,
     input  wire         boundary_rst_n,
     input  wire         scan_en,
@@ -117,8 +119,9 @@ module dmc_datapath (
             reg pending;
             reg taken;
 
+            // each core's staging shifts with that core's scan group
             dmc_clock_gate shift_gate (
-                .clk         (clk),
+                .clk         (stage_clk[n]),
                 .enable      (stage_valid[n] | write_select[n]),
                 .test_enable (scan_en),
                 .gated_clk   (shift_clk)
@@ -237,7 +240,7 @@ module dmc_datapath (
             reg [30:0] entry;
 
             dmc_clock_gate load_gate (
-                .clk         (clk),
+                .clk         (queue_clk),
                 .enable      (read_command & (read_in[2:0] == INDEX)),
                 .test_enable (scan_en),
                 .gated_clk   (load_clk)

@@ -584,7 +584,7 @@ module halmahera_dmc #(
     wire [13:0]  direct_address;
 
     dmc_refresh refresh (
-        .clk                 (clk_group[2]),
+        .clk                 (clk_group[1]),
         .rst_n               (core_rst_n),
         .boundary_rst_n      (core_boundary_rst_n),
         .running             (running),
@@ -611,7 +611,7 @@ module halmahera_dmc #(
     );
 
     dmc_config_shadow config_shadow (
-        .clk               (clk_group[2]),
+        .clk               (clk_group[1]),
         .rst_n             (core_rst_n),
         .boundary_rst_n    (core_boundary_rst_n),
         .reg_timing0       (reg_timing0),
@@ -667,7 +667,9 @@ module halmahera_dmc #(
     wire [25:0]  ecc_address;
 
     dmc_datapath datapath (
-        .clk                    (clk_group[1]),
+        .clk                    (clk_group[2]),
+        .stage_clk              (clk_group),
+        .queue_clk              (clk_group[1]),
         .rst_n                  (core_rst_n),
         .boundary_rst_n         (core_boundary_rst_n),
         .scan_en                (scan_en),
