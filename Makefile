@@ -37,6 +37,7 @@ ci:
 include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
+include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
