@@ -38,6 +38,7 @@ include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/ir.mk
 
 clean:
 	rm -rf $(BUILD)/*
