@@ -26,7 +26,7 @@
   "clocks": [
     {"port": "clk", "period_ns": 7.14, "target_ns": 7.14},
     {"port": "reg_clk", "period_ns": 14.28, "target_ns": 14.28},
-    {"port": "test_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "test_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],

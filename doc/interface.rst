@@ -213,8 +213,9 @@ served as described under Command arbitration.
 Flow control
 ~~~~~~~~~~~~
 
-Each core may have 16 reads and, separately, 16 writes in flight
-(``OUTSTANDING``, settable from 8 to 24 when the block is built). A read is
+Each core may have 8 reads and, separately, 8 writes in flight
+(``OUTSTANDING``, 8 as built, settable from 8 to 24 when the block is
+built). A read is
 in flight from its AR handshake to its last R handshake, and a write from
 its AW handshake until its data has left the write buffer for the data
 path. ``arready`` and ``awready`` are low while the table is full, and

@@ -503,6 +503,16 @@ data path by its four staging registers of 4 x 66 bits. Each step of
 ``OUTSTANDING`` moves the total by about 550 cells, and it is set after the
 first synthesis to bring the design nearest 31,000 cells.
 
+The first synthesis of the full design (delay-mapped, slow corner) gave
+42,318 cells at ``OUTSTANDING`` 16 and 34,971 at 8, so ``OUTSTANDING`` is set
+to 8, the value nearest the estimate. The count stays about 4,000 cells above
+it for two reasons. The design holds about 12,800 flops, where the estimate
+assumed about 8,300, mostly in the front ends' skid registers and tables and
+in the data path's staging. The logic is also mapped for delay, which gave
+about 28% more cells than an area mapping of the same RTL (32,946 cells at
+16). Throughput holds at 8 (the bench's ``bench-outstanding`` target runs the
+workload and read stream at 8 and 24).
+
 .. list-table::
    :header-rows: 1
 

@@ -22,7 +22,7 @@ Common conventions
   controller runs.
 - Command codes on internal buses (``cmd``, 3 bits): 0 NOP, 1 PRE, 2 ACT,
   3 READ, 4 WRITE, 5 PREA, 6 REF, 7 MRS.
-- ``OUTSTANDING`` (default 16, 8 to 24) sets the read and write table sizes.
+- ``OUTSTANDING`` (default 8, 8 to 24) sets the read and write table sizes.
   ``SLOT_BITS`` is 5.
 
 Request entry

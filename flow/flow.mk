@@ -3,7 +3,7 @@
 .PHONY: synth floorplan scan pdn place ci-flow FORCE
 
 FLOW_DIR := $(BUILD)/$(TOP)
-OUTSTANDING ?= 16
+OUTSTANDING ?= 8
 OPENROAD := openroad -no_init -no_splash -exit -threads 4
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLOW_RTL := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')

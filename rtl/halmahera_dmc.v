@@ -1,5 +1,5 @@
 module halmahera_dmc #(
-    parameter OUTSTANDING = 16
+    parameter OUTSTANDING = 8
 ) (
     input  wire        clk,
     input  wire        reg_clk,

@@ -160,6 +160,15 @@ module dmc_tb_dfi_device
       require_spacing(last_pre[b], int'(timing.rp), $sformatf("PRE->%s bank %0d", name, b));
   endtask
 
+  // in-flight data is lost once the controller is in reset
+  task automatic drop_in_flight();
+    rden_expect = '0;
+    wren_expect = '0;
+    write_keys.delete();
+    write_words = 0;
+    read_words.delete();
+  endtask
+
   logic trace = 0;
   initial trace = $test$plusargs("trace");
 
@@ -176,14 +185,7 @@ module dmc_tb_dfi_device
     suppress = !rst_n && reset_cycles <= RESET_GRACE;
     in_reset = !rst_n && reset_cycles > RESET_GRACE;
 
-    // in-flight data is lost once the controller is in reset
-    if (reset_cycles == RESET_GRACE + 1) begin
-      rden_expect = '0;
-      wren_expect = '0;
-      write_keys.delete();
-      write_words = 0;
-      read_words.delete();
-    end
+    if (reset_cycles == RESET_GRACE + 1) drop_in_flight();
 
     // phy initialization
     if (dfi_init_start && !init_start_seen) begin

@@ -5,7 +5,7 @@ module halmahera_dmc_tb;
 `ifdef DMC_OUTSTANDING
   localparam int OUTSTANDING = `DMC_OUTSTANDING;
 `else
-  localparam int OUTSTANDING = 16;
+  localparam int OUTSTANDING = 8;
 `endif
   localparam int RESET_GRACE = 6;
   localparam int CORE_RESET_CYCLES = 16;
@@ -14,6 +14,8 @@ module halmahera_dmc_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int LITE_TIMEOUT = 4000;
   localparam int NEVER = -1000000;
+  localparam real TEST_PERIOD_NS = 10.0;
+  localparam int SPACING_SLACK = 0;
 
   typedef enum logic [1:0] {STOPPED, STARTING, RUNNING, STOPPING} run_state_t;
 
@@ -48,29 +50,37 @@ module halmahera_dmc_tb;
   real period_ns = 7.14;
   logic clk = 0;
   logic reg_clk = 0;
-  logic test_clk = 0;
   int cycle = 0;
   realtime clk_edge_time = 0;
   realtime reg_edge_time = 0;
+  realtime direct_reset_time = -1;
+  logic test_mode = 0;
 
+  // in test mode the bench keeps its own clock, now at the test period, and hands it to test_clk alone
   initial begin
+    real half;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.14;
     forever begin
-      #(period_ns / 2.0);
+      half = (test_mode ? TEST_PERIOD_NS : period_ns) / 2.0;
+      #(half);
       cycle = cycle + 1;
       clk_edge_time = $realtime;
-      if (!reg_clk) reg_edge_time = $realtime;
+      if (!reg_clk || test_mode) reg_edge_time = $realtime;
       clk = 1;
-      reg_clk = !reg_clk;
-      #(period_ns / 2.0);
+      reg_clk = test_mode ? 1'b1 : !reg_clk;
+      #(half);
       clk = 0;
+      if (test_mode) reg_clk = 0;
     end
   end
+
+  wire clk_pin = test_mode ? 1'b0 : clk;
+  wire reg_clk_pin = test_mode ? 1'b0 : reg_clk;
+  wire test_clk = test_mode ? clk : 1'b0;
 
   // pins
   logic rst_n = 0;
   logic reg_rst_n = 0;
-  logic test_mode = 0;
   logic scan_en = 0;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
@@ -142,8 +152,8 @@ module halmahera_dmc_tb;
   logic irq;
 
   halmahera_dmc dut (
-    .clk(clk),
-    .reg_clk(reg_clk),
+    .clk(clk_pin),
+    .reg_clk(reg_clk_pin),
     .test_clk(test_clk),
     .rst_n(rst_n),
     .reg_rst_n(reg_rst_n),
@@ -367,6 +377,15 @@ module halmahera_dmc_tb;
   int cas_count [CORES];
   int running_since = NEVER;
   int idle_deadline = NEVER;
+  int pre_cycle_of [CORES];
+  int act_cycle_of [CORES];
+  int write_commands = 0;
+  int refresh_due = NEVER;
+  logic responses_held [CORES];
+
+  // column commands in issue order, for counting who went ahead of whom
+  int column_log_cycle [$];
+  int column_log_core [$];
 
   int narrow_offsets [6] = '{0, 3, 8, 13, 20, 28};
   logic [7:0] partial_strobes [4] = '{8'h07, 8'h1F, 8'hFE, 8'h80};
@@ -497,6 +516,9 @@ module halmahera_dmc_tb;
       act_count[c] = 0;
       pre_count[c] = 0;
       cas_count[c] = 0;
+      pre_cycle_of[c] = NEVER;
+      act_cycle_of[c] = NEVER;
+      responses_held[c] = 0;
       awid[c] = '0;
       awaddr[c] = '0;
       awlen[c] = '0;
@@ -577,16 +599,21 @@ module halmahera_dmc_tb;
     return -1;
   endfunction
 
+  // keys are looked up in an if, never under ?: or &&, because Verilator may evaluate both operands, and a read of a
+  // missing key adds it with a value that a random start makes random
   function automatic logic [255:0] reference_block(logic [23:0] key);
-    return reference.exists(key) ? reference[key] : '0;
+    if (reference.exists(key)) return reference[key];
+    return '0;
   endfunction
 
   function automatic logic [7:0] unknown_halves(logic [23:0] key);
-    return unknown.exists(key) ? unknown[key] : '0;
+    if (unknown.exists(key)) return unknown[key];
+    return '0;
   endfunction
 
   function automatic logic [319:0] flipped_bits(logic [23:0] key);
-    return flips.exists(key) ? flips[key] : '0;
+    if (flips.exists(key)) return flips[key];
+    return '0;
   endfunction
 
   function automatic logic [1:0] transfer_response(int core, axi_request_t r);
@@ -638,11 +665,12 @@ module halmahera_dmc_tb;
   function automatic logic eligible(axi_request_t r, int drive_cycle);
     if (drive_cycle < r.start) return 0;
     case (r.after_kind)
-      AFTER_AW: return aw_cycle.exists(r.after_tag) && drive_cycle >= aw_cycle[r.after_tag] + r.after_offset;
-      AFTER_B: return b_cycle.exists(r.after_tag) && drive_cycle >= b_cycle[r.after_tag] + r.after_offset;
-      AFTER_WLAST: return wlast_cycle.exists(r.after_tag) && drive_cycle >= wlast_cycle[r.after_tag] + r.after_offset;
+      AFTER_AW: if (aw_cycle.exists(r.after_tag)) return drive_cycle >= aw_cycle[r.after_tag] + r.after_offset;
+      AFTER_B: if (b_cycle.exists(r.after_tag)) return drive_cycle >= b_cycle[r.after_tag] + r.after_offset;
+      AFTER_WLAST: if (wlast_cycle.exists(r.after_tag)) return drive_cycle >= wlast_cycle[r.after_tag] + r.after_offset;
       default: return 1;
     endcase
+    return 0;
   endfunction
 
   function automatic logic write_data_owed(int core);
@@ -787,11 +815,12 @@ module halmahera_dmc_tb;
     logic b_fire;
     int unsigned tag;
     logic core_held;
-    aw_fire = awvalid[core] && awready[core];
-    w_fire = wvalid[core] && wready[core];
-    ar_fire = arvalid[core] && arready[core];
-    r_fire = rvalid[core] && rready[core];
-    b_fire = bvalid[core] && bready[core];
+    // nothing is judged before the power-up reset has acted
+    aw_fire = checking && awvalid[core] && awready[core];
+    w_fire = checking && wvalid[core] && wready[core];
+    ar_fire = checking && arvalid[core] && arready[core];
+    r_fire = checking && rvalid[core] && rready[core];
+    b_fire = checking && bvalid[core] && bready[core];
     aw_fired[core] = aw_fire;
     w_fired[core] = w_fire;
     ar_fired[core] = ar_fire;
@@ -811,6 +840,10 @@ module halmahera_dmc_tb;
         fail($sformatf("core %0d B changed before BREADY", core));
       if (bvalid[core] && b_queue[core].size() != 0 && !order_cycle.exists(b_queue[core][0]))
         fail($sformatf("core %0d BVALID before the write's ordering cycle", core));
+      if (!core_held && rvalid[core] && r_queue[core].size() == 0)
+        fail($sformatf("core %0d RVALID with no read outstanding", core));
+      if (!core_held && bvalid[core] && b_queue[core].size() == 0)
+        fail($sformatf("core %0d BVALID with no write outstanding", core));
     end
     r_hold[core] = rvalid[core] && !rready[core] && rst_n;
     b_hold[core] = bvalid[core] && !bready[core] && rst_n;
@@ -901,8 +934,8 @@ module halmahera_dmc_tb;
       end
     end
 
-    d.rready = $urandom_range(99) < rready_percent;
-    d.bready = $urandom_range(99) < bready_percent;
+    d.rready = $urandom_range(99) < rready_percent && !responses_held[core];
+    d.bready = $urandom_range(99) < bready_percent && !responses_held[core];
     if (!rst_n) begin
       d.awvalid = 0;
       d.wvalid = 0;
@@ -935,6 +968,12 @@ module halmahera_dmc_tb;
   end
 
   // dfi commands against the core queues
+  function automatic logic requests_waiting();
+    for (int c = 0; c < CORES; c++)
+      if (column_queue[c].size() != 0 && column_queue[c][0].entry_cycle < cycle) return 1;
+    return 0;
+  endfunction
+
   function automatic logic direct_match(logic [3:0] command);
     direct_t d;
     if (direct_expect.size() == 0) return 0;
@@ -1010,6 +1049,13 @@ module halmahera_dmc_tb;
     if (!miss_seen[core]) expect_hits++;
     miss_seen[core] = 0;
     cas_count[core]++;
+    if (write) write_commands++;
+    column_log_cycle.push_back(cycle);
+    column_log_core.push_back(core);
+    if (column_log_cycle.size() > 256) begin
+      void'(column_log_cycle.pop_front());
+      void'(column_log_core.pop_front());
+    end
     if (write) begin
       for (int k = 0; k < 4; k++) begin
         word.key = entry.key;
@@ -1043,6 +1089,18 @@ module halmahera_dmc_tb;
     logic [3:0] command;
     command = device_command;
     active = run_state == RUNNING || run_state == STOPPING;
+
+    // a request that waits through a refresh gets the bus once tRFC has passed
+    if (refresh_due != NEVER) begin
+      if (command != CMD_NONE) begin
+        refresh_due = NEVER;
+      end else if (cycle >= refresh_due) begin
+        fail($sformatf("no command within tRFC %0d and %0d cycles of a REF while requests wait", shadow_timing.rfc,
+                       SPACING_SLACK));
+        refresh_due = NEVER;
+      end
+    end
+
     if (checking && command != CMD_NONE && command != CMD_ILLEGAL) begin
       owner = bank_owner(dfi_bank);
       case (command)
@@ -1056,6 +1114,7 @@ module halmahera_dmc_tb;
               fail($sformatf("ACT bank %0d row %h, core %0d head is bank %0d row %h", dfi_bank, dfi_address, owner, head.bank, head.row));
             miss_seen[owner] = 1;
             act_count[owner]++;
+            act_cycle_of[owner] = cycle;
           end else begin
             column_command(owner, command == CMD_WRITE);
           end
@@ -1071,6 +1130,7 @@ module halmahera_dmc_tb;
               fail($sformatf("PRE of bank %0d does not serve core %0d head (bank %0d row %h)", dfi_bank, owner, head.bank, head.row));
             miss_seen[owner] = 1;
             pre_count[owner]++;
+            pre_cycle_of[owner] = cycle;
           end
         end
         CMD_PREA: begin
@@ -1079,8 +1139,12 @@ module halmahera_dmc_tb;
           else if (!direct_match(command)) fail("PREA while stopped with no direct command");
         end
         CMD_REF: begin
-          if (active) refresh_between = 1;
-          else if (!direct_match(command)) fail("REF while stopped with no direct command");
+          if (active) begin
+            refresh_between = 1;
+            if (requests_waiting()) refresh_due = cycle + int'(shadow_timing.rfc) + SPACING_SLACK;
+          end else if (!direct_match(command)) begin
+            fail("REF while stopped with no direct command");
+          end
         end
         default: begin
           if (!direct_match(command)) fail($sformatf("command %0d bank %0d address %h with no direct command", command, dfi_bank, dfi_address));
@@ -1124,6 +1188,7 @@ module halmahera_dmc_tb;
     end
     foreach (wdata_queue[i]) unknown[wdata_queue[i].key] = unknown_halves(wdata_queue[i].key) | wdata_queue[i].halves;
     wdata_queue.delete();
+    refresh_due = NEVER;
     run_state = STOPPED;
   endtask
 
@@ -1160,23 +1225,26 @@ module halmahera_dmc_tb;
     end
   end
 
-  // outputs change only in the timestep of their own clock edge
+  // outputs change only in the timestep of their own clock edge, or of a reset pin in test mode, where it acts at once
   for (genvar c = 0; c < CORES; c++) begin : core_outputs
     wire [85:0] value = {awready[c], wready[c], bid[c], bresp[c], bvalid[c], arready[c], rid[c], rdata[c],
                          rresp[c], rlast[c], rvalid[c]};
     always @(value)
-      if (checking && $realtime != clk_edge_time) fail($sformatf("core %0d AXI output changed between clk edges", c));
+      if (checking && $realtime != clk_edge_time && $realtime != direct_reset_time)
+        fail($sformatf("core %0d AXI output changed between clk edges", c));
   end
 
   wire [115:0] dfi_outputs = {dfi_address, dfi_bank, dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_cs_n, dfi_cke, dfi_odt,
                               dfi_wrdata_en, dfi_wrdata, dfi_wrdata_mask, dfi_rddata_en, dfi_init_start};
   always @(dfi_outputs)
-    if (checking && $realtime != clk_edge_time) fail("DFI output changed between clk edges");
+    if (checking && $realtime != clk_edge_time && $realtime != direct_reset_time)
+      fail("DFI output changed between clk edges");
 
   wire [41:0] lite_outputs = {axil_awready, axil_wready, axil_bresp, axil_bvalid, axil_arready, axil_rdata,
                               axil_rresp, axil_rvalid, irq};
   always @(lite_outputs)
-    if (checking && $realtime != reg_edge_time) fail("AXI4-Lite output changed between reg_clk edges");
+    if (checking && $realtime != reg_edge_time && $realtime != direct_reset_time)
+      fail("AXI4-Lite output changed between reg_clk edges");
 
   // register model
   function automatic logic [31:0] writable_bits(logic [11:0] address);
@@ -1351,7 +1419,7 @@ module halmahera_dmc_tb;
   end
 
   always @(negedge clk) begin
-    if (reg_clk) begin
+    if (reg_clk || test_mode) begin
       axil_awaddr <= lite_next_awaddr;
       axil_awvalid <= lite_next_awvalid;
       axil_wdata <= lite_next_wdata;
@@ -1477,6 +1545,10 @@ module halmahera_dmc_tb;
   task automatic stop_controller();
     run_state = STOPPING;
     reg_write(REG_CTRL, reg_model[REG_CTRL >> 2] & ~CTRL_RUN);
+    finish_stop();
+  endtask
+
+  task automatic finish_stop();
     wait_status(0, 0);
     for (int c = 0; c < CORES; c++)
       if (r_queue[c].size() != 0 || b_queue[c].size() != 0 || column_queue[c].size() != 0)
@@ -1611,7 +1683,10 @@ module halmahera_dmc_tb;
 
   task automatic check_spacing(input int unsigned tags [$], input int refreshes, input string name);
     int times [$];
-    foreach (tags[i]) times.push_back(cas_cycle.exists(tags[i]) ? cas_cycle[tags[i]] : NEVER);
+    foreach (tags[i]) begin
+      if (cas_cycle.exists(tags[i])) times.push_back(cas_cycle[tags[i]]);
+      else times.push_back(NEVER);
+    end
     times.sort();
     if (refresh_count != refreshes) return;
     for (int i = 1; i < times.size(); i++)
@@ -1619,12 +1694,37 @@ module halmahera_dmc_tb;
         fail($sformatf("%s column commands at %0d and %0d, not 4 cycles apart", name, times[i - 1], times[i]));
   endtask
 
+  // with nothing else to serve, each command of a row miss comes as soon as its own spacing allows
+  task automatic row_miss(input int core, input logic [31:0] addr, input logic [31:0] open_addr);
+    int counts [3];
+    int earlier;
+    int unsigned tag;
+    avoid_refresh();
+    earlier = refresh_count;
+    read_block(core, open_addr);
+    wait_idle();
+    counts = '{pre_count[core], act_count[core], cas_count[core]};
+    tag = traffic::add(core, 0, addr);
+    wait_idle();
+    if (refresh_count != earlier) return;
+    if (pre_count[core] != counts[0] + 1 || act_count[core] != counts[1] + 1 || cas_count[core] != counts[2] + 1) begin
+      fail($sformatf("core %0d row miss took %0d PRE, %0d ACT, %0d column commands", core, pre_count[core] - counts[0],
+                     act_count[core] - counts[1], cas_count[core] - counts[2]));
+      return;
+    end
+    if (act_cycle_of[core] - pre_cycle_of[core] > int'(shadow_timing.rp) + SPACING_SLACK)
+      fail($sformatf("core %0d PRE to ACT took %0d cycles, tRP is %0d", core, act_cycle_of[core] - pre_cycle_of[core],
+                     shadow_timing.rp));
+    if (cas_cycle[tag] - act_cycle_of[core] > int'(shadow_timing.rcd) + SPACING_SLACK)
+      fail($sformatf("core %0d ACT to READ took %0d cycles, tRCD is %0d", core, cas_cycle[tag] - act_cycle_of[core],
+                     shadow_timing.rcd));
+  endtask
+
   task automatic run_latency();
     int unsigned tags [$];
     int unsigned tag;
     int worst;
     int earlier;
-    int counts [3];
     int start;
     int core;
     initialize();
@@ -1646,17 +1746,7 @@ module halmahera_dmc_tb;
     $display("FIGURE hit_read_latency_cycles %0d", worst);
 
     // one row miss is one PRE, one ACT and one column command
-    avoid_refresh();
-    for (core = 0; core < CORES; core++) begin
-      counts = '{pre_count[core], act_count[core], cas_count[core]};
-      earlier = refresh_count;
-      read_block(core, address_of(0, 7, core));
-      wait_idle();
-      if (refresh_count == earlier && (pre_count[core] != counts[0] + 1 || act_count[core] != counts[1] + 1
-                                      || cas_count[core] != counts[2] + 1))
-        fail($sformatf("core %0d row miss took %0d PRE, %0d ACT, %0d column commands", core, pre_count[core] - counts[0],
-                       act_count[core] - counts[1], cas_count[core] - counts[2]));
-    end
+    for (core = 0; core < CORES; core++) row_miss(core, address_of(0, 7, core), address_of(0, 2, core));
 
     // column commands of four cores back to back
     for (int pass = 0; pass < 3; pass++) begin
@@ -1678,6 +1768,44 @@ module halmahera_dmc_tb;
         void'(traffic::add(i / 2, pass == 1, address_of(i % 2, 9 + pass, i / 2), 3, 3, BURST_INCR, start));
       wait_idle();
     end
+
+    // a write against three read streams, then a read against three write streams
+    for (int pass = 0; pass < 2; pass++) begin
+      for (core = 0; core < CORES; core++) read_block(core, address_of(0, 11, 0));
+      read_block(3, address_of(1, 12, 0));
+      wait_idle();
+      avoid_refresh(600);
+      start = cycle + 4;
+      for (int i = 0; i < 12; i++)
+        for (core = 0; core < 3; core++)
+          void'(traffic::add(core, pass == 1, address_of(0, 11, 1 + i % 8), 3, 3, BURST_INCR, start));
+
+      // row misses in core 3's other bank keep its last request off the head until the write data is staged
+      for (int i = 0; i < 4; i++) tag = traffic::add(3, 0, address_of(1, 13 + i, 0), 3, 3, BURST_INCR, start);
+      tags.delete();
+      tags.push_back(tag);
+      tags.push_back(traffic::add(3, pass == 0, address_of(0, 11, 9), 3, 3, BURST_INCR, start));
+      wait_idle();
+      check_not_passed_over(3, tags[1], tags[0]);
+    end
+  endtask
+
+  // other cores' column commands between a request reaching its queue head and its own column command
+  task automatic check_not_passed_over(input int core, input int unsigned tag, input int unsigned ahead);
+    int head;
+    int passed;
+    if (!cas_cycle.exists(tag) || !cas_cycle.exists(ahead)) begin
+      fail($sformatf("core %0d request %0d has no column command", core, tag));
+      return;
+    end
+    head = requests[tag].write ? order_cycle[tag] + 2 : ar_cycle[tag] + 3;
+    if (cas_cycle[ahead] > head) head = cas_cycle[ahead];
+    passed = 0;
+    foreach (column_log_cycle[i])
+      if (column_log_cycle[i] > head && column_log_cycle[i] < cas_cycle[tag] && column_log_core[i] != core) passed++;
+    if (passed > 3)
+      fail($sformatf("core %0d %s waited at its head for %0d column commands of other cores", core,
+                     requests[tag].write ? "write" : "read", passed));
   endtask
 
   task automatic run_ordering();
@@ -1919,6 +2047,7 @@ module halmahera_dmc_tb;
   task automatic run_registers();
     logic [31:0] value;
     logic [11:0] address;
+    int start;
     initialize(0);
 
     // defaults and read-back
@@ -1972,6 +2101,7 @@ module halmahera_dmc_tb;
     random_traffic(24, 3, 4, 0);
     wait_idle();
     check_register(REG_CTRL);
+    for (int core = 0; core < CORES; core++) row_miss(core, address_of(1, 5, core), address_of(1, 4, core));
 
     // stop with traffic in flight, then requests held while stopped
     random_traffic(16, 3, 4, 0);
@@ -1983,6 +2113,29 @@ module halmahera_dmc_tb;
     tick(50);
     start_controller();
     wait_idle();
+
+    // a stop waits for every response of a core that holds its R and B channels back
+    for (int core = 0; core < CORES; core++) begin
+      responses_held[core] = 1;
+      start = cycle + 2;
+      for (int i = 0; i < 6; i++)
+        void'(traffic::add(core, i % 3 == 2, address_of(i % 2, 14, i), 3, 3, BURST_INCR, start));
+      void'(traffic::add(core, 1, address_of(1, 14, 7), 3, 3, BURST_INCR, start, start + 160));
+      tick(80);
+      run_state = STOPPING;
+      reg_write(REG_CTRL, reg_model[REG_CTRL >> 2] & ~CTRL_RUN);
+      for (int i = 0; i < 10; i++) begin
+        reg_read(REG_STATUS, value);
+        if (!value[0]) fail($sformatf("STATUS.RUNNING fell while core %0d still owed responses", core));
+      end
+      responses_held[core] = 0;
+      rready_percent = 25;
+      bready_percent = 25;
+      finish_stop();
+      rready_percent = 100;
+      bready_percent = 100;
+      start_controller();
+    end
 
     // cores 0 and 1 swap banks
     for (int i = 0; i < 8; i++) write_block(i / 4, address_of(i % 2, 8, i % 4));
@@ -2012,11 +2165,44 @@ module halmahera_dmc_tb;
     reg_read(REG_STATUS, value);
     if (value[2:0] != 3'b111) fail($sformatf("STATUS %b when running and idle", value[4:0]));
     check_counters();
+
+    // the shadow copy holds while TIMING0 and TIMING1 drop to their least values under row misses on every bank
+    stop_controller();
+    reg_write(REG_TIMING0, {2'b0, 4'd2, 4'd4, 5'd12, 5'd8, 4'd4, 4'd3, 4'd3});
+    reg_write(REG_TIMING1, {3'b0, 4'd3, 8'd40, 5'd24, 4'd6, 4'd2, 4'd3});
+    start_controller();
+    for (int pass = 0; pass < 2; pass++) begin
+      start = cycle + 2;
+      for (int i = 0; i < 64; i++)
+        void'(traffic::add(i % CORES, i % 5 == 4, address_of((i / CORES) % 2, 20 + 8 * pass + i / 8, i % 8), 3, 3,
+                           BURST_INCR, start));
+      if (pass == 0) begin
+        tick(60);
+        reg_write(REG_TIMING0, {2'b0, 4'd2, 4'd2, 5'd2, 5'd2, 4'd2, 4'd2, 4'd2});
+        reg_write(REG_TIMING1, {3'b0, 4'd2, 8'd2, 5'd2, 4'd2, 4'd2, 4'd2});
+      end
+      wait_idle();
+    end
+
+    // a stop written while the start's PREA still waits out a long refresh
+    stop_controller();
+    reg_write(REG_TIMING1, {TIMING1_DEFAULT[31:25], 8'd255, TIMING1_DEFAULT[16:0]});
+    direct(1);
+    direct(2);
+    run_state = STOPPING;
+    reg_write(REG_CTRL, CTRL_RUN | CTRL_CKE | CTRL_ODT);
+    reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT);
+    finish_stop();
+    reg_write(REG_TIMING0, TIMING0_DEFAULT);
+    reg_write(REG_TIMING1, TIMING1_DEFAULT);
+    start_controller();
+    quick_check();
   endtask
 
   task automatic run_core_reset();
     logic [31:0] value;
     logic [31:0] kept;
+    int written;
     initialize();
     kept = address_of(1, 40, 0);
     write_block(2, kept);
@@ -2045,6 +2231,29 @@ module halmahera_dmc_tb;
     random_traffic(40, 3, 8, 0);
     wait_idle();
     for (int c = 0; c < CORES; c++) read_back(c);
+    wait_idle();
+
+    // a core reset in a write stream with WRLAT 3
+    stop_controller();
+    reg_write(REG_TIMING2, {12'b0, 4'd4, 4'd3, 12'd1092});
+    start_controller();
+    written = write_commands;
+    for (int i = 0; i < 48; i++) write_block(i % CORES, address_of(1, 44 + i % CORES, i / CORES));
+
+    // the reset follows a WRITE whose count is not a multiple of four, so a write schedule that kept its place after
+    // the reset would send the next bursts with another core's data
+    while (write_commands - written < 9 || (write_commands - written) % 4 != 2) tick();
+    random_phase();
+    rst_n = 0;
+    tick(CORE_RESET_CYCLES + 2);
+    random_phase();
+    rst_n = 1;
+    tick(20);
+    initialize();
+    for (int i = 0; i < 32; i++) write_block(i % CORES, address_of(1, 50 + i % CORES, i / CORES));
+    wait_idle();
+    for (int i = 0; i < 32; i++) read_block(i % CORES, address_of(1, 50 + i % CORES, i / CORES));
+    for (int i = 0; i < 48; i++) read_block(i % CORES, address_of(1, 44 + i % CORES, i / CORES));
     wait_idle();
   endtask
 
@@ -2165,6 +2374,89 @@ module halmahera_dmc_tb;
       tick(60);
       direct_expect.delete();
     end
+    initialize();
+    quick_check();
+    run_test_mode();
+  endtask
+
+  // drop the bench's view of core-domain traffic after a reset that no clock edge saw
+  task automatic drop_core_traffic();
+    flush_core_domain();
+    u_device.drop_in_flight();
+    for (int c = 0; c < CORES; c++) begin
+      drive[c].awvalid = 0;
+      drive[c].wvalid = 0;
+      drive[c].arvalid = 0;
+      awvalid[c] = 0;
+      wvalid[c] = 0;
+      arvalid[c] = 0;
+    end
+  endtask
+
+  task automatic run_test_mode();
+    logic [31:0] value;
+
+    // both resets held while the clocks change over, with a few shift cycles among them
+    wait_idle();
+    rst_n = 0;
+    reg_rst_n = 0;
+    reset_register_model();
+    cke_allowed = 0;
+    tick(CORE_RESET_CYCLES);
+    test_mode = 1;
+    tick(4);
+    scan_en = 1;
+    tick(8);
+    scan_en = 0;
+    tick(4);
+    rst_n = 1;
+    reg_rst_n = 1;
+    tick(4);
+
+    // capture mode, with clk and reg_clk stopped and every flop on test_clk
+    check_all_registers();
+    initialize();
+    for (int i = 0; i < 4 * CORES; i++) write_block(i % CORES, address_of(0, 22, i / CORES));
+    wait_idle();
+    for (int i = 0; i < 4 * CORES; i++) read_block(i % CORES, address_of(0, 22, i / CORES));
+    wait_idle();
+
+    // in test mode rst_n reaches the flops directly, so a pulse between two edges must clear the R path
+    responses_held[0] = 1;
+    for (int i = 0; i < 8; i++) read_block(0, address_of(0, 22, i % 4));
+    tick(200);
+
+    // one beat taken after the stall lets the next beat move up, and it is on its way to the R register three edges on
+    responses_held[0] = 0;
+    tick();
+    responses_held[0] = 1;
+    tick(3);
+    #(TEST_PERIOD_NS / 10.0);
+    direct_reset_time = $realtime;
+    rst_n = 0;
+    #(TEST_PERIOD_NS / 5.0);
+    rst_n = 1;
+    drop_core_traffic();
+    responses_held[0] = 0;
+    tick(40);
+    reg_read(REG_STATUS, value);
+    if (value[0] || value[4]) fail($sformatf("STATUS %b after a core reset pulse in test mode", value[4:0]));
+    initialize();
+    quick_check();
+
+    // back to the functional clocks through a reset of both domains
+    direct_reset_time = $realtime;
+    rst_n = 0;
+    reg_rst_n = 0;
+    reset_register_model();
+    cke_allowed = 0;
+    tick(4);
+    test_mode = 0;
+    tick(CORE_RESET_CYCLES + 4);
+    random_phase();
+    rst_n = 1;
+    reg_rst_n = 1;
+    tick(4);
     initialize();
     quick_check();
   endtask
