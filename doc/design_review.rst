@@ -162,8 +162,9 @@ in the same way.
      - A WRITE is offered only when its data is in the data path's staging
        register, which is filled from the SRAM in write order. The latency
        bound includes the wait.
-     - Fix in the plan and RTL. Test in ``+test=workload`` and
-       ``+test=random``.
+     - Fixed. ``+test=ordering`` queues four writes behind row misses and
+       a one-beat write right behind them, and reads the new data back.
+       Passes.
    * - C2
      - While three cores streamed reads, the read-to-write turnaround in
        front of the fourth core's write was never met, and the write
@@ -172,8 +173,10 @@ in the same way.
      - The column round-robin counts a core as ready once its row is open,
        tRCD is met and, for a write, its data is staged. It holds the other
        cores' column commands until that core has issued.
-     - Fix in the plan and RTL. Test in ``+test=random`` and
-       ``model/murphi/arbiter.m``.
+     - Fixed. ``+test=latency`` streams row-hit reads from three cores
+       against one core's write, and the mirror case, and counts the
+       other cores' column commands ahead of it (3 in both, the limit).
+       ``model/murphi/arbiter.m`` holds the rule. Passes.
    * - C3
      - Internal registers reset asynchronously ahead of the boundary
        registers, which could then sample a mixed command or accept a
@@ -181,14 +184,18 @@ in the same way.
      - high
      - Reset assertion is synchronized too. Boundary registers enter reset
        one edge before the internal ones and leave it one edge after.
-     - Fix in the plan and RTL. Test in ``+test=resets``.
+     - Fixed. ``+test=resets`` asserts the resets in each cycle of a
+       command and of a transfer between the domains, with assertions
+       that DFI and AXI outputs change only at clock edges. Passes.
    * - C4
      - A bank-map change left the open-row registers stale, so a CAS could
        reach another row.
      - high
      - Every start issues PREA and clears every open-row register before
        the ports open.
-     - Fix in the plan and RTL. Test in ``+test=registers``.
+     - Fixed. ``+test=registers`` swaps the banks of cores 0 and 1 after
+       traffic and checks PRE and ACT before any column command and the
+       data. Passes.
    * - C5
      - A read handshaken one cycle before a write's ordering cycle enters
        the queue in the same cycle as the write, and the ordering rule and
@@ -197,5 +204,6 @@ in the same way.
      - The ordering cycle is the later of the AW and last W handshakes.
        Earlier reads go ahead and all others behind, and the order holds
        when both enter in the same cycle, with the read first.
-     - Fix in the plan and RTL. Test in ``+test=ordering`` and
-       ``model/murphi/requests.m``.
+     - Fixed. ``+test=ordering`` places an AR in the cycle before, in and
+       after the last W handshake, and ``model/murphi/requests.m`` checks
+       the rule. Passes.

@@ -29,3 +29,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "dmc_regfile"
+text = ["default:"]
+reason = "the transfer state register holds only the nine encoded states and changes only through state_next, so no input reaches the default arm"
