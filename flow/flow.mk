@@ -4,7 +4,7 @@
 
 FLOW_DIR := $(BUILD)/$(TOP)
 OUTSTANDING ?= 8
-OPENROAD := openroad -no_init -no_splash -exit -threads 4
+FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLOW_RTL := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_COMMON := design.json flow/halmahera_dmc/setup.tcl $(sort $(wildcard flow/lib/*))
@@ -40,25 +40,25 @@ $(FLOW_DIR)/floorplan/inputs.md5: $(FLOW_DIR)/synth/synth.v FORCE
 	$(call write_stamp,$(FLOW_COMMON) $< $(wildcard flow/halmahera_dmc/floorplan*),$(FLOORPLAN_UTILIZATION) $(FLOORPLAN_ASPECT) $(FLOORPLAN_OUTLINE))
 
 $(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan/inputs.md5
-	set -o pipefail; $(OPENROAD) flow/halmahera_dmc/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
+	set -o pipefail; $(FLOW_OPENROAD) flow/halmahera_dmc/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log
 
 $(FLOW_DIR)/scan/inputs.md5: $(FLOW_DIR)/floorplan/floorplan.odb FORCE
 	$(call write_stamp,$(FLOW_COMMON) $< $(FLOW_DIR)/synth/non_scan.txt flow/scan.tcl)
 
 $(FLOW_DIR)/scan/scan.odb: $(FLOW_DIR)/scan/inputs.md5
-	set -o pipefail; $(OPENROAD) flow/scan.tcl 2>&1 | tee $(@D)/scan.log
+	set -o pipefail; $(FLOW_OPENROAD) flow/scan.tcl 2>&1 | tee $(@D)/scan.log
 
 $(FLOW_DIR)/pdn/inputs.md5: $(FLOW_DIR)/scan/scan.odb FORCE
 	$(call write_stamp,$(FLOW_COMMON) $< $(wildcard flow/halmahera_dmc/pdn*.tcl))
 
 $(FLOW_DIR)/pdn/pdn.odb: $(FLOW_DIR)/pdn/inputs.md5
-	set -o pipefail; $(OPENROAD) flow/halmahera_dmc/pdn.tcl 2>&1 | tee $(@D)/pdn.log
+	set -o pipefail; $(FLOW_OPENROAD) flow/halmahera_dmc/pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
 $(FLOW_DIR)/place/inputs.md5: $(FLOW_DIR)/pdn/pdn.odb FORCE
 	$(call write_stamp,$(FLOW_COMMON) $< $(sort $(wildcard constraints/*.sdc)) flow/place.tcl)
 
 $(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/place/inputs.md5
-	set -o pipefail; $(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
+	set -o pipefail; $(FLOW_OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log
 
 synth: $(FLOW_DIR)/synth/synth.v
 floorplan: $(FLOW_DIR)/floorplan/floorplan.odb

@@ -34,3 +34,13 @@ reason = "scan flops are swapped and stitched after placement; the RTL ties scan
 module = "dmc_regfile"
 text = ["default:"]
 reason = "the transfer state register holds only the nine encoded states and changes only through state_next, so no input reaches the default arm"
+
+# The scan pins are idle in operation; in func they keep the scan budget of
+# the test modes, measured against the core clock.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

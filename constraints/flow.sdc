@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] core_clocks.sdc]
+source [file join [file dirname [info script]] test_clock.sdc]
+
+# The clock muxes pass either the functional clocks or test_clk, never both, so
+# paths between the two are false. test_mode and scan_en stay free here so that
+# repair sees the paths of every mode.
+set_clock_groups -logically_exclusive -group {clk reg_clk} -group {test_clk}
+
+# Shift is timed on test_clk here, at a quarter of its real period. OpenSTA lets
+# no other clock through a pin that carries a generated clock, so the shift
+# clocks would take clk and test_clk off every flop behind the group gates.
+
+source [file join [file dirname [info script]] common.sdc]
+source [file join [file dirname [info script]] core_ports.sdc]
+source [file join [file dirname [info script]] test_ports.sdc]

@@ -1,0 +1,111 @@
+# back-end stages: clock tree, routing, finishing, hand-off views and the ECO round
+
+BACKEND := $(BUILD)/$(TOP)
+OPENROAD := openroad -exit -no_init -no_splash
+CORNERS := slow typical fast
+KIT_SETUP := flow/halmahera_dmc/setup.tcl flow/lib/openroad.tcl
+FLOW_SDC := $(wildcard constraints/*.sdc)
+
+.PHONY: cts route finish views eco backend-checks \
+  check-clock-skew check-clock-slew check-hold-buffers check-topmetal2 check-keepout FORCE
+
+FORCE:
+
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp lists their checksums and is rewritten only when one of them differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run one OpenROAD script into a log, keeping the tool's exit status
+define openroad_stage
+	set -o pipefail; $(3) $(OPENROAD) $(1) 2>&1 | tee $(2)
+endef
+
+# clock tree
+CTS_INPUTS := $(BACKEND)/place/place.odb flow/cts.tcl flow/halmahera_dmc/clock.tcl $(KIT_SETUP) $(FLOW_SDC)
+
+$(BACKEND)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(content_stamp)
+
+$(BACKEND)/cts/cts.odb: $(BACKEND)/cts/inputs.sha256
+	$(call openroad_stage,flow/cts.tcl,$(@D)/cts.log)
+
+cts: $(BACKEND)/cts/cts.odb
+
+# routing
+ROUTE_INPUTS := $(BACKEND)/cts/cts.odb flow/route.tcl $(KIT_SETUP) $(FLOW_SDC)
+
+$(BACKEND)/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(BACKEND)/route/route.odb: $(BACKEND)/route/inputs.sha256
+	$(call openroad_stage,flow/route.tcl,$(@D)/route.log)
+
+route: $(BACKEND)/route/route.odb
+
+# final database, DEF, netlist, GDS and picture
+FINISH_INPUTS := $(BACKEND)/route/route.odb flow/finish.tcl scripts/stream_gds.py scripts/layout_picture.py $(KIT_SETUP)
+
+$(BACKEND)/finish/inputs.sha256: $(FINISH_INPUTS) FORCE
+	$(content_stamp)
+
+$(BACKEND)/final/final.gds: $(BACKEND)/finish/inputs.sha256
+	$(call openroad_stage,flow/finish.tcl,$(BACKEND)/finish/finish.log)
+
+finish: $(BACKEND)/final/final.gds
+
+# hand-off views, each corner in a session of its own
+VIEWS_INPUTS := $(BACKEND)/final/final.gds flow/views.tcl $(KIT_SETUP) $(FLOW_SDC)
+VIEW_FILES := $(foreach corner,$(CORNERS),$(BACKEND)/views/$(TOP)_$(corner).lib) $(BACKEND)/views/$(TOP).lef
+
+$(BACKEND)/views/inputs.sha256: $(VIEWS_INPUTS) FORCE
+	$(content_stamp)
+
+$(BACKEND)/views/$(TOP)_%.lib: $(BACKEND)/views/inputs.sha256
+	$(call openroad_stage,flow/views.tcl,$(@D)/$*.log,VIEW=$*)
+
+$(BACKEND)/views/$(TOP).lef: $(BACKEND)/views/inputs.sha256
+	$(call openroad_stage,flow/views.tcl,$(@D)/abstract.log,VIEW=abstract)
+
+views: $(VIEW_FILES)
+
+# ECO round on the routed database
+ECO_INPUTS := $(VIEW_FILES) flow/eco.tcl flow/halmahera_dmc/eco.tcl scripts/stream_gds.py $(KIT_SETUP) $(FLOW_SDC)
+
+$(BACKEND)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(content_stamp)
+
+$(BACKEND)/eco/eco.gds: $(BACKEND)/eco/inputs.sha256
+	$(call openroad_stage,flow/eco.tcl,$(@D)/eco.log)
+
+eco: $(BACKEND)/eco/eco.gds
+
+# own back-end checks on the final layout
+CHECKS := $(BACKEND)/checks
+
+check-clock-skew: views
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_clock_skew.py $(BACKEND)/final/final.odb --spef-dir $(BACKEND)/views --report $(CHECKS)/clock_skew.rpt
+
+check-clock-slew: views
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_clock_slew.py $(BACKEND)/final/final.odb --spef-dir $(BACKEND)/views --report $(CHECKS)/clock_slew.rpt
+
+check-hold-buffers: finish
+	@mkdir -p $(CHECKS)
+	set -o pipefail; CHECK_DB=$(BACKEND)/final/final.odb $(OPENROAD) scripts/check_hold_buffers.tcl 2>&1 | tee $(CHECKS)/hold_buffers.rpt
+
+check-topmetal2: finish
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_topmetal2.py $(BACKEND)/final/final.gds --report $(CHECKS)/topmetal2.rpt
+
+check-keepout: finish
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_keepout.py $(BACKEND)/final/final.def $(BACKEND)/final/final.gds \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map --report $(CHECKS)/keepout.rpt
+
+backend-checks: check-clock-skew check-clock-slew check-hold-buffers check-topmetal2 check-keepout

@@ -1,0 +1,512 @@
+source [file join [file dirname [info script]] halmahera_dmc setup.tcl]
+source $root/flow/lib/openroad.tcl
+source $root/flow/halmahera_dmc/clock.tcl
+
+# repair sees both ends of the corner range together
+set corners {slow fast}
+open_stage place
+set_thread_count 8
+read_sdc $flow_sdc
+set_estimates
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set output_dir $build/cts
+file mkdir $output_dir
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "cts: [pin_name $iterm] has no shape"
+    }
+    return [list [microns $x] [microns $y]]
+}
+
+proc driver_of {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "cts: the net of [pin_name $iterm] has no driver"
+    }
+    return [$driver getInst]
+}
+
+# clock latencies at a pin at one corner, by clock, midway between early and late
+proc pin_latencies {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set found [dict create]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]} {
+                continue
+            }
+            if {$path_corner ne $corner} {
+                continue
+            }
+            set value [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9}]
+            if {![dict exists $found $clock $side] || $value > [dict get $found $clock $side]} {
+                dict set found $clock $side $value
+            }
+        }
+        $paths finish
+    }
+    return [dict map {clock sides} $found {
+        if {[dict size $sides] != 2} { continue }
+        expr {([dict get $sides min] + [dict get $sides max]) / 2}
+    }]
+}
+
+# Latency of a group's functional clock at a pin below its gate, at the slow
+# corner. The flow SDC defines the shift clocks on the gate outputs, which stops
+# the functional clock there. The part below the gate is then measured on a
+# clock that reaches both the gate output and the pin, and added to the
+# functional clock's latency at the gate input. The gate's own delay is left
+# out, since every group gate is the same cell with the same load.
+proc functional_latency {pin gate_name clock} {
+    global group_gate_output
+    set at_pin [pin_latencies $pin slow]
+    if {[dict exists $at_pin $clock]} {
+        return [dict get $at_pin $clock]
+    }
+    set at_input [pin_latencies $gate_name/CLK slow]
+    set at_output [pin_latencies $gate_name/$group_gate_output slow]
+    if {![dict exists $at_input $clock]} {
+        error "cts: $clock does not reach $gate_name/CLK"
+    }
+    foreach below [dict keys $at_pin] {
+        if {[dict exists $at_output $below]} {
+            return [expr {[dict get $at_input $clock] + [dict get $at_pin $below] - [dict get $at_output $below]}]
+        }
+    }
+    error "cts: no clock reaches both $pin and the output of $gate_name"
+}
+
+# register clock pins below a clock net, through buffers and clock gates
+proc tree_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            switch -glob -- [$master getName] {
+                sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* {
+                    set output [[lindex [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else { continue } }] 0] getNet]
+                }
+                sg13g2_slgcp_* {
+                    if {[[$iterm getMTerm] getName] ne "CLK"} {
+                        continue
+                    }
+                    set output [[$inst findITerm GCLK] getNet]
+                }
+                default {
+                    lappend sinks $iterm
+                    continue
+                }
+            }
+            # the tree builder's dummy loads drive nothing
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
+        }
+    }
+    return $sinks
+}
+
+# sram clock pins off their group clocks, so that the tree builder leaves them out
+set sram_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm $sram_clock_pin]
+    set gate [driver_of $clock_pin]
+    if {![string match $group_gate_pattern [$gate getName]]} {
+        error "cts: [$inst getName] is clocked by [$gate getName], not by a group gate"
+    }
+    dict lappend sram_groups [$gate getName] $inst
+    dict set sram_gate [$inst getName] [$gate getName]
+    $clock_pin disconnect
+}
+puts "cts: [llength [concat {*}[dict values $sram_groups]]] sram clock pins on [dict size $sram_groups] group gates taken off the tree"
+
+# register trees
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -repair_clock_nets
+
+proc input_iterms {net {except {}}} {
+    return [lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ni $except} { set iterm } else { continue }
+    }]
+}
+
+# Buffer some loads of a net and return the new buffer. The database is edited
+# directly, since insert_buffer is too slow for the thousands of leaf delays.
+set buffer_count 0
+proc buffer_loads {cell net loads location name} {
+    global block dbu buffer_count
+    incr buffer_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$buffer_count]
+    set output [odb::dbNet_create $block ${name}_net_$buffer_count]
+    if {$inst eq "NULL" || $output eq "NULL"} {
+        error "cts: ${name}_$buffer_count is already in the design"
+    }
+    $output setSigType [$net getSigType]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    lassign $location x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# A group gate is a weak cell, so a strong buffer beside it drives the rest.
+set group_root [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $group_gate_pattern [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm $group_gate_output]
+    set net [$output getNet]
+    set loads [expr {$net eq "NULL" ? {} : [input_iterms $net]}]
+    if {![llength $loads]} {
+        if {[dict exists $sram_groups [$inst getName]]} {
+            error "cts: group gate [$inst getName] clocks macros and no register"
+        }
+        continue
+    }
+    set driver [buffer_loads $clock_root_buffer $net $loads [pin_location $output] clock_group_driver]
+    dict set group_root [$inst getName] [[$driver findITerm X] getNet]
+}
+
+# The sram branches are left out of the tree builder's balancing. Each has its
+# own trunk from the group root to its core's stack and a leaf buffer at every
+# macro, and delay cells then set the offset.
+set sram_leaf [dict create]
+set sram_trunk [dict create]
+dict for {gate_name group_srams} $sram_groups {
+    set root_net [dict get $group_root $gate_name]
+    lassign [pin_location [[$block findInst $gate_name] findITerm $group_gate_output]] gate_x gate_y
+
+    set loads {}
+    set leaf_locations {}
+    foreach inst $group_srams {
+        set clock_pin [$inst findITerm $sram_clock_pin]
+        $clock_pin connect $root_net
+        lassign [pin_location $clock_pin] x y
+        set box [$inst getBBox]
+        if {abs($y - [microns [$box yMin]]) < abs($y - [microns [$box yMax]])} {
+            set y [expr {$y - $sram_leaf_clearance}]
+        } else {
+            set y [expr {$y + $sram_leaf_clearance}]
+        }
+        set leaf [buffer_loads $sram_leaf_buffer $root_net [list $clock_pin] [list $x $y] sram_clock_leaf]
+        dict set sram_leaf [$inst getName] $leaf
+        lappend loads [$leaf findITerm A]
+        lappend leaf_locations [list $x $y]
+    }
+
+    # the trunk ends at the leaf nearest the middle of the stack
+    set center_x [expr {[tcl::mathop::+ {*}[lmap point $leaf_locations { lindex $point 0 }]] / [llength $leaf_locations]}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap point $leaf_locations { lindex $point 1 }]] / [llength $leaf_locations]}]
+    set ranked [lsort -real -index 0 [lmap point $leaf_locations {
+        list [expr {abs([lindex $point 0] - $center_x) + abs([lindex $point 1] - $center_y)}] {*}$point
+    }]]
+    lassign [lindex $ranked 0] - end_x end_y
+
+    set length [expr {abs($end_x - $gate_x) + abs($end_y - $gate_y)}]
+    set stages [expr {max(1, int(ceil($length / $sram_trunk_spacing)))}]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set x [expr {$gate_x + ($end_x - $gate_x) * double($stage) / $stages}]
+        set y [expr {$gate_y + ($end_y - $gate_y) * double($stage) / $stages}]
+        set trunk [buffer_loads $sram_trunk_buffer $root_net $loads [list $x $y] sram_clock_trunk]
+        set loads [list [$trunk findITerm A]]
+    }
+    dict set sram_trunk $gate_name [lindex $loads 0]
+}
+
+set_propagated_clock [all_clocks]
+
+proc update_latencies {} {
+    detailed_placement
+    estimate_parasitics -placement
+    sta::find_timing
+}
+
+proc group_clock {gate_name} {
+    global group_clocks
+    dict for {pattern clock} $group_clocks {
+        if {[string match $pattern $gate_name]} {
+            return $clock
+        }
+    }
+    error "cts: no clock is named for group gate $gate_name"
+}
+
+proc mean_latency {gate_name pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [functional_latency $pin $gate_name [group_clock $gate_name]]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# registers of each group, and of each macro the registers nearest its clock pin
+set group_sinks [dict create]
+set neighbours [dict create]
+dict for {gate_name root_net} $group_root {
+    set sinks [tree_sinks $root_net]
+    dict set group_sinks $gate_name [lmap iterm $sinks { pin_name $iterm }]
+    if {![dict exists $sram_groups $gate_name]} {
+        continue
+    }
+    foreach inst [dict get $sram_groups $gate_name] {
+        lassign [pin_location [$inst findITerm $sram_clock_pin]] x y
+        set ranked [lsort -real -index 0 [lmap iterm $sinks {
+            lassign [pin_location $iterm] sink_x sink_y
+            list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] [pin_name $iterm]
+        }]]
+        dict set neighbours [$inst getName] [lmap entry [lrange $ranked 0 [expr {$sram_neighbours - 1}]] { lindex $entry 1 }]
+    }
+}
+
+# Within a group the tree builder leaves some leaf clusters late, mostly where
+# a branch detours around the macro stacks. Every earlier leaf net gets delay
+# buffers at its input until it is within the tolerance of the group's latest.
+proc leaf_latencies {gate_name pins} {
+    set clock [group_clock $gate_name]
+    set nets [dict create]
+    foreach pin $pins {
+        set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+        dict lappend nets [$net getName] [functional_latency $pin $gate_name $clock]
+    }
+    return [dict map {name values} $nets { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+proc cell_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "cts: [$inst getName] has no input"
+}
+
+proc tree_cell {inst} {
+    foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_slgcp_*} {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Delay the registers of one leaf net by a number of buffers. Where the net also
+# feeds further tree buffers, only its registers are moved behind the delay.
+proc delay_leaf {net stages} {
+    global clock_skew_buffer clock_leaf_buffer
+    set driver [$net getFirstOutput]
+    set sinks [lmap iterm [input_iterms $net] { if {[tree_cell [$iterm getInst]]} { continue } else { set iterm } }]
+    if {[llength $sinks] == [llength [input_iterms $net]] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set input [cell_input [$driver getInst]]
+    } else {
+        set points [lmap iterm $sinks { pin_location $iterm }]
+        set center [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+        set buffer [buffer_loads $clock_leaf_buffer $net $sinks $center clock_skew]
+        set input [cell_input $buffer]
+        incr stages -1
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [buffer_loads $clock_skew_buffer [$input getNet] [list $input] [pin_location $input] clock_skew]
+        set input [cell_input $buffer]
+    }
+}
+
+update_latencies
+set leaf_target [dict map {gate_name pins} $group_sinks {
+    tcl::mathfunc::max {*}[dict values [leaf_latencies $gate_name $pins]]
+}]
+
+# The targets stay fixed, and all but the last round round down, so that no
+# leaf overshoots and moves the target of the rest.
+for {set round 0} {$round < $clock_skew_rounds} {incr round} {
+    set delayed 0
+    set added 0
+    dict for {gate_name pins} $group_sinks {
+        set target [dict get $leaf_target $gate_name]
+        dict for {net_name latency} [leaf_latencies $gate_name $pins] {
+            set gap [expr {$target - $latency}]
+            if {$round < $clock_skew_rounds - 1} {
+                set stages [expr {int($gap / $clock_skew_stage)}]
+            } else {
+                set stages [expr {int(round($gap / $clock_skew_stage))}]
+            }
+            if {$gap <= $clock_skew_tolerance || $stages < 1} {
+                continue
+            }
+            delay_leaf [$block findNet $net_name] $stages
+            incr delayed
+            incr added $stages
+        }
+    }
+    puts "cts: skew round $round, $added buffers on $delayed leaf nets"
+    update_latencies
+}
+
+# Every group tree, in both domains, is brought to one mean latency at the slow
+# corner by a buffer chain at its root. The latest group, or the latest macro
+# branch plus its offset, sets that latency.
+update_latencies
+set group_latency [dict map {gate_name pins} $group_sinks { mean_latency $gate_name $pins }]
+set target [tcl::mathfunc::max {*}[dict values $group_latency]]
+dict for {gate_name group_srams} $sram_groups {
+    foreach inst $group_srams {
+        set macro [mean_latency $gate_name [list [$inst getName]/$sram_clock_pin]]
+        set target [expr {max($target, $macro + $sram_offset)}]
+    }
+}
+puts [format "cts: register trees balanced to %.3f ns at the slow corner" $target]
+
+set tree_feed $group_root
+set stage_delay [dict map {gate_name latency} $group_latency { expr {0.0} }]
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    set changes 0
+    dict for {gate_name latency} $group_latency {
+        set gap [expr {$target - $latency}]
+        if {$gap <= $clock_balance_tolerance} {
+            continue
+        }
+        set delay [dict get $stage_delay $gate_name]
+        set stages [expr {$delay > 0 ? max(1, int(round($gap / $delay))) : 1}]
+        set except [expr {[dict exists $sram_trunk $gate_name] ? [list [dict get $sram_trunk $gate_name]] : {}}]
+        set location [pin_location [[$block findInst $gate_name] findITerm $group_gate_output]]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set feed [dict get $tree_feed $gate_name]
+            set buffer [buffer_loads $clock_balance_buffer $feed [input_iterms $feed $except] $location clock_balance]
+            dict set tree_feed $gate_name [[$buffer findITerm X] getNet]
+        }
+        dict set stage_count $gate_name $stages
+        incr changes
+    }
+    if {$changes == 0} {
+        break
+    }
+    update_latencies
+    dict for {gate_name stages} $stage_count {
+        set latency [mean_latency $gate_name [dict get $group_sinks $gate_name]]
+        dict set stage_delay $gate_name [expr {($latency - [dict get $group_latency $gate_name]) / $stages}]
+        dict set group_latency $gate_name $latency
+    }
+    set stage_count [dict create]
+}
+dict for {gate_name latency} $group_latency {
+    puts [format "cts: %-52s %.3f ns" $gate_name $latency]
+}
+
+# Trim the macro offsets at the slow corner with delay cells ahead of the leaves.
+proc sram_offsets {} {
+    global neighbours sram_clock_pin sram_gate
+    update_latencies
+    set offsets [dict create]
+    dict for {name pins} $neighbours {
+        set gate_name [dict get $sram_gate $name]
+        set registers [mean_latency $gate_name $pins]
+        set macro [mean_latency $gate_name [list $name/$sram_clock_pin]]
+        dict set offsets $name [list [expr {$registers - $macro}] $macro $registers]
+    }
+    return $offsets
+}
+
+set high [expr {$sram_offset + $sram_offset_tolerance}]
+for {set round 0} {1} {incr round} {
+    set offsets [sram_offsets]
+    if {$round == $sram_trim_rounds} {
+        break
+    }
+    set changes 0
+    dict for {name values} $offsets {
+        if {[lindex $values 0] <= $high} {
+            continue
+        }
+        set leaf_input [[dict get $sram_leaf $name] findITerm A]
+        set delay [buffer_loads $sram_delay_cell [$leaf_input getNet] [list $leaf_input] [pin_location $leaf_input] sram_clock_delay]
+        dict set sram_leaf $name $delay
+        incr changes
+    }
+    if {$changes == 0} {
+        break
+    }
+}
+
+set channel [open $output_dir/sram_offset.rpt w]
+puts $channel [format "%-44s %9s %9s %9s" macro offset macro registers]
+dict for {name values} $offsets {
+    puts $channel [format "%-44s %9.3f %9.3f %9.3f" $name {*}$values]
+}
+close $channel
+puts "cts: sram clock offsets at the slow corner after $round trim rounds (ns)"
+puts [exec cat $output_dir/sram_offset.rpt]
+
+# legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: before repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+puts "cts: after repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_design_area
+report_checks -path_delay max -format end -group_path_count 1 > $output_dir/setup.rpt
+report_checks -path_delay min -format end -group_path_count 1 > $output_dir/hold.rpt
+
+write_db $output_dir/cts.odb

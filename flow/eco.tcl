@@ -1,0 +1,103 @@
+source [file join [file dirname [info script]] halmahera_dmc setup.tcl]
+source $root/flow/lib/openroad.tcl
+
+set corners {slow fast}
+set_thread_count 8
+read_timing_libraries
+read_db $build/final/final.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+set_estimates
+foreach corner $corners {
+    read_spef -corner $corner $build/views/$corner.spef
+}
+set output_dir $build/eco
+file mkdir $output_dir
+set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+puts "eco: before the edits, extracted parasitics"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# every cell as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+source $root/flow/halmahera_dmc/eco.tcl
+
+# Only new and resized cells move in legalization; the rest are held.
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# nets on a new, resized or moved cell lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $output_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+check_antennas -report_file $output_dir/antenna.rpt
+filler_placement $fill_cells
+global_connect
+
+estimate_parasitics -global_routing
+puts "eco: after the edits, global-route parasitics"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+write_db $output_dir/eco.odb
+write_def $output_dir/eco.def
+
+# GDS
+set kit $::env(PDK_ROOT)/ihp-sg13g2
+set stream_args {}
+foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
+    lappend stream_args --lef $lef
+}
+lappend stream_args --cells $kit/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+foreach macro $macros {
+    lappend stream_args --cells $kit/libs.ref/sg13g2_sram/gds/$macro.gds
+}
+exec python3 $root/scripts/stream_gds.py $output_dir/eco.def $output_dir/eco.gds {*}$stream_args \
+    --map $kit/libs.tech/klayout/tech/sg13g2.map >@ stdout 2>@ stderr

@@ -1,0 +1,44 @@
+# tree cells
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
+
+# leaf clusters and spacing
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster may be larger.
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+
+# balancing within groups, at the leaf nets
+set clock_skew_buffer sg13g2_buf_2
+set clock_leaf_buffer sg13g2_buf_8
+set clock_skew_stage 0.13
+set clock_skew_tolerance 0.06
+set clock_skew_rounds 3
+
+# balancing between groups and domains
+set clock_balance_buffer sg13g2_buf_4
+set clock_balance_tolerance 0.04
+set clock_balance_rounds 4
+
+# group gates, one per scan group and domain, whose outputs root the trees
+set group_gate_pattern {*scan_group*_gate.latch_gate}
+set group_gate_output GCLK
+set group_clocks {*core_gate* clk *register_gate* reg_clk}
+
+# sram clock branch
+# The macros' clock pins are driven about 0.85 ns ahead of their neighbouring
+# registers at the slow corner, because DIN, BM and ADDR hold (0.8 to 1.05 ns)
+# would otherwise need a delay cell on every macro input.
+set sram_clock_pin A_CLK
+set sram_offset 0.85
+set sram_offset_tolerance 0.10
+set sram_neighbours 32
+set sram_trunk_buffer sg13g2_buf_8
+set sram_trunk_spacing 250
+set sram_leaf_buffer sg13g2_buf_4
+set sram_leaf_clearance 6
+set sram_delay_cell sg13g2_buf_2
+set sram_trim_rounds 8
+
+# repair after the tree
+set hold_margin 0.03

@@ -1,0 +1,1 @@
+# no edits in this round

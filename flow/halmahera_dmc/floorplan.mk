@@ -1,0 +1,17 @@
+# floorplan settings, read by the floorplan stage and by the floorplan check
+FLOORPLAN_UTILIZATION ?= 0.52
+FLOORPLAN_ASPECT ?= 1.2
+
+# die width and height in um, set at RTL freeze; while it is empty the outline follows each netlist
+FLOORPLAN_OUTLINE ?=
+
+export FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_OUTLINE
+
+CHECK_LAYOUT ?= $(BUILD)/$(TOP)/place/place.odb
+CHECK_CHAINS ?= $(BUILD)/$(TOP)/place/chains.txt
+
+.PHONY: check-floorplan
+
+check-floorplan: $(CHECK_LAYOUT)
+	CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_CHAINS=$(CHECK_CHAINS) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -1,0 +1,113 @@
+source [file join [file dirname [info script]] halmahera_dmc setup.tcl]
+source [file join [file dirname [info script]] lib openroad.tcl]
+source [file join [file dirname [info script]] lib checks.tcl]
+source [file join [file dirname [info script]] lib reports.tcl]
+source [file join [file dirname [info script]] lib scan.tcl]
+# Placement repairs slew, capacitance and fanout only, which bind at the slow
+# corner, so the other corners stay unread until the clock tree.
+open_stage pdn slow
+read_sdc $flow_sdc
+set_estimates
+set output_dir [file dirname $stage_db(place)]
+file mkdir $output_dir
+
+# global placement
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+global_placement -timing_driven -density 0.60
+
+# scan groups, from the group gate that clocks each flop
+source [file join $root constraints scan_groups.sdc]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set curve_step [expr {max([$die dx], [$die dy]) / 1024.0}]
+set scan_masters [lsort -unique [lmap {plain scan} [array get scan_master] { set scan }]]
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters} {
+        dict set scan_flops [$inst getName] {}
+    }
+}
+foreach {group pins} $group_gates {
+    set members($group) {}
+    foreach inst [clocked_scan_flops $pins $scan_masters] {
+        set name [$inst getName]
+        if {[dict get $scan_flops $name] ne ""} {
+            error "$name is clocked by two scan groups"
+        }
+        dict set scan_flops $name $group
+        lassign [$inst getLocation] x y
+        set position [curve_position [expr {int(($x - [$die xMin]) / $curve_step)}] \
+            [expr {int(($y - [$die yMin]) / $curve_step)}]]
+        lappend members($group) [list $position $inst [string map {\\ {}} $name]]
+    }
+}
+set loose [dict keys [dict filter $scan_flops value {}]]
+if {[llength $loose]} {
+    error "[llength $loose] scan flops in no scan group, first [lrange $loose 0 9]"
+}
+
+# Each group is cut into consecutive pieces of one curve through its flops, so
+# that a chain stays local and no chain crosses groups or needs a lockup latch.
+set chains_per_group [expr {$scan_chains / $scan_groups}]
+set chain_file [open $output_dir/chains.txt w]
+set lengths {}
+for {set group 0} {$group < $scan_groups} {incr group} {
+    set ordered [lsort -integer -index 0 $members($group)]
+    set count [llength $ordered]
+    for {set part 0} {$part < $chains_per_group} {incr part} {
+        set chain [expr {$group * $chains_per_group + $part}]
+        set first [expr {$part * $count / $chains_per_group}]
+        set last [expr {($part + 1) * $count / $chains_per_group - 1}]
+        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        puts $chain_file "chain $chain group $group length [expr {$last - $first + 1}] from scan_in\[$chain\] to scan_out\[$chain\]"
+        foreach flop [lrange $ordered $first $last] {
+            lassign $flop position inst name
+            [$inst findITerm SCD] connect $previous
+            set output [$inst findITerm Q]
+            if {[$output getNet] eq "NULL"} {
+                $output connect [odb::dbNet_create $block "scan_chain${chain}_$position"]
+            }
+            set previous [$output getNet]
+            puts $chain_file $name
+        }
+        puts $chain_file ""
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set tie [$port getNet]
+        $port disconnect
+        $port connect $previous
+        remove_idle_driver $tie
+        lappend lengths [expr {$last - $first + 1}]
+    }
+}
+close $chain_file
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+puts [format "scan: %d chains of %d to %d flops, spread %.1f%%" [llength $lengths] $shortest $longest \
+    [expr {100.0 * ($longest - $shortest) / $longest}]]
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# checks
+require_legal_macros
+require_connected_supplies
+estimate_parasitics -placement
+require_constrained
+
+write_db $stage_db(place)
+write_def $output_dir/place.def
+
+# placed timing at the slow corner
+report_clock_slack slow $output_dir/clocks.rpt
+report_unit_slack slow $output_dir/units.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 3 > $output_dir/worst_paths.rpt
+
+# grant loop, from the queue heads and arbiter back to them
+set grant_registers [get_cells {arbiter.* slice*.u_head.*}]
+report_checks -corner slow -path_delay max -from $grant_registers -to $grant_registers \
+    -fields {fanout cap slew} -digits 3 > $output_dir/grant_path.rpt

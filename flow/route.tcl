@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] halmahera_dmc setup.tcl]
+source $root/flow/lib/openroad.tcl
+
+set corners {slow fast}
+set_thread_count 8
+read_timing_libraries
+read_db $build/cts/cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+set_estimates
+set output_dir $build/route
+file mkdir $output_dir
+
+# global route
+# Metal2 is kept sparse because crowding it slows detailed routing most.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Without -allow_congestion the router stops here on any overflow left.
+global_route -congestion_iterations 50 -congestion_report_file $output_dir/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "route: timing at global route"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $output_dir/antenna_global.rpt
+
+# fill, then the supplies of every added cell
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+
+# detailed route
+detailed_route -output_drc $output_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+check_antennas -report_file $output_dir/antenna.rpt
+
+estimate_parasitics -global_routing
+puts "route: timing after detailed route, global-route parasitics"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+
+write_db $output_dir/route.odb
