@@ -5,7 +5,7 @@ TOP := halmahera_dmc
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench signoff-function early ci clean
+.PHONY: all lint bench signoff-function early ci clean signoff picture-placed
 
 all: place
 
@@ -39,6 +39,17 @@ include model/model.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/ir.mk
+include flow/backend.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# layout picture of the placed design, committed as doc/layout_placed.png
+picture-placed: place
+	PICTURE_DB=$(BUILD)/$(TOP)/place/place.odb PICTURE_PNG=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/placed_picture.tcl
+
+# every stage to GDS and the hand-off views, the full sign-off, then the project's own checks
+signoff: finish views
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) backend-checks xcheck scan-shift ir check-floorplan

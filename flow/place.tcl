@@ -12,8 +12,11 @@ set output_dir [file dirname $stage_db(place)]
 file mkdir $output_dir
 
 # global placement
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
+# Flops without a reset have their reset pin tied high, about 10,000 of them.
+# A tie cell for every eight loads keeps the tie nets within the kit's fanout
+# limit without a tie cell for every flop.
+repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
+repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
 global_placement -timing_driven -density 0.60
 
 # scan groups, from the group gate that clocks each flop
@@ -59,9 +62,14 @@ for {set group 0} {$group < $scan_groups} {incr group} {
         set chain [expr {$group * $chains_per_group + $part}]
         set first [expr {$part * $count / $chains_per_group}]
         set last [expr {($part + 1) * $count / $chains_per_group - 1}]
-        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set chain_flops [lrange $ordered $first $last]
+        set input [$block findBTerm "scan_in\[$chain\]"]
+        if {[distance_to_port [lindex $chain_flops end 1] $input] < [distance_to_port [lindex $chain_flops 0 1] $input]} {
+            set chain_flops [lreverse $chain_flops]
+        }
+        set previous [$input getNet]
         puts $chain_file "chain $chain group $group length [expr {$last - $first + 1}] from scan_in\[$chain\] to scan_out\[$chain\]"
-        foreach flop [lrange $ordered $first $last] {
+        foreach flop $chain_flops {
             lassign $flop position inst name
             [$inst findITerm SCD] connect $previous
             set output [$inst findITerm Q]

@@ -66,3 +66,9 @@ proc clocked_scan_flops {pins scan_masters} {
     }
     return $flops
 }
+
+proc distance_to_port {inst port} {
+    lassign [$inst getLocation] x y
+    set pin [$port getBBox]
+    expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}
+}

@@ -1,0 +1,87 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on the commit
+named. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the
+specification's uncertainty, on placement parasitics and ideal clocks
+unless the stage says otherwise. A dash means the stage did not produce the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells / area
+   * - synth-16
+     - de437ee
+     - synthesis, ``OUTSTANDING`` 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,318 cells
+   * - place-16
+     - RTL 3055ab4, flow scripts before 8a1729d
+     - detailed placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 42,318 cells; chains 749 to 1,049 flops
+   * - groute-16
+     - RTL 3055ab4, flow scripts before 8a1729d
+     - global route of place-16
+     - 
+     - 
+     - 
+     - 472, then 67 with channel-mouth blockages
+     - 
+     - 
+   * - synth-8
+     - 6bd84fb
+     - synthesis, ``OUTSTANDING`` 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34,971 cells
+   * - place-8
+     - 8a1729d
+     - detailed placement
+     - -0.888
+     - -75.39
+     - 
+     - 0 (global route of the same netlist and floorplan)
+     - 
+     - 41,335 placed instances, 932,680 um2 cells, 947,401 um2 macros,
+       51.8% utilization, die 2163.84 x 1803.06 um
+   * - function-8
+     - 6bd84fb
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass; mutants 27/30 and 19/20; lines 99.8%,
+       branches 99.8%
+   * - ir-place-16
+     - scripts 94fe7b8, database of place-16
+     - ``make ir`` on place-16's database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - worst drop at 1.25 times: 0.456% (write stream, VSS), 0.395%
+       (shift, VSS)

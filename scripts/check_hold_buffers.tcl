@@ -1,0 +1,43 @@
+# Hold buffers under 8% of the cell area. A hold buffer is a cell that the
+# resizer's hold repair named, or any delay cell.
+set hold_prefix hold
+set delay_masters sg13g2_dlygate*
+set limit_pct 8.0
+
+if {![info exists ::env(CHECK_DB)] || ![file isfile $::env(CHECK_DB)]} {
+    error "check_hold_buffers: no database in CHECK_DB"
+}
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set cell_area 0.0
+set hold_area 0.0
+set count [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
+        continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match $delay_masters $name] || [string match $hold_prefix* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        dict incr count $name
+    }
+}
+if {$cell_area == 0} {
+    error "check_hold_buffers: no standard cell in $::env(CHECK_DB)"
+}
+
+set share [expr {100.0 * $hold_area / $cell_area}]
+dict for {name number} $count {
+    puts [format "%-24s %6d" $name $number]
+}
+puts [format "hold buffers %.0f um2 of %.0f um2 cell area, %.2f%% (limit %.1f%%)" $hold_area $cell_area $share $limit_pct]
+if {$share >= $limit_pct} {
+    puts "check_hold_buffers: FAIL"
+    exit 1
+}
+puts "check_hold_buffers: PASS"
