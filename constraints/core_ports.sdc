@@ -26,9 +26,9 @@ set_input_delay {*}$register_reference -min 0 $register_inputs
 set_output_delay {*}$register_reference -max 7.1 $register_outputs
 set_output_delay {*}$register_reference -min 0 $register_outputs
 
-# The resets are asynchronous and reach only their synchronizers here. Each is
-# bounded to one period of its own clock, and has no hold check because the
-# synchronizer releases it on a later edge.
+# The resets are asynchronous and in functional mode reach only their
+# synchronizers. Each is bounded to one period of its own clock, and has no
+# hold check because the synchronizer releases it on a later edge.
 set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 14.28 -ignore_clock_latency -from [get_ports reg_rst_n]

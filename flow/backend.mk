@@ -12,10 +12,10 @@ FLOW_SDC := $(wildcard constraints/*.sdc)
 FORCE:
 
 # A stage reruns when the content of its inputs changes, not their dates. Its
-# stamp lists their checksums and is rewritten only when one of them differs.
+# stamp lists their md5 sums and is rewritten only when one of them differs.
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -27,10 +27,10 @@ endef
 # clock tree
 CTS_INPUTS := $(BACKEND)/place/place.odb flow/cts.tcl flow/halmahera_dmc/clock.tcl $(KIT_SETUP) $(FLOW_SDC)
 
-$(BACKEND)/cts/inputs.sha256: $(CTS_INPUTS) FORCE
+$(BACKEND)/cts/inputs.md5: $(CTS_INPUTS) FORCE
 	$(content_stamp)
 
-$(BACKEND)/cts/cts.odb: $(BACKEND)/cts/inputs.sha256
+$(BACKEND)/cts/cts.odb: $(BACKEND)/cts/inputs.md5
 	$(call openroad_stage,flow/cts.tcl,$(@D)/cts.log)
 
 cts: $(BACKEND)/cts/cts.odb
@@ -38,10 +38,10 @@ cts: $(BACKEND)/cts/cts.odb
 # routing
 ROUTE_INPUTS := $(BACKEND)/cts/cts.odb flow/route.tcl $(KIT_SETUP) $(FLOW_SDC)
 
-$(BACKEND)/route/inputs.sha256: $(ROUTE_INPUTS) FORCE
+$(BACKEND)/route/inputs.md5: $(ROUTE_INPUTS) FORCE
 	$(content_stamp)
 
-$(BACKEND)/route/route.odb: $(BACKEND)/route/inputs.sha256
+$(BACKEND)/route/route.odb: $(BACKEND)/route/inputs.md5
 	$(call openroad_stage,flow/route.tcl,$(@D)/route.log)
 
 route: $(BACKEND)/route/route.odb
@@ -49,10 +49,10 @@ route: $(BACKEND)/route/route.odb
 # final database, DEF, netlist, GDS and picture
 FINISH_INPUTS := $(BACKEND)/route/route.odb flow/finish.tcl scripts/stream_gds.py scripts/layout_picture.py $(KIT_SETUP)
 
-$(BACKEND)/finish/inputs.sha256: $(FINISH_INPUTS) FORCE
+$(BACKEND)/finish/inputs.md5: $(FINISH_INPUTS) FORCE
 	$(content_stamp)
 
-$(BACKEND)/final/final.gds: $(BACKEND)/finish/inputs.sha256
+$(BACKEND)/final/final.gds: $(BACKEND)/finish/inputs.md5
 	$(call openroad_stage,flow/finish.tcl,$(BACKEND)/finish/finish.log)
 
 finish: $(BACKEND)/final/final.gds
@@ -61,13 +61,13 @@ finish: $(BACKEND)/final/final.gds
 VIEWS_INPUTS := $(BACKEND)/final/final.gds flow/views.tcl $(KIT_SETUP) $(FLOW_SDC)
 VIEW_FILES := $(foreach corner,$(CORNERS),$(BACKEND)/views/$(TOP)_$(corner).lib) $(BACKEND)/views/$(TOP).lef
 
-$(BACKEND)/views/inputs.sha256: $(VIEWS_INPUTS) FORCE
+$(BACKEND)/views/inputs.md5: $(VIEWS_INPUTS) FORCE
 	$(content_stamp)
 
-$(BACKEND)/views/$(TOP)_%.lib: $(BACKEND)/views/inputs.sha256
+$(BACKEND)/views/$(TOP)_%.lib: $(BACKEND)/views/inputs.md5
 	$(call openroad_stage,flow/views.tcl,$(@D)/$*.log,VIEW=$*)
 
-$(BACKEND)/views/$(TOP).lef: $(BACKEND)/views/inputs.sha256
+$(BACKEND)/views/$(TOP).lef: $(BACKEND)/views/inputs.md5
 	$(call openroad_stage,flow/views.tcl,$(@D)/abstract.log,VIEW=abstract)
 
 views: $(VIEW_FILES)
@@ -75,10 +75,10 @@ views: $(VIEW_FILES)
 # ECO round on the routed database
 ECO_INPUTS := $(VIEW_FILES) flow/eco.tcl flow/halmahera_dmc/eco.tcl scripts/stream_gds.py $(KIT_SETUP) $(FLOW_SDC)
 
-$(BACKEND)/eco/inputs.sha256: $(ECO_INPUTS) FORCE
+$(BACKEND)/eco/inputs.md5: $(ECO_INPUTS) FORCE
 	$(content_stamp)
 
-$(BACKEND)/eco/eco.gds: $(BACKEND)/eco/inputs.sha256
+$(BACKEND)/eco/eco.gds: $(BACKEND)/eco/inputs.md5
 	$(call openroad_stage,flow/eco.tcl,$(@D)/eco.log)
 
 eco: $(BACKEND)/eco/eco.gds

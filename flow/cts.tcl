@@ -31,6 +31,16 @@ proc pin_location {iterm} {
     return [list [microns $x] [microns $y]]
 }
 
+proc group_gate {inst} {
+    global group_gate_patterns
+    foreach pattern $group_gate_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc driver_of {iterm} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} {
@@ -67,11 +77,11 @@ proc pin_latencies {pin corner} {
 }
 
 # Latency of a group's functional clock at a pin below its gate, at the slow
-# corner. The flow SDC defines the shift clocks on the gate outputs, which stops
-# the functional clock there. The part below the gate is then measured on a
-# clock that reaches both the gate output and the pin, and added to the
-# functional clock's latency at the gate input. The gate's own delay is left
-# out, since every group gate is the same cell with the same load.
+# corner. A clock defined on the gate output, such as a shift clock, stops the
+# functional clock there. The part below the gate is then measured on a clock
+# that reaches both the gate output and the pin, and added to the functional
+# clock's latency at the gate input. The gate's own delay is left out, since
+# every group gate is the same cell with the same load.
 proc functional_latency {pin gate_name clock} {
     global group_gate_output
     set at_pin [pin_latencies $pin slow]
@@ -130,33 +140,6 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-# sram clock pins off their group clocks, so that the tree builder leaves them out
-set sram_groups [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set clock_pin [$inst findITerm $sram_clock_pin]
-    set gate [driver_of $clock_pin]
-    if {![string match $group_gate_pattern [$gate getName]]} {
-        error "cts: [$inst getName] is clocked by [$gate getName], not by a group gate"
-    }
-    dict lappend sram_groups [$gate getName] $inst
-    dict set sram_gate [$inst getName] [$gate getName]
-    $clock_pin disconnect
-}
-puts "cts: [llength [concat {*}[dict values $sram_groups]]] sram clock pins on [dict size $sram_groups] group gates taken off the tree"
-
-# register trees
-clock_tree_synthesis \
-    -root_buf $clock_root_buffer \
-    -buf_list $clock_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter \
-    -distance_between_buffers $clock_buffer_distance \
-    -repair_clock_nets
-
 proc input_iterms {net {except {}}} {
     return [lmap iterm [$net getITerms] {
         if {[$iterm isInputSignal] && $iterm ni $except} { set iterm } else { continue }
@@ -192,73 +175,6 @@ proc buffer_loads {cell net loads location name} {
     return $inst
 }
 
-# A group gate is a weak cell, so a strong buffer beside it drives the rest.
-set group_root [dict create]
-foreach inst [$block getInsts] {
-    if {![string match $group_gate_pattern [$inst getName]]} {
-        continue
-    }
-    set output [$inst findITerm $group_gate_output]
-    set net [$output getNet]
-    set loads [expr {$net eq "NULL" ? {} : [input_iterms $net]}]
-    if {![llength $loads]} {
-        if {[dict exists $sram_groups [$inst getName]]} {
-            error "cts: group gate [$inst getName] clocks macros and no register"
-        }
-        continue
-    }
-    set driver [buffer_loads $clock_root_buffer $net $loads [pin_location $output] clock_group_driver]
-    dict set group_root [$inst getName] [[$driver findITerm X] getNet]
-}
-
-# The sram branches are left out of the tree builder's balancing. Each has its
-# own trunk from the group root to its core's stack and a leaf buffer at every
-# macro, and delay cells then set the offset.
-set sram_leaf [dict create]
-set sram_trunk [dict create]
-dict for {gate_name group_srams} $sram_groups {
-    set root_net [dict get $group_root $gate_name]
-    lassign [pin_location [[$block findInst $gate_name] findITerm $group_gate_output]] gate_x gate_y
-
-    set loads {}
-    set leaf_locations {}
-    foreach inst $group_srams {
-        set clock_pin [$inst findITerm $sram_clock_pin]
-        $clock_pin connect $root_net
-        lassign [pin_location $clock_pin] x y
-        set box [$inst getBBox]
-        if {abs($y - [microns [$box yMin]]) < abs($y - [microns [$box yMax]])} {
-            set y [expr {$y - $sram_leaf_clearance}]
-        } else {
-            set y [expr {$y + $sram_leaf_clearance}]
-        }
-        set leaf [buffer_loads $sram_leaf_buffer $root_net [list $clock_pin] [list $x $y] sram_clock_leaf]
-        dict set sram_leaf [$inst getName] $leaf
-        lappend loads [$leaf findITerm A]
-        lappend leaf_locations [list $x $y]
-    }
-
-    # the trunk ends at the leaf nearest the middle of the stack
-    set center_x [expr {[tcl::mathop::+ {*}[lmap point $leaf_locations { lindex $point 0 }]] / [llength $leaf_locations]}]
-    set center_y [expr {[tcl::mathop::+ {*}[lmap point $leaf_locations { lindex $point 1 }]] / [llength $leaf_locations]}]
-    set ranked [lsort -real -index 0 [lmap point $leaf_locations {
-        list [expr {abs([lindex $point 0] - $center_x) + abs([lindex $point 1] - $center_y)}] {*}$point
-    }]]
-    lassign [lindex $ranked 0] - end_x end_y
-
-    set length [expr {abs($end_x - $gate_x) + abs($end_y - $gate_y)}]
-    set stages [expr {max(1, int(ceil($length / $sram_trunk_spacing)))}]
-    for {set stage $stages} {$stage >= 1} {incr stage -1} {
-        set x [expr {$gate_x + ($end_x - $gate_x) * double($stage) / $stages}]
-        set y [expr {$gate_y + ($end_y - $gate_y) * double($stage) / $stages}]
-        set trunk [buffer_loads $sram_trunk_buffer $root_net $loads [list $x $y] sram_clock_trunk]
-        set loads [list [$trunk findITerm A]]
-    }
-    dict set sram_trunk $gate_name [lindex $loads 0]
-}
-
-set_propagated_clock [all_clocks]
-
 proc update_latencies {} {
     detailed_placement
     estimate_parasitics -placement
@@ -283,28 +199,7 @@ proc mean_latency {gate_name pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# registers of each group, and of each macro the registers nearest its clock pin
-set group_sinks [dict create]
-set neighbours [dict create]
-dict for {gate_name root_net} $group_root {
-    set sinks [tree_sinks $root_net]
-    dict set group_sinks $gate_name [lmap iterm $sinks { pin_name $iterm }]
-    if {![dict exists $sram_groups $gate_name]} {
-        continue
-    }
-    foreach inst [dict get $sram_groups $gate_name] {
-        lassign [pin_location [$inst findITerm $sram_clock_pin]] x y
-        set ranked [lsort -real -index 0 [lmap iterm $sinks {
-            lassign [pin_location $iterm] sink_x sink_y
-            list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] [pin_name $iterm]
-        }]]
-        dict set neighbours [$inst getName] [lmap entry [lrange $ranked 0 [expr {$sram_neighbours - 1}]] { lindex $entry 1 }]
-    }
-}
-
-# Within a group the tree builder leaves some leaf clusters late, mostly where
-# a branch detours around the macro stacks. Every earlier leaf net gets delay
-# buffers at its input until it is within the tolerance of the group's latest.
+# mean clock latency of each leaf net among the given register pins
 proc leaf_latencies {gate_name pins} {
     set clock [group_clock $gate_name]
     set nets [dict create]
@@ -355,6 +250,136 @@ proc delay_leaf {net stages} {
     }
 }
 
+# clock offset of each macro against its neighbouring registers
+proc sram_offsets {} {
+    global neighbours sram_clock_pin sram_gate
+    update_latencies
+    set offsets [dict create]
+    dict for {name pins} $neighbours {
+        set gate_name [dict get $sram_gate $name]
+        set registers [mean_latency $gate_name $pins]
+        set macro [mean_latency $gate_name [list $name/$sram_clock_pin]]
+        dict set offsets $name [list [expr {$registers - $macro}] $macro $registers]
+    }
+    return $offsets
+}
+
+# sram clock pins off their group clocks, so that the tree builder leaves them out
+set sram_groups [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm $sram_clock_pin]
+    set gate [driver_of $clock_pin]
+    if {![group_gate $gate]} {
+        error "cts: [$inst getName] is clocked by [$gate getName], not by a group gate"
+    }
+    dict lappend sram_groups [$gate getName] $inst
+    dict set sram_gate [$inst getName] [$gate getName]
+    $clock_pin disconnect
+}
+puts "cts: [llength [concat {*}[dict values $sram_groups]]] sram clock pins on [dict size $sram_groups] group gates taken off the tree"
+
+# register trees
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -distance_between_buffers $clock_buffer_distance \
+    -repair_clock_nets
+
+# A group gate is a weak cell, so a strong buffer beside it drives the rest.
+set group_root [dict create]
+foreach inst [$block getInsts] {
+    if {![group_gate $inst]} {
+        continue
+    }
+    set output [$inst findITerm $group_gate_output]
+    set net [$output getNet]
+    set loads [expr {$net eq "NULL" ? {} : [input_iterms $net]}]
+    if {![llength $loads]} {
+        if {[dict exists $sram_groups [$inst getName]]} {
+            error "cts: group gate [$inst getName] clocks macros and no register"
+        }
+        continue
+    }
+    set driver [buffer_loads $clock_root_buffer $net $loads [pin_location $output] clock_group_driver]
+    dict set group_root [$inst getName] [[$driver findITerm X] getNet]
+}
+
+# The sram branches are left out of the tree builder's balancing. Each has its
+# own trunk from the group root to its core's stack and a leaf buffer at every
+# macro, and buffers ahead of the leaves then set the offset.
+set sram_leaf [dict create]
+set sram_trunk [dict create]
+dict for {gate_name group_srams} $sram_groups {
+    set root_net [dict get $group_root $gate_name]
+    lassign [pin_location [[$block findInst $gate_name] findITerm $group_gate_output]] gate_x gate_y
+
+    set loads {}
+    set leaf_locations {}
+    foreach inst $group_srams {
+        set clock_pin [$inst findITerm $sram_clock_pin]
+        $clock_pin connect $root_net
+        lassign [pin_location $clock_pin] x y
+        set box [$inst getBBox]
+        if {abs($y - [microns [$box yMin]]) < abs($y - [microns [$box yMax]])} {
+            set y [expr {$y - $sram_leaf_clearance}]
+        } else {
+            set y [expr {$y + $sram_leaf_clearance}]
+        }
+        set leaf [buffer_loads $sram_leaf_buffer $root_net [list $clock_pin] [list $x $y] sram_clock_leaf]
+        dict set sram_leaf [$inst getName] $leaf
+        lappend loads [$leaf findITerm A]
+        lappend leaf_locations [list $x $y]
+    }
+
+    # the trunk ends at the leaf nearest the middle of the stack
+    set center_x [expr {[tcl::mathop::+ {*}[lmap point $leaf_locations { lindex $point 0 }]] / [llength $leaf_locations]}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap point $leaf_locations { lindex $point 1 }]] / [llength $leaf_locations]}]
+    set ranked [lsort -real -index 0 [lmap point $leaf_locations {
+        list [expr {abs([lindex $point 0] - $center_x) + abs([lindex $point 1] - $center_y)}] {*}$point
+    }]]
+    lassign [lindex $ranked 0] - end_x end_y
+
+    set length [expr {abs($end_x - $gate_x) + abs($end_y - $gate_y)}]
+    set stages [expr {max(1, int(ceil($length / $sram_trunk_spacing)))}]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set x [expr {$gate_x + ($end_x - $gate_x) * double($stage) / $stages}]
+        set y [expr {$gate_y + ($end_y - $gate_y) * double($stage) / $stages}]
+        set trunk [buffer_loads $sram_trunk_buffer $root_net $loads [list $x $y] sram_clock_trunk]
+        set loads [list [$trunk findITerm A]]
+    }
+    dict set sram_trunk $gate_name [lindex $loads 0]
+}
+
+set_propagated_clock [all_clocks]
+
+# registers of each group, and of each macro the registers nearest its clock pin
+set group_sinks [dict create]
+set neighbours [dict create]
+dict for {gate_name root_net} $group_root {
+    set sinks [tree_sinks $root_net]
+    dict set group_sinks $gate_name [lmap iterm $sinks { pin_name $iterm }]
+    if {![dict exists $sram_groups $gate_name]} {
+        continue
+    }
+    foreach inst [dict get $sram_groups $gate_name] {
+        lassign [pin_location [$inst findITerm $sram_clock_pin]] x y
+        set ranked [lsort -real -index 0 [lmap iterm $sinks {
+            lassign [pin_location $iterm] sink_x sink_y
+            list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] [pin_name $iterm]
+        }]]
+        dict set neighbours [$inst getName] [lmap entry [lrange $ranked 0 [expr {$sram_neighbours - 1}]] { lindex $entry 1 }]
+    }
+}
+
+# Within a group the tree builder leaves some leaf clusters late, mostly where
+# a branch detours around the macro stacks. Every earlier leaf net gets delay
+# buffers at its input until it is within the tolerance of the group's latest.
 update_latencies
 set leaf_target [dict map {gate_name pins} $group_sinks {
     tcl::mathfunc::max {*}[dict values [leaf_latencies $gate_name $pins]]
@@ -436,20 +461,7 @@ dict for {gate_name latency} $group_latency {
     puts [format "cts: %-52s %.3f ns" $gate_name $latency]
 }
 
-# Trim the macro offsets at the slow corner with delay cells ahead of the leaves.
-proc sram_offsets {} {
-    global neighbours sram_clock_pin sram_gate
-    update_latencies
-    set offsets [dict create]
-    dict for {name pins} $neighbours {
-        set gate_name [dict get $sram_gate $name]
-        set registers [mean_latency $gate_name $pins]
-        set macro [mean_latency $gate_name [list $name/$sram_clock_pin]]
-        dict set offsets $name [list [expr {$registers - $macro}] $macro $registers]
-    }
-    return $offsets
-}
-
+# trim the macro offsets at the slow corner with buffers ahead of the leaves
 set high [expr {$sram_offset + $sram_offset_tolerance}]
 for {set round 0} {1} {incr round} {
     set offsets [sram_offsets]
@@ -458,12 +470,16 @@ for {set round 0} {1} {incr round} {
     }
     set changes 0
     dict for {name values} $offsets {
-        if {[lindex $values 0] <= $high} {
+        set excess [expr {[lindex $values 0] - $sram_offset}]
+        if {$excess <= $sram_offset_tolerance} {
             continue
         }
-        set leaf_input [[dict get $sram_leaf $name] findITerm A]
-        set delay [buffer_loads $sram_delay_cell [$leaf_input getNet] [list $leaf_input] [pin_location $leaf_input] sram_clock_delay]
-        dict set sram_leaf $name $delay
+        set stages [expr {max(1, int($excess / $clock_skew_stage))}]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set leaf_input [[dict get $sram_leaf $name] findITerm A]
+            set trim [buffer_loads $sram_trim_buffer [$leaf_input getNet] [list $leaf_input] [pin_location $leaf_input] sram_clock_trim]
+            dict set sram_leaf $name $trim
+        }
         incr changes
     }
     if {$changes == 0} {
@@ -477,8 +493,7 @@ dict for {name values} $offsets {
     puts $channel [format "%-44s %9.3f %9.3f %9.3f" $name {*}$values]
 }
 close $channel
-puts "cts: sram clock offsets at the slow corner after $round trim rounds (ns)"
-puts [exec cat $output_dir/sram_offset.rpt]
+puts "cts: sram clock offsets at the slow corner after $round trim rounds in $output_dir/sram_offset.rpt"
 
 # legalize the tree
 detailed_placement

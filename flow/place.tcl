@@ -3,20 +3,21 @@ source [file join [file dirname [info script]] lib openroad.tcl]
 source [file join [file dirname [info script]] lib checks.tcl]
 source [file join [file dirname [info script]] lib reports.tcl]
 source [file join [file dirname [info script]] lib scan.tcl]
-# Placement repairs slew, capacitance and fanout only, which bind at the slow
-# corner, so the other corners stay unread until the clock tree.
+
+# Placement repairs limits and setup, which both bind at the slow corner, so
+# the other corners stay unread until the clock tree.
 open_stage pdn slow
 read_sdc $flow_sdc
 set_estimates
 set output_dir [file dirname $stage_db(place)]
 file mkdir $output_dir
 
+# Flops without a reset have their reset pin tied high, about 8,500 of them.
+# One tie cell for every eight loads keeps within the kit's fanout limit of 8
+# at an eighth of the area of a tie cell for each load.
+split_tie_nets 8
+
 # global placement
-# Flops without a reset have their reset pin tied high, about 10,000 of them.
-# A tie cell for every eight loads keeps the tie nets within the kit's fanout
-# limit without a tie cell for every flop.
-repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
-repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
 global_placement -timing_driven -density 0.60
 
 # scan groups, from the group gate that clocks each flop
@@ -68,7 +69,7 @@ for {set group 0} {$group < $scan_groups} {incr group} {
             set chain_flops [lreverse $chain_flops]
         }
         set previous [$input getNet]
-        puts $chain_file "chain $chain group $group length [expr {$last - $first + 1}] from scan_in\[$chain\] to scan_out\[$chain\]"
+        puts $chain_file "chain $chain group $group length [llength $chain_flops] from scan_in\[$chain\] to scan_out\[$chain\]"
         foreach flop $chain_flops {
             lassign $flop position inst name
             [$inst findITerm SCD] connect $previous
@@ -81,11 +82,11 @@ for {set group 0} {$group < $scan_groups} {incr group} {
         }
         puts $chain_file ""
         set port [$block findBTerm "scan_out\[$chain\]"]
-        set tie [$port getNet]
+        set constant [$port getNet]
         $port disconnect
         $port connect $previous
-        remove_idle_driver $tie
-        lappend lengths [expr {$last - $first + 1}]
+        remove_idle_driver $constant
+        lappend lengths [llength $chain_flops]
     }
 }
 close $chain_file
@@ -97,6 +98,11 @@ puts [format "scan: %d chains of %d to %d flops, spread %.1f%%" [llength $length
 # repair and legalization
 estimate_parasitics -placement
 repair_design
+
+# The buffer trees of repair_design ignore timing and can leave a one-drive
+# buffer on a long wire in a critical path, which a short setup repair mends.
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+remove_idle_ties
 detailed_placement
 check_placement -verbose
 global_connect
@@ -112,7 +118,7 @@ write_def $output_dir/place.def
 
 # placed timing at the slow corner
 report_clock_slack slow $output_dir/clocks.rpt
-report_unit_slack slow $output_dir/units.rpt
+report_unit_slack slow 0.5 $output_dir/units.rpt
 report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 3 > $output_dir/worst_paths.rpt
 
 # grant loop, from the queue heads and arbiter back to them

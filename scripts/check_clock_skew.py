@@ -18,8 +18,7 @@ SRAM_OFFSET = {"slow": (0.70, 1.00), "fast": (0.25, 0.70)}
 GROUP_SKEW = 0.30
 DOMAIN_SKEW = 0.40
 
-GATE = re.compile(r"scan_group\\?\[(\d)\\?\]\.(core|register)_gate")
-DOMAIN = {"core": "clk", "register": "reg_clk"}
+CORE_GATE = re.compile(r"scan_group\\?\[(\d)\\?\]\.core_gate")
 
 
 def mean_latency(pair):
@@ -61,11 +60,14 @@ def main():
         lines.append(f"{corner} corner, {args.mode} mode (latency in ns, mean of early and late)")
         lines.append(f"  {'group':<10} {'clock':<8} {'sinks':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7}")
         for gate, sinks in sorted(data["sinks"].items()):
-            match = GATE.search(gate)
-            if not match:
-                failures.append(f"{corner}: group gate {gate} has no group number")
+            match = CORE_GATE.search(gate)
+            if match:
+                kind, group, clock = "core", match.group(1), "clk"
+            elif "register_gate" in gate:
+                kind, group, clock = "register", "", "reg_clk"
+            else:
+                failures.append(f"{corner}: {gate} is neither a core nor the register group gate")
                 continue
-            group, kind = match.groups()
             values = []
             for pin, pair in sinks.items():
                 value = mean_latency(pair)
@@ -76,12 +78,12 @@ def main():
                 values.append(value)
             if not values:
                 continue
-            domains.setdefault(DOMAIN[kind], []).extend(values)
+            domains.setdefault(clock, []).extend(values)
             skew = max(values) - min(values)
-            lines.append(f"  {kind + ' ' + group:<10} {DOMAIN[kind]:<8} {len(values):>6} {min(values):>7.3f} "
+            lines.append(f"  {(kind + ' ' + group).strip():<10} {clock:<8} {len(values):>6} {min(values):>7.3f} "
                          f"{statistics.mean(values):>7.3f} {max(values):>7.3f} {skew:>7.3f}")
             if skew > GROUP_SKEW:
-                failures.append(f"{corner}: skew {skew:.3f} ns in {kind} group {group}, over {GROUP_SKEW}")
+                failures.append(f"{corner}: skew {skew:.3f} ns in the {(kind + ' ' + group).strip()} group, over {GROUP_SKEW}")
         for domain, values in sorted(domains.items()):
             skew = max(values) - min(values)
             lines.append(f"  {'all':<10} {domain:<8} {len(values):>6} {min(values):>7.3f} "

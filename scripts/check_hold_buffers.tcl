@@ -1,15 +1,14 @@
-# Hold buffers under 8% of the cell area. A hold buffer is a cell that the
-# resizer's hold repair named, or any delay cell.
-set hold_prefix hold
-set delay_masters sg13g2_dlygate*
-set limit_pct 8.0
-
 if {![info exists ::env(CHECK_DB)] || ![file isfile $::env(CHECK_DB)]} {
     error "check_hold_buffers: no database in CHECK_DB"
 }
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# hold buffers, by the resizer's name for them or as delay cells
+set hold_prefix hold
+set delay_masters sg13g2_dlygate*
+set limit_pct 8.0
 
 set cell_area 0.0
 set hold_area 0.0

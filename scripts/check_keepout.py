@@ -18,7 +18,7 @@ def lef_layers(path):
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            if len(words) >= 2 and words[0] == "LAYER" and name is None:
+            if len(words) == 2 and words[0] == "LAYER" and name is None:
                 name = words[1]
             elif len(words) >= 2 and words[0] == "TYPE" and name is not None:
                 if words[1] in ("ROUTING", "CUT"):

@@ -24,7 +24,6 @@ step() {
 
 step function make signoff-function
 step flow make ci-flow
-step early make early
 step floorplan make check-floorplan
 step model make model-check
 

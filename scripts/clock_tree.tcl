@@ -109,7 +109,13 @@ while {[llength $pending]} {
 # sinks of each group gate, with their early and late latency
 set gate_sinks [dict create]
 foreach inst [$block getInsts] {
-    if {![string match $group_gate_pattern [$inst getName]]} {
+    set group_gate 0
+    foreach pattern $group_gate_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            set group_gate 1
+        }
+    }
+    if {!$group_gate} {
         continue
     }
     set sinks {}

@@ -21,7 +21,7 @@ set clock_balance_tolerance 0.04
 set clock_balance_rounds 4
 
 # group gates, one per scan group and domain, whose outputs root the trees
-set group_gate_pattern {*scan_group*_gate.latch_gate}
+set group_gate_patterns {*scan_group*.core_gate.latch_gate *.register_gate.latch_gate}
 set group_gate_output GCLK
 set group_clocks {*core_gate* clk *register_gate* reg_clk}
 
@@ -37,7 +37,7 @@ set sram_trunk_buffer sg13g2_buf_8
 set sram_trunk_spacing 250
 set sram_leaf_buffer sg13g2_buf_4
 set sram_leaf_clearance 6
-set sram_delay_cell sg13g2_buf_2
+set sram_trim_buffer sg13g2_buf_2
 set sram_trim_rounds 8
 
 # repair after the tree

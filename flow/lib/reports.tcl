@@ -31,10 +31,11 @@ proc pin_unit {pin} {
     return [expr {$dot < 0 ? "top" : [string range $cell 0 [expr {$dot - 1}]]}]
 }
 
-proc report_unit_slack {corner file} {
-    set failing [find_timing_paths -corner $corner -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1]
+# worst slack and count of endpoints under a margin, by the units at both ends
+proc report_unit_slack {corner margin file} {
+    set paths [find_timing_paths -corner $corner -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1]
     set units {}
-    foreach path $failing {
+    foreach path $paths {
         set key [list [pin_unit [get_property $path startpoint]] [pin_unit [get_property $path endpoint]]]
         set slack [get_property $path slack]
         if {![dict exists $units $key]} {
@@ -48,7 +49,7 @@ proc report_unit_slack {corner file} {
         lappend rows [concat $value $key]
     }
     set channel [open $file w]
-    puts $channel [format "%10s %8s  %s" worst_ns failing "from unit -> to unit"]
+    puts $channel [format "%10s %8s  %s" worst_ns "< $margin" "from unit -> to unit"]
     foreach row [lsort -real -index 0 $rows] {
         lassign $row worst count from to
         puts $channel [format "%10.3f %8d  %s -> %s" $worst $count $from $to]
