@@ -32,7 +32,6 @@ if {$view eq "abstract"} {
 } else {
     # The timing model would count the clock port's driving cell into every
     # arc, so the SDC is read here with set_driving_cell turned into a no-op.
-    rename set_driving_cell set_driving_cell_kept
     proc set_driving_cell {args} {}
     read_sdc $root/constraints/func.sdc
     set_propagated_clock [all_clocks]

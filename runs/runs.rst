@@ -85,3 +85,22 @@ figure.
      - 
      - worst drop at 1.25 times: 0.456% (write stream, VSS), 0.395%
        (shift, VSS)
+   * - place-8r
+     - f666bdf
+     - detailed placement with a short setup repair
+     - +0.036 (clk), +1.750 (reg_clk), +1.805 (test_clk)
+     - 0
+     - 
+     - 
+     - 
+     - 34,971 cells synthesized, 1,292 shared tie cells added; chains
+       640 to 667 flops
+   * - cts-dev
+     - scripts of f666bdf on a working copy, placed database of that copy
+     - clock tree with setup and hold repair; global route started
+     - reset-port path -3.60 (max delay), clk met
+     - 
+     - +0.03 (SRAM A_DIN)
+     - global route still iterating when the session ended
+     - 
+     - SRAM clock offset 0.87 to 0.93 ns at slow

@@ -14,7 +14,7 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Placed layout: twelve SRAMs in four stacks, the keep-out at the northeast corner, TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout_placed.png)
 
-*The placed design of run place-8 (commit 8a1729d), 2163.84 x 1803.06 um,
+*The placed design of run place-8 (commit 8a1729d; place-8r places the same netlist with a setup repair), 2163.84 x 1803.06 um,
 drawn by `make picture-placed`.*
 
 ## Targets and results
@@ -24,14 +24,15 @@ placed, not routed, so no figure here is a sign-off figure.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, 0.2 ns uncertainty | WNS -0.888 ns, TNS -75.4 ns on placement parasitics, ideal clocks, before setup repair: **open** | place-8 |
-| placed worst slack within 5% of the period (-0.36 ns) | -0.888 ns: **open** | place-8 |
+| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, 0.2 ns uncertainty | WNS +0.036 ns on clk, TNS 0, on placement parasitics with ideal clocks; not yet routed or extracted | place-8r |
+| placed worst slack within 5% of the period (-0.36 ns) | +0.036 ns | place-8r |
+| grant path: 5.9 ns of logic and wire after clock-to-output | 5.86 ns | place-8r |
 | hold 50 ps at slow and fast, every mode | not run (no clock tree yet) | |
 | AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns port budgets | constraints pass `signoff run --early` in func, shift and capture | place-8 |
 | row-hit read from AR to DFI command at most 8 cycles | 5 cycles | function-8 |
 | one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | function-8 |
 | the same for reads | 4.000 cycles per burst | function-8 |
-| throughput at `OUTSTANDING` 8 and 24 | 4.0 at both | `make bench-outstanding` on 6bd84fb |
+| throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | `make bench-outstanding` on f666bdf |
 | about 31,000 cells, `OUTSTANDING` set nearest | 34,971 cells at 8 (42,318 at 16) | synth-8, synth-16 |
 | 52% utilization, outline 1.2 wide to tall | 51.8%, 2163.84 x 1803.06 um (aspect 1.2001) | place-8 |
 | chain lengths within 5% | 640 to 667 flops, 4.0% | place-8 |
@@ -46,14 +47,16 @@ Not signed off. The full design (every unit, the twelve macros,
 `OUTSTANDING` 8) is synthesized and placed on the designed floorplan, and
 the bench, coverage and mutants pass in `signoff run`. Open:
 
-- Placed setup timing misses the placement target on the arbiter's grant
-  path (runs/place-8-timing.rst). The placement stage does not yet repair
-  setup.
+- Placed setup timing meets the placement target with 36 ps to spare on
+  the arbiter's grant path (runs/place-8-timing.rst), on placement
+  parasitics and ideal clocks only.
 - The clock-tree, routing, finishing, view and ECO stages are written
   (`flow/cts.tcl`, `flow/route.tcl`, `flow/finish.tcl`, `flow/views.tcl`,
   `flow/eco.tcl`) but have not yet produced a routed database of this
   netlist, so the layout, timing and deck checks of the full sign-off have
-  not run. Each stands in `signoff/pending`.
+  not run. Each stands in `signoff/pending`. A first clock tree on a working
+  copy (runs/cts-dev.rst) built the SRAM clock offset at 0.87 to 0.93 ns
+  with hold met, and showed a reset-port bound to fix in the merged SDC.
 - RTL freeze is not declared, so the outline still follows the netlist.
 
 The design is flat, one level, so there is no hierarchy to time flat.
