@@ -49,7 +49,13 @@ picture-placed: place
 	PICTURE_DB=$(BUILD)/$(TOP)/place/place.odb PICTURE_PNG=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/placed_picture.tcl
 
-# every stage to GDS and the hand-off views, the full sign-off, then the project's own checks
+# Every stage to GDS and the hand-off views, the full sign-off, then the
+# project's own checks. The own checks run whatever the sign-off verdict, and
+# the target fails if either fails.
+OWN_CHECKS := backend-checks xcheck scan-shift ir check-floorplan
+
 signoff: finish views
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) backend-checks xcheck scan-shift ir check-floorplan
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status

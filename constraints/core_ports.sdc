@@ -26,10 +26,14 @@ set_input_delay {*}$register_reference -min 0 $register_inputs
 set_output_delay {*}$register_reference -max 7.1 $register_outputs
 set_output_delay {*}$register_reference -min 0 $register_outputs
 
-# The resets are asynchronous and in functional mode reach only their
-# synchronizers. Each is bounded to one period of its own clock, and has no
-# hold check because the synchronizer releases it on a later edge.
-set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay 14.28 -ignore_clock_latency -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+# The resets are asynchronous and in functional mode reach only the first two
+# stages of their synchronizers, which release them on a later edge. Each is
+# bounded there to one period of its own clock, with no hold check. The
+# test-mode bypass behind the synchronizers is a tester channel, timed in the
+# test modes against test_clk.
+set core_synchronizer [get_pins core_reset.sync_*/RESET_B]
+set register_synchronizer [get_pins register_reset.sync_*/RESET_B]
+set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_n] -to $core_synchronizer
+set_false_path -hold -from [get_ports rst_n] -to $core_synchronizer
+set_max_delay 14.28 -ignore_clock_latency -from [get_ports reg_rst_n] -to $register_synchronizer
+set_false_path -hold -from [get_ports reg_rst_n] -to $register_synchronizer

@@ -13,3 +13,14 @@ set_clock_groups -logically_exclusive -group {clk reg_clk} -group {test_clk}
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] core_ports.sdc]
 source [file join [file dirname [info script]] test_ports.sdc]
+
+# scan_en is held by case analysis in every sign-off mode, and the tester
+# changes it only between shift and capture, with the clocks stopped. Free
+# here, its input delay, counted from the registers' mean clock arrival, would
+# reach the group clock gates at the root of the tree.
+set_false_path -from [get_ports scan_en] -to [get_pins clock_control.*gate.latch_gate/GATE]
+
+# The tester's input delay on the resets would also count into the one-period
+# functional bound at the synchronizers, which holds in func only and is timed
+# there at sign-off.
+set_false_path -from [get_ports {rst_n reg_rst_n}] -to [concat $core_synchronizer $register_synchronizer]

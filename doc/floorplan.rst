@@ -7,9 +7,8 @@ power grid by ``flow/halmahera_dmc/pdn.tcl`` after scan replacement. Both
 scripts find the macros and ports by name and derive every position from
 the outline, so a new netlist gives a new floorplan without edits. The
 settings that drive them are in ``flow/halmahera_dmc/floorplan.mk``.
-Figures marked as present values come from the netlist of 34,971 cells and
-10,445 flops synthesized from the RTL at the time of writing with
-``OUTSTANDING`` = 8, and move with it until RTL freeze.
+The figures below come from the frozen netlist of 34,971 cells and 10,445
+flops (``OUTSTANDING`` = 8), from which the outline was fixed at RTL freeze.
 
 Outline
 -------
@@ -26,7 +25,7 @@ measured utilization after it is slightly below 52%.
 
    * - Quantity
      - Rule
-     - Present value
+     - Frozen value
    * - standard cells, flops as scan flops
      - from the netlist
      - 937,158 um2
@@ -51,10 +50,10 @@ measured utilization after it is slightly below 52%.
      - over the core less the keep-out
      - 51.9% (51.8% measured after scan replacement and placement)
 
-The plan's 1930 x 1610 um rested on 600,000 um2 of cells. The present
+The plan's 1930 x 1610 um rested on 600,000 um2 of cells. The frozen
 netlist has 1.6 times that, which is why the outline is larger. At RTL freeze
-the die size is written into ``FLOORPLAN_OUTLINE`` and no longer follows the
-netlist.
+the die size was written into ``FLOORPLAN_OUTLINE``, so it no longer follows
+the netlist. Setting it empty sizes the outline from a new netlist again.
 
 The margins between die and core carry only the signal pins, which are 1 um
 deep. ``initialize_floorplan`` places the core's corner on the site and row
@@ -86,7 +85,7 @@ Metal5.
      - Span
      - Layers
      - Pins
-     - Present pitch (um)
+     - Frozen pitch (um)
    * - ``axi0_*``
      - west
      - height of the core 0 stack
@@ -190,7 +189,7 @@ those of cores 2 and 3 face the south band.
 
    * - Space
      - Rule
-     - Present value (um)
+     - Frozen value (um)
    * - west band
      - die edge to x = 150, stacks of cores 0, 1 and 2 start at 150.24
      - 140.64 of core
@@ -294,7 +293,7 @@ The block's supply pins are six tap sites for each net, 10 um wide on the
 bars: three on the north edge and three on the south edge, at 1/6, 1/2 and
 5/6 of the span that both bars of the edge cover. These are the points where
 the SoC lands its TopMetal2 taps, and the sources to give sign-off for the
-IR check. ``pdn.tcl`` prints them. Present values:
+IR check. ``pdn.tcl`` prints them. Frozen values:
 
 .. list-table::
    :header-rows: 1

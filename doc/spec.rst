@@ -583,6 +583,31 @@ each side of the outline by about 2%. The outline is therefore recomputed from
 each synthesized netlist, with its scan flops, until RTL freeze, and is then
 fixed.
 
+RTL freeze is declared on the RTL of commit 6bd84fb (``OUTSTANDING`` 8),
+and no file under ``rtl/`` has changed since. The outline computed from that
+netlist at 52% is now fixed in ``FLOORPLAN_OUTLINE``. From freeze on, an RTL
+change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 2163.84
+     - 1803.06
+     - 3,901,533
+   * - core
+     - 2144.64
+     - 1780.38
+     - 3,818,274
+   * - core less the keep-out
+     - 
+     - 
+     - 3,631,480
+
 Stacks and channels
 ~~~~~~~~~~~~~~~~~~~
 

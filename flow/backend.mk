@@ -84,28 +84,49 @@ $(BACKEND)/eco/eco.gds: $(BACKEND)/eco/inputs.md5
 eco: $(BACKEND)/eco/eco.gds
 
 # own back-end checks on the final layout
+# CHECK_DB (a database or DEF), CHECK_GDS and CHECK_SPEF_DIR point the checks
+# at another layout. Parasitics default to the hand-off SPEF for the final
+# database only, and to placement estimates for any other.
 CHECKS := $(BACKEND)/checks
+FINAL := $(BACKEND)/final
+CHECK_DB ?= $(FINAL)/final.odb
+CHECK_GDS ?= $(FINAL)/final.gds
+CHECK_SPEF_DIR ?= $(if $(filter $(FINAL)/final.odb,$(CHECK_DB)),$(BACKEND)/views)
+CHECK_SLEW_SDC ?=
+CHECK_REPORTS ?= $(CHECKS)
+CHECK_SPEF := $(foreach corner,$(CORNERS),$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$(corner).spef))
+CHECK_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-check-clock-skew: views
-	@mkdir -p $(CHECKS)
-	python3 scripts/check_clock_skew.py $(BACKEND)/final/final.odb --spef-dir $(BACKEND)/views --report $(CHECKS)/clock_skew.rpt
+# the finishing and view stages write these beside their targets
+$(FINAL)/final.odb: $(FINAL)/final.gds ;
+$(foreach corner,$(CORNERS),$(BACKEND)/views/$(corner).spef): $(BACKEND)/views/%.spef: $(BACKEND)/views/$(TOP)_%.lib ;
 
-check-clock-slew: views
-	@mkdir -p $(CHECKS)
-	python3 scripts/check_clock_slew.py $(BACKEND)/final/final.odb --spef-dir $(BACKEND)/views --report $(CHECKS)/clock_slew.rpt
+# Only the final layout and its views are built first. Any other layout is
+# checked as it stands, so that a check never reruns the stage that wrote it.
+check_inputs = $(filter $(FINAL)/% $(BACKEND)/views/%,$(1))
 
-check-hold-buffers: finish
-	@mkdir -p $(CHECKS)
-	set -o pipefail; CHECK_DB=$(BACKEND)/final/final.odb $(OPENROAD) scripts/check_hold_buffers.tcl 2>&1 | tee $(CHECKS)/hold_buffers.rpt
+check-clock-skew: $(call check_inputs,$(CHECK_DB) $(CHECK_SPEF))
+	@mkdir -p $(CHECK_REPORTS)
+	python3 scripts/check_clock_skew.py $(CHECK_DB) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) \
+	  --report $(CHECK_REPORTS)/clock_skew.rpt
 
-check-topmetal2: finish
-	@mkdir -p $(CHECKS)
-	python3 scripts/check_topmetal2.py $(BACKEND)/final/final.gds --report $(CHECKS)/topmetal2.rpt
+check-clock-slew: $(call check_inputs,$(CHECK_DB) $(CHECK_SPEF))
+	@mkdir -p $(CHECK_REPORTS)
+	python3 scripts/check_clock_slew.py $(CHECK_DB) $(if $(CHECK_SPEF_DIR),--spef-dir $(CHECK_SPEF_DIR)) \
+	  $(foreach entry,$(CHECK_SLEW_SDC),--sdc $(entry)) --report $(CHECK_REPORTS)/clock_slew.rpt
 
-check-keepout: finish
-	@mkdir -p $(CHECKS)
-	python3 scripts/check_keepout.py $(BACKEND)/final/final.def $(BACKEND)/final/final.gds \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map --report $(CHECKS)/keepout.rpt
+check-hold-buffers: $(call check_inputs,$(CHECK_DB))
+	@mkdir -p $(CHECK_REPORTS)
+	set -o pipefail; CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_hold_buffers.tcl 2>&1 | tee $(CHECK_REPORTS)/hold_buffers.rpt
+
+check-topmetal2: $(call check_inputs,$(CHECK_GDS))
+	@mkdir -p $(CHECK_REPORTS)
+	python3 scripts/check_topmetal2.py $(CHECK_GDS) --report $(CHECK_REPORTS)/topmetal2.rpt
+
+check-keepout: $(call check_inputs,$(CHECK_GDS))
+	@mkdir -p $(CHECK_REPORTS)
+	python3 scripts/check_keepout.py $(CHECK_GDS) --lef $(CHECK_TECH_LEF) --map $(CHECK_LAYER_MAP) \
+	  --report $(CHECK_REPORTS)/keepout.rpt
 
 backend-checks: check-clock-skew check-clock-slew check-hold-buffers check-topmetal2 check-keepout

@@ -74,7 +74,7 @@ dict for {name net} $touched {
 puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets to route again"
 
 global_route -end_incremental
-detailed_route -output_drc $output_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 check_antennas -report_file $output_dir/antenna.rpt
 filler_placement $fill_cells
 global_connect

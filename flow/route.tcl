@@ -40,7 +40,7 @@ check_placement
 global_connect
 
 # detailed route
-detailed_route -output_drc $output_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 check_antennas -report_file $output_dir/antenna.rpt
 
 estimate_parasitics -global_routing

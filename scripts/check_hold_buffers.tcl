@@ -1,7 +1,17 @@
+source [file join [file dirname [info script]] .. flow halmahera_dmc setup.tcl]
+source $root/flow/lib/openroad.tcl
+
 if {![info exists ::env(CHECK_DB)] || ![file isfile $::env(CHECK_DB)]} {
-    error "check_hold_buffers: no database in CHECK_DB"
+    puts "check_hold_buffers: FAIL: no database in CHECK_DB"
+    exit 1
 }
-read_db $::env(CHECK_DB)
+set database $::env(CHECK_DB)
+if {[file extension $database] eq ".def"} {
+    read_physical_libraries
+    read_def $database
+} else {
+    read_db $database
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -26,8 +36,10 @@ foreach inst [$block getInsts] {
         dict incr count $name
     }
 }
+puts "database [file normalize $database]"
 if {$cell_area == 0} {
-    error "check_hold_buffers: no standard cell in $::env(CHECK_DB)"
+    puts "check_hold_buffers: FAIL: no standard cell in $database"
+    exit 1
 }
 
 set share [expr {100.0 * $hold_area / $cell_area}]

@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Nothing inside the keep-out through TopMetal1: the DEF's blockages against the shapes and cells of the GDS."""
+"""Nothing inside the northeast keep-out, a quarter of the die width by a fifth of its height, through TopMetal1."""
 
 import argparse
 import os
-import re
 import sys
 
 import klayout.db as db
 
 LAST_LAYER = "TopMetal1"
+WIDTH_SHARE = 4
+HEIGHT_SHARE = 5
 
 
 def lef_layers(path):
@@ -39,107 +40,79 @@ def gds_layers(path):
     return found
 
 
-def def_blockages(path):
-    """Placement and layer blockages of a DEF, in DEF units, and the units."""
-    units = None
-    placement = []
-    layers = {}
-    inside = False
-    entry = ""
-    with open(path) as handle:
-        for line in handle:
-            text = line.strip()
-            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", text)
-            if match:
-                units = int(match.group(1))
-            if text.startswith("BLOCKAGES"):
-                inside = True
-                continue
-            if text.startswith("END BLOCKAGES"):
-                break
-            if not inside:
-                continue
-            entry += " " + text
-            if not text.endswith(";"):
-                continue
-            numbers = [int(value) for value in re.findall(r"-?\d+", entry.split("RECT", 1)[-1])]
-            rects = [tuple(numbers[i:i + 4]) for i in range(0, len(numbers) - 3, 4)]
-            layer = re.search(r"- LAYER (\S+)", entry)
-            if layer:
-                layers.setdefault(layer.group(1), []).extend(rects)
-            elif "- PLACEMENT" in entry:
-                placement.extend(rects)
-            entry = ""
-    return units, placement, layers
+def finish(report, lines, failed):
+    with open(report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failed else 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
     parser.add_argument("gds_file")
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--map", required=True, help="the kit's LEF/DEF layer map")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    failures = []
-    lines = []
-    for path in (args.def_file, args.gds_file, args.lef, args.map):
+    for path in (args.gds_file, args.lef, args.map):
         if not os.path.isfile(path):
-            print(f"check_keepout: FAIL: no file {path}")
-            return 1
+            return finish(args.report, [f"check_keepout: FAIL: no file {path}"], True)
 
     order = lef_layers(args.lef)
     if "Metal1" not in order or LAST_LAYER not in order:
-        print(f"check_keepout: FAIL: {args.lef} has no Metal1 or {LAST_LAYER}")
-        return 1
+        return finish(args.report, [f"check_keepout: FAIL: {args.lef} has no Metal1 or {LAST_LAYER}"], True)
     blocked = order[order.index("Metal1"):order.index(LAST_LAYER) + 1]
     mapping = gds_layers(args.map)
-    missing = [name for name in blocked if name not in mapping]
+    missing = [name for name in blocked + ["DIEAREA"] if name not in mapping]
     if missing:
-        print(f"check_keepout: FAIL: no GDS layer for {missing} in {args.map}")
-        return 1
-
-    units, placement, layer_rects = def_blockages(args.def_file)
-    if units is None:
-        print(f"check_keepout: FAIL: no UNITS in {args.def_file}")
-        return 1
-    # the keep-out is the placement blockage that every layer up to TopMetal1 also blocks
-    keepouts = [rect for rect in placement if all(rect in layer_rects.get(name, []) for name in blocked)]
-    if not keepouts:
-        print(f"check_keepout: FAIL: no placement blockage in {args.def_file} is blocked on every layer of {blocked}")
-        return 1
+        return finish(args.report, [f"check_keepout: FAIL: no GDS layer for {missing} in {args.map}"], True)
 
     layout = db.Layout()
     layout.read(args.gds_file)
     top = layout.top_cell()
-    scale = 1.0 / units / layout.dbu
-    for rect in keepouts:
-        box = db.Box(*[round(value * scale) for value in rect])
-        inner = box.enlarged(-1, -1)
-        lines.append(f"keep-out ({rect[0] / units:.2f}, {rect[1] / units:.2f}) to ({rect[2] / units:.2f}, {rect[3] / units:.2f})")
-        for name in blocked:
-            for layer, datatype in sorted(mapping[name]):
-                index = layout.find_layer(layer, datatype)
-                if index is None:
-                    continue
-                shapes = db.Region(top.begin_shapes_rec_overlapping(index, inner)) & db.Region(inner)
-                if not shapes.is_empty():
-                    bbox = shapes.bbox()
-                    failures.append(f"{name} ({layer}/{datatype}): {shapes.count()} shapes inside, within "
-                                    f"({bbox.left * layout.dbu:.2f}, {bbox.bottom * layout.dbu:.2f}) to "
-                                    f"({bbox.right * layout.dbu:.2f}, {bbox.top * layout.dbu:.2f})")
-        cells = [child for child in top.each_overlapping_inst(inner)]
-        if cells:
-            names = sorted({layout.cell(child.cell_index).name for child in cells})
-            failures.append(f"{len(cells)} cell instances inside, of {names[:10]}")
+    dbu = layout.dbu
 
+    # the die is the outline that the DEF's DIEAREA was streamed to, in the top cell itself
+    outline = db.Region()
+    for layer, datatype in mapping["DIEAREA"]:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            outline.insert(top.shapes(index))
+    if outline.count() != 1 or not outline.is_box():
+        return finish(args.report, [f"check_keepout: FAIL: no single die outline on DIEAREA {sorted(mapping['DIEAREA'])} "
+                                    f"in {args.gds_file}"], True)
+    die = outline.bbox()
+    keepout = db.Box(die.right - die.width() // WIDTH_SHARE, die.top - die.height() // HEIGHT_SHARE, die.right, die.top)
+    inner = keepout.enlarged(-1, -1)
+
+    lines = [f"file {os.path.abspath(args.gds_file)}",
+             f"die ({die.left * dbu:.2f}, {die.bottom * dbu:.2f}) to ({die.right * dbu:.2f}, {die.top * dbu:.2f}), "
+             f"keep-out ({keepout.left * dbu:.2f}, {keepout.bottom * dbu:.2f}) to ({keepout.right * dbu:.2f}, {keepout.top * dbu:.2f})"]
+    failures = []
+    checked = 0
+    for name in blocked:
+        for layer, datatype in sorted(mapping[name]):
+            index = layout.find_layer(layer, datatype)
+            if index is None:
+                continue
+            checked += 1
+            shapes = db.Region(top.begin_shapes_rec_overlapping(index, inner)) & db.Region(inner)
+            if not shapes.is_empty():
+                box = shapes.bbox()
+                failures.append(f"{name} ({layer}/{datatype}): {shapes.count()} shapes inside, within "
+                                f"({box.left * dbu:.2f}, {box.bottom * dbu:.2f}) to ({box.right * dbu:.2f}, {box.top * dbu:.2f})")
+    if checked == 0:
+        failures.append(f"none of the layers {blocked} is in {args.gds_file}")
+
+    cells = list(top.each_overlapping_inst(inner))
+    if cells:
+        names = sorted({layout.cell(child.cell_index).name for child in cells})
+        failures.append(f"{len(cells)} cell instances inside, of {names[:10]}")
+
+    lines.append(f"{checked} GDS layers of {blocked[0]} to {blocked[-1]} checked")
     verdict = "PASS" if not failures else "FAIL"
-    text = "\n".join(lines + failures + [f"check_keepout: {verdict}"])
-    with open(args.report, "w") as handle:
-        handle.write(text + "\n")
-    print(text)
-    return 0 if not failures else 1
+    return finish(args.report, lines + failures + [f"check_keepout: {verdict}"], bool(failures))
 
 
 if __name__ == "__main__":

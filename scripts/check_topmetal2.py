@@ -13,6 +13,13 @@ WIDE_UM = 5.0
 RUN_UM = 50.0
 
 
+def finish(report, lines, failed):
+    with open(report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("gds_file")
@@ -20,8 +27,7 @@ def main():
     args = parser.parse_args()
 
     if not os.path.isfile(args.gds_file):
-        print(f"check_topmetal2: FAIL: no file {args.gds_file}")
-        return 1
+        return finish(args.report, [f"check_topmetal2: FAIL: no file {args.gds_file}"], True)
     layout = db.Layout()
     layout.read(args.gds_file)
     top = layout.top_cell()
@@ -29,33 +35,35 @@ def main():
     metal = db.Region() if index is None else db.Region(top.begin_shapes_rec(index))
     metal.merge()
     if metal.is_empty():
-        print(f"check_topmetal2: FAIL: no TopMetal2 shape in {args.gds_file}")
-        return 1
+        return finish(args.report, [f"check_topmetal2: FAIL: no TopMetal2 shape in {args.gds_file}"], True)
 
     dbu = layout.dbu
     space = round(SPACE_UM / dbu)
     # an opening by just over half the width keeps the parts wider than 5 um
     half = round(WIDE_UM / dbu) // 2 + 1
     wide = metal.sized(-half).sized(half)
-    pairs = metal.space_check(space, whole_edges=False, metrics=db.Metrics.Projection,
-                              min_projection=round(RUN_UM / dbu))
 
-    lines = []
+    # Every line is measured against the wide parts only, so that a narrow
+    # line beside a short wide head is not counted over its whole run.
+    # Shielding is off because each wide part lies on its own line and would
+    # otherwise hide every pair.
+    pairs = metal.separation_check(wide, space, False, db.Metrics.Projection, None,
+                                   round(RUN_UM / dbu) + 1, None, False)
+    found = {}
     for pair in pairs.each():
-        if db.Edges(pair.first).interacting(wide).is_empty() and db.Edges(pair.second).interacting(wide).is_empty():
-            continue
         box = pair.bbox()
-        lines.append(f"{pair.distance() * dbu:.3f} um apart over {min(pair.first.length(), pair.second.length()) * dbu:.1f} um "
-                     f"at ({box.left * dbu:.2f}, {box.bottom * dbu:.2f}) to ({box.right * dbu:.2f}, {box.top * dbu:.2f})")
+        key = (box.left, box.bottom, box.right, box.top)
+        if key in found:
+            continue
+        found[key] = (f"{pair.distance() * dbu:.3f} um apart over {min(pair.first.length(), pair.second.length()) * dbu:.1f} um "
+                      f"at ({box.left * dbu:.2f}, {box.bottom * dbu:.2f}) to ({box.right * dbu:.2f}, {box.top * dbu:.2f})")
+    lines = [found[key] for key in sorted(found)]
 
     summary = (f"{metal.count()} TopMetal2 shapes, {wide.count()} of them wider than {WIDE_UM} um in part, "
                f"{len(lines)} pairs under {SPACE_UM} um")
     verdict = "PASS" if not lines else "FAIL"
-    text = "\n".join(lines[:50] + [summary, f"check_topmetal2: {verdict}"])
-    with open(args.report, "w") as handle:
-        handle.write(text + "\n")
-    print(text)
-    return 0 if not lines else 1
+    return finish(args.report, [f"file {os.path.abspath(args.gds_file)}"] + lines[:50] + [summary, f"check_topmetal2: {verdict}"],
+                  bool(lines))
 
 
 if __name__ == "__main__":

@@ -10,7 +10,12 @@ foreach name {CLOCK_DB CLOCK_CORNER CLOCK_SDC} {
 set corners [list $::env(CLOCK_CORNER)]
 set_thread_count 4
 read_timing_libraries
-read_db $::env(CLOCK_DB)
+if {[file extension $::env(CLOCK_DB)] eq ".def"} {
+    read_physical_libraries
+    read_def $::env(CLOCK_DB)
+} else {
+    read_db $::env(CLOCK_DB)
+}
 
 # Record every clock-path slew limit that the SDC sets, then pass the call on.
 rename set_max_transition sdc_set_max_transition
@@ -23,16 +28,30 @@ proc set_max_transition {args} {
     }
     sdc_set_max_transition {*}$args
 }
+
+# every SDC file read, the sourced ones included
+proc report_source {command operation} {
+    puts "SDC [file normalize [lindex $command end]]"
+}
 foreach sdc $::env(CLOCK_SDC) {
+    puts "SDC [file normalize $sdc]"
+    trace add execution source enter report_source
     read_sdc $sdc
+    trace remove execution source enter report_source
+}
+if {[info exists ::env(CLOCK_TASK)] && $::env(CLOCK_TASK) eq "limits"} {
+    puts "END"
+    exit
 }
 set_propagated_clock [all_clocks]
 
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
+    puts "PARASITICS [file normalize $::env(CLOCK_SPEF)]"
 } else {
     set_estimates
     estimate_parasitics -placement
+    puts "PARASITICS placement"
 }
 sta::find_timing
 
@@ -142,7 +161,8 @@ foreach inst [$block getInsts] {
             } else {
                 lappend sinks $iterm
                 set pin [pin_name $iterm]
-                puts "SINK [$inst getName] $pin [value $pin arrival_min_rise] [value $pin arrival_max_rise]"
+                set clocks [lmap clock [get_property [get_pins $pin] clocks] { get_name $clock }]
+                puts "SINK [$inst getName] $pin [value $pin arrival_min_rise] [value $pin arrival_max_rise] $clocks"
             }
         }
     }

@@ -1,6 +1,10 @@
 include = "signoff/halmahera_dmc.limits.toml"
 design = "design.json"
 
+# reg_clk is clk divided by two in the SoC, with every other clk rising edge
+# aligned to it at the block's pins, and both are timed together.
+related_clocks = [["clk", "reg_clk"]]
+
 [files]
 synth = "build/halmahera_dmc/synth/synth.v"
 odb = "build/halmahera_dmc/final/final.odb"
@@ -29,6 +33,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement; the RTL ties scan_out low"
+
+# The resets assert asynchronously and release through their synchronizers in
+# operation. In the test modes the synchronizers are bypassed, so the tester
+# drives the flops' resets directly, timed like any channel against test_clk.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "two-stage release synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "test-mode bypass of the reset synchronizers; the tester channel is timed against test_clk"
+
+# AXI4-Lite answers only OKAY and SLVERR, so bit 0 of each response is zero.
+# The top bit of each DFI check lane carries no data (seven check bits in an
+# eight-bit lane).
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]", "dfi_wrdata[39]", "dfi_wrdata[79]"]
+reason = "AXI4-Lite responses are only OKAY or SLVERR; the check lane's top bit is tied low in both DFI phases"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[30]", "dfi_rddata[39]", "dfi_rddata[79]"]
+reason = "bit 30 is reserved in every register; the check lane's top bit carries no data in either DFI phase"
 
 [[coverage.exclude]]
 module = "dmc_regfile"

@@ -2,8 +2,9 @@
 FLOORPLAN_UTILIZATION ?= 0.52
 FLOORPLAN_ASPECT ?= 1.2
 
-# die width and height in um, set at RTL freeze; while it is empty the outline follows each netlist
-FLOORPLAN_OUTLINE ?=
+# Die width and height in um, fixed at RTL freeze from the frozen netlist at
+# 52% utilization. Set it empty to size the outline from a new netlist.
+FLOORPLAN_OUTLINE ?= 2163.84 1803.06
 
 export FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_OUTLINE
 

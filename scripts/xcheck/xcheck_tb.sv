@@ -153,12 +153,13 @@ module xcheck_tb;
             check("axil_bvalid", axil_bvalid);
             check("axil_rvalid", axil_rvalid);
             check("irq", irq);
-            check("scan_out", scan_out);
+            // scan_out is left out, since after reset it shows the last flop
+            // of each chain, which holds data and is read only in shift
             @(negedge clk);
         end
 
         if (unknown_count == 0)
-            $display("XCHECK PASS %s: 36 control outputs known in each of %0d clk cycles after reset", label, CHECK_CYCLES);
+            $display("XCHECK PASS %s: 35 control outputs known in each of %0d clk cycles after reset", label, CHECK_CYCLES);
         else
             $display("XCHECK FAIL %s: %0d unknown control output samples", label, unknown_count);
         $finish;

@@ -1,0 +1,297 @@
+Halmahera-DMC back-end checks
+=============================
+
+The block's own back-end checks measure the targets of the specification
+that the sign-off command does not: the hold-buffer area, the clock skew,
+insertion delay and SRAM clock offset, the clock-path slew where an SDC
+limits it, TopMetal2 wide-line spacing and the keep-out. ``make signoff``
+runs all five through ``make backend-checks`` on the final layout
+(``build/halmahera_dmc/final/final.odb`` and ``final.gds``, with the
+hand-off SPEF of each corner from ``build/halmahera_dmc/views``). Each check
+writes its report to ``build/halmahera_dmc/checks`` and ends with a line
+``check_NAME: PASS`` or ``check_NAME: FAIL``. A missing or unreadable input,
+an OpenROAD session that stops early or prints a line the check cannot
+parse, and a report section with nothing in it all end in ``FAIL``.
+
+Bars
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Bar
+   * - ``check-hold-buffers``
+     - hold buffers under 8% of cell area
+     - delay cells and cells named ``hold*`` by the resizer, over every
+       standard cell less fill and decap, below 8.0%
+   * - ``check-clock-skew``
+     - skew and insertion delay per scan group and clock domain
+     - skew at most 0.30 ns within a group and 0.40 ns over a domain, in
+       func and capture, at slow and fast
+   * - ``check-clock-skew``
+     - SRAM clock offset
+     - every macro clocked 0.70 to 1.00 ns ahead of its 32 nearest registers
+       at slow, and 0.25 to 0.70 ns at fast
+   * - ``check-clock-slew``
+     - clock-path slew where the SDC limits it
+     - slew at every clock-tree pin within the smallest
+       ``set_max_transition -clock_path`` on its clocks, in every mode at
+       slow, typical and fast
+   * - ``check-topmetal2``
+     - TopMetal2 spacing (the kit's TM2.bR)
+     - 5 um between TopMetal2 lines where one is wider than 5 um and they
+       run side by side for over 50 um, on every TopMetal2 drawing shape
+   * - ``check-keepout``
+     - nothing in the keep-out through TopMetal1
+     - no shape on Metal1 to TopMetal1 or their vias, and no cell instance,
+       inside the northeast quarter of the die width by a fifth of its height
+
+The skew bars are derived from the hold budget. Skew within a group or a
+domain adds to every hold check there. One ``sg13g2_dlygate4sd3_1`` delays
+about 0.5 ns at slow, so skew under 0.3 ns in a group and 0.4 ns over a domain
+costs a failing path at most one delay cell.
+
+The offset window follows the Halmahera-DMC specification, section SRAM input
+paths and the clock offset. At 0.70 ns and slow, the ``A_DIN``
+hold slack is 0.95 x (0.70 + 0.33) - 1.06 - 0.05 = -0.13 ns, which one delay
+cell per input closes. That adds 1,536 cells and 25,100 um2 (2.2% of the cell
+area measured below) and keeps the total under 8%. At 1.00 ns ``A_MEN`` and
+``A_WEN`` keep 7.14 - 1.00 - 0.2 - 0.43 - 0.49 = 5.02 ns for logic and wire.
+At fast the offset is the same buffers at about half the delay. The ``A_DIN``
+hold slack there is 0.95 x (0.25 + 0.15) - 0.41 - 0.05 = -0.08 ns at 0.25 ns,
+which one delay cell also closes. The upper bound at fast only catches a
+tree that scales differently from its buffers, since setup into the macros
+has ample margin at fast.
+
+Running
+-------
+
+Every check runs on any database of the flow through make variables. Only
+the final layout and its views are built first. Any other layout is checked
+as it stands, so that a check never reruns the stage that wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Used by
+   * - ``CHECK_DB``
+     - ``build/halmahera_dmc/final/final.odb``, or a DEF
+     - clock skew, clock slew, hold buffers
+   * - ``CHECK_SPEF_DIR``
+     - ``build/halmahera_dmc/views`` for the final database, empty for any
+       other, which selects placement estimates
+     - clock skew, clock slew
+   * - ``CHECK_SLEW_SDC``
+     - empty, which takes the modes and SDC files of the sign-off
+       configuration
+     - clock slew, as ``MODE=FILE[,FILE]`` entries
+   * - ``CHECK_GDS``
+     - ``build/halmahera_dmc/final/final.gds``
+     - TopMetal2, keep-out
+   * - ``CHECK_REPORTS``
+     - ``build/halmahera_dmc/checks``
+     - every check
+
+For example, the clock checks on the clock-tree database with placement
+parasitics, reports kept apart from the final ones::
+
+    make check-clock-skew check-hold-buffers \
+      CHECK_DB=build/halmahera_dmc/cts/cts.odb CHECK_REPORTS=build/cts_checks
+
+The clock checks run ``scripts/clock_tree.tcl`` in one OpenROAD session for
+each mode and corner, two at a time with four threads each. The session
+reads the mode's SDC files, sets every clock propagated and walks the clock
+network from the clock ports through buffers, inverters, delay cells, muxes
+and clock gates. Below each group gate it records every register clock pin
+and macro clock pin with its early and late arrival.
+
+Hold-buffer area
+----------------
+
+``scripts/check_hold_buffers.tcl`` sums the area of every delay cell and of
+every cell whose instance name starts with ``hold``, the resizer's prefix for
+hold buffers, over the area of all standard cells. Macros, fill and decap are
+left out. A DEF is read with the kit's LEF files. The bad input is
+``tests/cases/hold_buffers_over.def``, eight scan flops with four hold delay
+cells::
+
+    make check-hold-buffers CHECK_DB=tests/cases/hold_buffers_over.def
+
+It prints ``hold buffers 65 um2 of 631 um2 cell area, 10.34% (limit 8.0%)``
+and ``check_hold_buffers: FAIL``.
+
+Clock skew, insertion delay and SRAM clock offset
+-------------------------------------------------
+
+``scripts/check_clock_skew.py`` takes a register's latency as the mean of its
+early and late clock arrival. For each group gate (``core 0`` to ``core 3``
+and ``register``) it reports the number of registers, the minimum, mean
+(the insertion delay) and maximum latency and the skew, then the same over
+each clock domain. In func the core groups are ``clk`` and the register group
+``reg_clk``. In capture all five are one ``test_clk`` domain, because every
+group takes the same edge. For each macro it compares the clock pin's
+latency with the mean of the 32 registers of its group nearest that pin.
+Shift is not run, since its group clocks are the capture trees below the same
+gates with each group alone in its domain.
+
+The bad input is the placed database, in which each group gate drives its
+registers and macros with no tree::
+
+    make check-clock-skew CHECK_DB=build/halmahera_dmc/place/place.odb
+
+It prints, among 74 failures, ``func slow: skew 14.589 ns in the core 0
+group, over 0.3`` and ``func slow: macro slice0.u_queue.u_sram.u_macro is
+clocked 0.023 ns ahead, outside 0.7 to 1.0``, then ``check_clock_skew: FAIL``.
+
+Clock-path slew
+---------------
+
+``scripts/check_clock_slew.py`` first reads each mode's SDC files in one
+session and records every ``set_max_transition -clock_path``. The mode SDCs
+under ``constraints/`` set no such limit today. The check then lists the SDC
+files it read for each mode, prints ``no SDC sets a clock-path slew limit
+(set_max_transition -clock_path) in any mode, so no clock slew was measured``
+and ends with ``check_clock_slew: N/A``, which does not fail the target.
+Where a mode sets a limit, every pin of that mode's clock tree is measured at
+slow, typical and fast, and any pin over its limit fails the check.
+
+The target stays in ``make signoff``. With no limit it costs one short
+session for each mode, and it is the only place where a limit added to a
+mode SDC later is measured on the final layout.
+
+The bad input is the placed database, with ``tests/cases/clock_slew_limit.sdc``
+as the func SDC. That file is ``constraints/func.sdc`` with a clock-path limit
+of 0.5 ns on ``clk`` and ``reg_clk``::
+
+    make check-clock-slew CHECK_DB=build/halmahera_dmc/place/place.odb \
+      CHECK_SLEW_SDC=func=tests/cases/clock_slew_limit.sdc
+
+It prints ``func slow: slice2.u_queue.u_sram.u_macro/A_CLK slew 84.946 ns
+over 0.500`` among 10,708 pins over at slow, and ``check_clock_slew: FAIL``.
+The same SDC passes on the clock-tree database (see Results).
+
+TopMetal2 wide-line spacing
+---------------------------
+
+``scripts/check_topmetal2.py`` merges the TopMetal2 drawing layer (134/0) of
+the GDS, keeps the parts wider than 5 um by an opening of just over 2.5 um,
+and measures every TopMetal2 edge against the edges of those wide parts. A
+pair under 5 um apart whose projection onto each other is over 50 um fails.
+Measuring against the wide parts alone keeps a narrow line from being counted
+over its whole run beside a wide head of a few microns.
+
+The bad input is ``tests/cases/topmetal2_close.gds``, written by
+``tests/cases/topmetal2_close.py``. It holds two 6 um lines 3 um apart over
+60 um, which must fail, and four pairs that must not: two 4 um lines 3 um
+apart, two 6 um lines 3 um apart over 40 um, a narrow line beside a short wide
+head, and two 15 um bars 6 um apart::
+
+    make check-topmetal2 CHECK_GDS=tests/cases/topmetal2_close.gds
+
+It prints exactly one pair, ``3.000 um apart over 60.0 um at (0.00, 6.00) to
+(60.00, 9.00)``, and ``check_topmetal2: FAIL``.
+
+Keep-out
+--------
+
+``scripts/check_keepout.py`` takes the die from the outline on the kit's
+DIEAREA layer in the GDS top cell and derives the keep-out from it, so the
+check does not rest on the floorplan's own blockage. It reads the routing and
+cut layers from Metal1 to TopMetal1 from the kit's technology LEF and their
+GDS layers from the kit's layer map. A shape that reaches past the keep-out's
+edge fails, and a shape that only touches the edge does not.
+
+The bad input is ``tests/cases/keepout_intruder.gds``, written by
+``tests/cases/keepout_intruder.py``. On the block's outline it places a cell
+with a Metal1 shape inside the keep-out and a Metal3 wire running 20 um into
+it, beside a wire ending on the edge and a TopMetal2 bar above, which are
+allowed::
+
+    make check-keepout CHECK_GDS=tests/cases/keepout_intruder.gds
+
+It prints ``Metal1 (8/0): 1 shapes inside, within (1700.00, 1500.00) to
+(1701.92, 1503.78)``, ``Metal3 (30/0): 1 shapes inside``, ``1 cell instances
+inside, of ['intruder']`` and ``check_keepout: FAIL``.
+
+Results
+-------
+
+No final layout exists yet, so every figure below is pre-route. The clock and
+hold checks ran on the clock-tree database (``cts.odb``, tree built and hold
+repaired with placement parasitics) of commit 29cd5fe. The TopMetal2 and
+keep-out checks ran on a GDS streamed by ``scripts/stream_gds.py`` from the
+placed DEF (``place.def``) of the same commit, which carries the power grid
+and the landing bars. Latencies and slews rest on placement estimates, not
+extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Figure
+     - Verdict
+   * - hold buffers
+     - ``cts.odb``
+     - 1,436 ``sg13g2_dlygate4sd3_1``, 23,449 um2 of 1,135,125 um2, 2.07%
+     - PASS
+   * - group skew, func
+     - ``cts.odb``
+     - worst 0.192 ns at slow and 0.266 ns at fast (core 2)
+     - PASS
+   * - domain skew, func
+     - ``cts.odb``
+     - ``clk`` 0.192 ns at slow and 0.295 ns at fast, ``reg_clk`` 0.025 and
+       0.028 ns
+     - PASS
+   * - domain skew, capture
+     - ``cts.odb``
+     - ``test_clk`` 0.560 ns at slow and 0.295 ns at fast
+     - FAIL at slow
+   * - insertion delay, func
+     - ``cts.odb``
+     - ``clk`` 4.165 ns and ``reg_clk`` 4.163 ns at slow, 2.018 and 1.784 ns
+       at fast
+     - reported
+   * - SRAM clock offset
+     - ``cts.odb``
+     - 0.855 to 0.945 ns at slow and 0.403 to 0.529 ns at fast, the same in
+       func and capture
+     - PASS
+   * - clock-path slew, mode SDCs
+     - ``cts.odb``
+     - no limit set, nothing measured
+     - N/A
+   * - clock-path slew, 0.5 ns case SDC
+     - ``cts.odb``
+     - 24,642 pins, worst 0.432 ns at slow, 0.431 ns at typical and
+       0.438 ns at fast
+     - PASS
+   * - TopMetal2 spacing
+     - GDS of ``place.def``
+     - four merged TopMetal2 shapes (the landing bars and their tap stubs),
+       bars 15 um wide and 6 um apart, no pair under 5 um
+     - PASS
+   * - keep-out
+     - GDS of ``place.def``
+     - keep-out (1622.88, 1442.45) to (2163.84, 1803.06), 16 GDS layers
+       checked, nothing inside
+     - PASS
+
+The capture failure comes from the register group. In func its ``reg_clk``
+tree arrives with the core groups (4.163 against 4.165 ns at slow), but in
+capture its ``test_clk`` arrives 0.44 ns after them (4.706 against 4.23 to
+4.28 ns at slow), because the tree is balanced in func only. At fast the gap
+is 0.05 ns in capture and -0.23 ns in func.
+
+Not run
+-------
+
+The final layout, its SPEF and its GDS do not exist yet, so no check has run
+on them, and no figure above rests on extracted parasitics. The routed GDS
+will add the signal wires and fill that the placed GDS lacks. Shift mode is
+not part of the skew check.
