@@ -45,7 +45,8 @@ Clocks and resets
    * - ``scan_out[15:0]``
      - out
      - Scan chain outputs. Driven low by the RTL. Scan insertion connects
-       them.
+       each to the last flop of its chain, so in operation they carry data
+       that has no meaning outside shift.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``reg_rst_n`` for
 at least 8 ``reg_clk`` cycles. Both clocks must run during either reset.

@@ -495,6 +495,51 @@ dict for {name values} $offsets {
 close $channel
 puts "cts: sram clock offsets at the slow corner after $round trim rounds in $output_dir/sram_offset.rpt"
 
+# The functional clocks and test_clk reach each domain's mux from different
+# ports, so trees balanced on clk and reg_clk leave the domains apart on
+# test_clk. Buffers on the earlier domain's test_clk input bring the two
+# together in shift and capture without moving the functional clocks.
+proc mux_offset {mux_name functional} {
+    set at_output [pin_latencies $mux_name/X slow]
+    foreach clock [list $functional test_clk] {
+        if {![dict exists $at_output $clock]} {
+            error "cts: $clock does not reach $mux_name/X"
+        }
+    }
+    return [expr {[dict get $at_output test_clk] - [dict get $at_output $functional]}]
+}
+
+proc test_clock_input {mux_name} {
+    global block
+    foreach iterm [[$block findInst $mux_name] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "S"} {
+            continue
+        }
+        if {[dict exists [pin_latencies [pin_name $iterm] slow] test_clk]} {
+            return $iterm
+        }
+    }
+    error "cts: test_clk reaches no data input of $mux_name"
+}
+
+for {set round 0} {$round < $test_clock_rounds} {incr round} {
+    update_latencies
+    set gap [expr {[mux_offset $register_mux reg_clk] - [mux_offset $core_mux clk]}]
+    puts [format "cts: test_clk reaches the register domain %.3f ns after the core domain" $gap]
+    if {abs($gap) <= $test_clock_tolerance} {
+        break
+    }
+    set mux_name [expr {$gap > 0 ? $core_mux : $register_mux}]
+    set stages [expr {max(1, int(abs($gap) / $clock_skew_stage))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set input [test_clock_input $mux_name]
+        buffer_loads $clock_skew_buffer [$input getNet] [list $input] [pin_location $input] test_clock_delay
+    }
+}
+update_latencies
+puts [format "cts: test_clk reaches the register domain %.3f ns after the core domain, after %d rounds" \
+    [expr {[mux_offset $register_mux reg_clk] - [mux_offset $core_mux clk]}] $round]
+
 # legalize the tree
 detailed_placement
 estimate_parasitics -placement

@@ -1206,7 +1206,6 @@ module halmahera_dmc_tb;
     sample_dfi();
     for (int c = 0; c < CORES; c++) prepare_core(c);
 
-    if (checking && scan_out != 0) fail("scan_out not low");
     if (idle_deadline != NEVER && cycle > idle_deadline) begin
       for (int c = 0; c < CORES; c++)
         $display("core %0d: open %0d, AW %0d, W %0d, AR %0d, B %0d, R %0d, column %0d", c, open_requests[c],

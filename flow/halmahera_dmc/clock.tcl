@@ -40,5 +40,11 @@ set sram_leaf_clearance 6
 set sram_trim_buffer sg13g2_buf_2
 set sram_trim_rounds 8
 
+# test_clk balance between the domains' clock muxes
+set core_mux clock_control.core_select.select_mux
+set register_mux clock_control.register_select.select_mux
+set test_clock_tolerance 0.06
+set test_clock_rounds 4
+
 # repair after the tree
 set hold_margin 0.03
