@@ -1,4 +1,4 @@
-# back-end stages: clock tree, routing, finishing, hand-off views and the ECO round
+# back-end stages: clock tree, routing, the ECO round, finishing and hand-off views
 
 BACKEND := $(BUILD)/$(TOP)
 OPENROAD := openroad -exit -no_init -no_splash
@@ -46,8 +46,19 @@ $(BACKEND)/route/route.odb: $(BACKEND)/route/inputs.md5
 
 route: $(BACKEND)/route/route.odb
 
+# ECO round on the routed database: timing repair on extracted parasitics
+ECO_INPUTS := $(BACKEND)/route/route.odb flow/eco.tcl flow/halmahera_dmc/eco.tcl $(KIT_SETUP) $(FLOW_SDC)
+
+$(BACKEND)/eco/inputs.md5: $(ECO_INPUTS) FORCE
+	$(content_stamp)
+
+$(BACKEND)/eco/eco.odb: $(BACKEND)/eco/inputs.md5
+	$(call openroad_stage,flow/eco.tcl,$(@D)/eco.log)
+
+eco: $(BACKEND)/eco/eco.odb
+
 # final database, DEF, netlist, GDS and picture
-FINISH_INPUTS := $(BACKEND)/route/route.odb flow/finish.tcl scripts/stream_gds.py scripts/layout_picture.py $(KIT_SETUP)
+FINISH_INPUTS := $(BACKEND)/eco/eco.odb flow/finish.tcl scripts/stream_gds.py scripts/layout_picture.py $(KIT_SETUP)
 
 $(BACKEND)/finish/inputs.md5: $(FINISH_INPUTS) FORCE
 	$(content_stamp)
@@ -71,17 +82,6 @@ $(BACKEND)/views/$(TOP).lef: $(BACKEND)/views/inputs.md5
 	$(call openroad_stage,flow/views.tcl,$(@D)/abstract.log,VIEW=abstract)
 
 views: $(VIEW_FILES)
-
-# ECO round on the routed database
-ECO_INPUTS := $(VIEW_FILES) flow/eco.tcl flow/halmahera_dmc/eco.tcl scripts/stream_gds.py $(KIT_SETUP) $(FLOW_SDC)
-
-$(BACKEND)/eco/inputs.md5: $(ECO_INPUTS) FORCE
-	$(content_stamp)
-
-$(BACKEND)/eco/eco.gds: $(BACKEND)/eco/inputs.md5
-	$(call openroad_stage,flow/eco.tcl,$(@D)/eco.log)
-
-eco: $(BACKEND)/eco/eco.gds
 
 # own back-end checks on the final layout
 # CHECK_DB (a database or DEF), CHECK_GDS and CHECK_SPEF_DIR point the checks

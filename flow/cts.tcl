@@ -291,6 +291,32 @@ clock_tree_synthesis \
     -distance_between_buffers $clock_buffer_distance \
     -repair_clock_nets
 
+# The tree builder can leave a buffer above the kit's fanout limit on a small
+# gated tree. Its loads are split by position among new leaf buffers.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [input_iterms $net]
+    set count [llength $loads]
+    if {$count <= $clock_fanout_limit} {
+        continue
+    }
+    set chunks [expr {int(ceil(double($count) / $clock_fanout_limit))}]
+    set size [expr {int(ceil(double($count) / $chunks))}]
+    set sorted [lmap entry [lsort -real -index 0 [lmap iterm $loads { list [lindex [pin_location $iterm] 0] $iterm }]] { lindex $entry 1 }]
+    for {set first 0} {$first < $count} {incr first $size} {
+        set chunk [lrange $sorted $first [expr {$first + $size - 1}]]
+        set points [lmap iterm $chunk { pin_location $iterm }]
+        set center [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+        buffer_loads $clock_leaf_buffer $net $chunk $center clock_fanout
+    }
+    incr split
+}
+puts "cts: $split clock nets over the fanout limit of $clock_fanout_limit split"
+
 # A group gate is a weak cell, so a strong buffer beside it drives the rest.
 set group_root [dict create]
 foreach inst [$block getInsts] {

@@ -4,18 +4,21 @@ source $root/flow/lib/openroad.tcl
 set corners {slow fast}
 set_thread_count 8
 read_timing_libraries
-read_db $build/final/final.odb
+read_db $build/route/route.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_estimates
-foreach corner $corners {
-    read_spef -corner $corner $build/views/$corner.spef
-}
 set output_dir $build/eco
 file mkdir $output_dir
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# parasitics of the routed wires, from the kit's extraction rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output_dir/route.spef
+read_spef $output_dir/route.spef
 
 puts "eco: before the edits, extracted parasitics"
 report_worst_slack -max
@@ -79,25 +82,16 @@ check_antennas -report_file $output_dir/antenna.rpt
 filler_placement $fill_cells
 global_connect
 
-estimate_parasitics -global_routing
-puts "eco: after the edits, global-route parasitics"
+write_db $output_dir/eco.odb
+write_def $output_dir/eco.def
+
+# extraction drops the router's patches, so it comes after the database is written
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts "eco: after the edits, extracted parasitics"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-
-write_db $output_dir/eco.odb
-write_def $output_dir/eco.def
-
-# GDS
-set kit $::env(PDK_ROOT)/ihp-sg13g2
-set stream_args {}
-foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
-    lappend stream_args --lef $lef
-}
-lappend stream_args --cells $kit/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-foreach macro $macros {
-    lappend stream_args --cells $kit/libs.ref/sg13g2_sram/gds/$macro.gds
-}
-exec python3 $root/scripts/stream_gds.py $output_dir/eco.def $output_dir/eco.gds {*}$stream_args \
-    --map $kit/libs.tech/klayout/tech/sg13g2.map >@ stdout 2>@ stderr
+report_design_area
+report_checks -path_delay max -format end -group_path_count 5 > $output_dir/setup.rpt
+report_checks -path_delay min -format end -group_path_count 5 > $output_dir/hold.rpt

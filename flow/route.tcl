@@ -12,16 +12,30 @@ set_estimates
 set output_dir $build/route
 file mkdir $output_dir
 
+# ties and repair before routing
+# The tree stage moves the group clock gates among their groups, so their
+# enables now cross the die from the shift phase counter and need buffers.
+tie_macro_pins
+remove_idle_ties
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
 # global route
-# Metal2 is kept sparse because crowding it slows detailed routing most.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# Metal2 is kept sparse because crowding it slows detailed routing most. The
+# horizontal layers keep more of their tracks, since the channels inside the
+# south stacks and their ends overflowed on Metal3 and Metal5 at 0.5 and 0.15.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Without -allow_congestion the router stops here on any overflow left.
 global_route -congestion_iterations 50 -congestion_report_file $output_dir/congestion.rpt -verbose
+
+write_db $output_dir/global_route.odb
 
 estimate_parasitics -global_routing
 puts "route: timing at global route"

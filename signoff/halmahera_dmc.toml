@@ -76,3 +76,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The SRAM views give their output capacitance limit as 6.4e-14 under a pF
+# unit, far below any load; the SDC sets the 64 fF meant, the top of their
+# own load tables.
+[[timing.macro_pin]]
+name = ["slice*.u_macro/A_DOUT"]
+reason = "the kit's SRAM Liberty states max_capacitance 6.4e-14 in pF; the SDC holds A_DOUT to 0.064 pF, the range of its tables"

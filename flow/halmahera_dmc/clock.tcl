@@ -5,6 +5,7 @@ set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 # leaf clusters and spacing
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster may be larger.
 set clock_cluster_size 8
+set clock_fanout_limit 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
 

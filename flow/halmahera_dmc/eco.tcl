@@ -1,1 +1,7 @@
-# no edits in this round
+# Timing repair on the routed, extracted database. The margins cover the gap
+# between the flow's nominal extraction and sign-off's corner extraction.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.08
+
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin

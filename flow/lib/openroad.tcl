@@ -98,3 +98,39 @@ proc remove_idle_ties {} {
 proc compare_iterm_names {a b} {
     string compare [[$a getInst] getName] [[$b getInst] getName]
 }
+
+# A tie cell shared by several macro pins drives a long wire with a slow edge
+# into the macro, so every macro input gets a tie cell of its own beside it.
+proc tie_macro_pins {} {
+    global tie_high tie_low
+    set block [ord::get_db_block]
+    set added 0
+    foreach tie [list $tie_high $tie_low] {
+        lassign $tie cell pin
+        set master [[ord::get_db] findMaster $cell]
+        foreach inst [$block getInsts] {
+            if {[$inst getMaster] ne $master} {
+                continue
+            }
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || ![[[$load getInst] getMaster] isBlock]} {
+                    continue
+                }
+                incr added
+                set copy [odb::dbInst_create $block $master "macro_tie_$added"]
+                set copy_net [odb::dbNet_create $block "macro_tie_net_$added"]
+                [$copy findITerm $pin] connect $copy_net
+                $load disconnect
+                $load connect $copy_net
+                lassign [$load getAvgXY] found x y
+                $copy setLocation $x $y
+                $copy setPlacementStatus PLACED
+            }
+        }
+    }
+    puts "ties: $added macro pins tied by a cell of their own"
+}
