@@ -51,11 +51,14 @@ picture-placed: place
 
 # Every stage to GDS and the hand-off views, the full sign-off, then the
 # project's own checks. The own checks run whatever the sign-off verdict, and
-# the target fails if either fails.
+# the target fails if either fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
 OWN_CHECKS := backend-checks xcheck scan-shift ir check-floorplan
+
+SIGNOFF_ARGS ?=
 
 signoff: finish views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status

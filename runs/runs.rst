@@ -104,3 +104,22 @@ figure.
      - global route still iterating when the session ended
      - 
      - SRAM clock offset 0.87 to 0.93 ns at slow
+   * - cts-8
+     - 1517f5f
+     - clock tree with setup and hold repair, on the frozen netlist
+     - -0.94 (group gate enable, shift only; every other endpoint met)
+     - -0.94
+     - +0.02
+     - 
+     - 
+     - 54% utilization in the stage's report; 1,421 hold cells (2.05%
+       of cell area); insertion 4.27 ns at slow
+   * - groute-8a to 8f
+     - working copies after b8785d7
+     - global route of the cts-8 database with capped iterations
+     - 
+     - 
+     - 
+     - 1,504, 102, 17 and 0 (runs/groute-8.rst)
+     - 
+     - 
