@@ -5,7 +5,7 @@ TOP := halmahera_dmc
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench signoff-function early ci clean signoff picture-placed
+.PHONY: all lint bench signoff-function early ci clean signoff picture picture-placed
 
 all: place
 
@@ -43,6 +43,11 @@ include flow/backend.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# layout picture of the final design, committed as doc/layout.png
+picture: finish
+	PICTURE_DB=$(BUILD)/$(TOP)/final/final.odb PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/routed_picture.tcl
 
 # layout picture of the placed design, committed as doc/layout_placed.png
 picture-placed: place

@@ -23,6 +23,8 @@ detailed_placement
 check_placement
 
 # global route
+set route_setup_margin 0.1
+set route_hold_margin 0.08
 # Metal2 is kept sparse because crowding it slows detailed routing most. The
 # horizontal layers keep more of their tracks, since the channels inside the
 # south stacks and their ends overflowed on Metal3 and Metal5 at 0.5 and 0.15.
@@ -43,6 +45,23 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# Repair on the global routes. A net between a macro stack's inner channel
+# and the band below it detours round the stack's end, since no signal layer
+# crosses a macro upright, so placement estimates miss its length.
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $output_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+puts "route: timing at global route after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
