@@ -13,6 +13,7 @@ set output_dir $build/eco
 file mkdir $output_dir
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_diode sg13g2_antennanp
 
 # parasitics of the routed wires, from the kit's extraction rules
 define_process_corner -ext_model_index 0 X
@@ -26,16 +27,35 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
+source $root/flow/halmahera_dmc/eco.tcl
+report_checks -path_delay max -format end -group_path_count 5 > $output_dir/setup_before.rpt
+report_checks -path_delay min -format end -group_path_count 5 > $output_dir/hold_before.rpt
+if {!$eco_edit} {
+    puts "eco: no edits in this round, the routed database is passed on"
+    write_db $output_dir/eco.odb
+    write_def $output_dir/eco.def
+    exit
+}
+
 # every cell as routed
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Global routes for every net as routed, antenna diodes included, with the
+# route stage's settings. Repair estimates the nets it changes from them, and
+# stops on a net whose diode came after its global route (RSZ-0074).
 remove_fillers
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -congestion_iterations 50
 global_route -start_incremental
 
-source $root/flow/halmahera_dmc/eco.tcl
+eco_edits
 
 # Only new and resized cells move in legalization; the rest are held.
 set changed {}
@@ -68,6 +88,23 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The detailed router reads some of its own wires back as non-orthogonal
+# (DRT-1010), all at off-grid pins of ports and macros, so those nets are
+# routed again too.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set off_grid [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set off_grid 1
+        }
+    }
+    if {$off_grid} {
+        dict set touched [$net getName] $net
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -78,6 +115,13 @@ puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets to
 
 global_route -end_incremental
 detailed_route -output_drc $output_dir/drc.rpt -verbose 1
+
+# Antennas left by the detailed routes of this round and the last get diodes
+# and another detailed route.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $output_dir/drc.rpt -verbose 1
+}
 check_antennas -report_file $output_dir/antenna.rpt
 filler_placement $fill_cells
 global_connect

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""A small picture of a layout: macros, the upper metals and the pins, with the kit's layer colours."""
+"""A small picture of a layout: macros, wiring and grid, with the kit's layer colours."""
 
 import argparse
 import os
@@ -8,10 +8,9 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Metal5, TopMetal1 and TopMetal2 show the grid and the buses; the cell and
-# macro outlines are drawn on top. Lower layers only blur at this size.
-SHOWN = {(67, 0), (126, 0), (134, 0), (8, 2), (10, 2), (30, 2), (50, 2), (67, 2)}
-
+# The signal metals above Metal1, TopMetal1 and TopMetal2 show the macros, the
+# wiring and the grid. Metal1 and the pin layers only blur at this size.
+SHOWN = {(10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0)}
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -30,10 +29,14 @@ def main():
     view.load_layout(args.gds_file, True)
     view.load_layer_props(args.layers)
     layout = view.cellview(0).layout()
-    for node in view.each_layer():
-        info = layout.get_info(node.layer_index()) if node.layer_index() >= 0 else None
-        node.visible = info is not None and (info.layer, info.datatype) in SHOWN
-    view.max_hier_levels = 1
+    node = view.begin_layers()
+    while not node.at_end():
+        index = node.current().layer_index()
+        info = layout.get_info(index) if index >= 0 else None
+        node.current().visible = node.current().has_children() or (
+            info is not None and (info.layer, info.datatype) in SHOWN)
+        node.next()
+    view.max_hier_levels = 99
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")

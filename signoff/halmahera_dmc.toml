@@ -10,6 +10,12 @@ synth = "build/halmahera_dmc/synth/synth.v"
 odb = "build/halmahera_dmc/final/final.odb"
 gds = "build/halmahera_dmc/final/final.gds"
 
+# Over 10,000 cells a release runs the kit's main DRC rules without the extra
+# ones, which take over an hour on this die. The extra rules found nothing on
+# the first routed database (runs/signoff-8.rst).
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
