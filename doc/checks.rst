@@ -220,78 +220,57 @@ inside, of ['intruder']`` and ``check_keepout: FAIL``.
 Results
 -------
 
-No final layout exists yet, so every figure below is pre-route. The clock and
-hold checks ran on the clock-tree database (``cts.odb``, tree built and hold
-repaired with placement parasitics) of commit 29cd5fe. The TopMetal2 and
-keep-out checks ran on a GDS streamed by ``scripts/stream_gds.py`` from the
-placed DEF (``place.def``) of the same commit, which carries the power grid
-and the landing bars. Latencies and slews rest on placement estimates, not
-extracted parasitics.
+The figures below are from ``make signoff`` (run signoff-8, commit bd260fd)
+on the final layout. The clock checks read the hand-off SPEF of each corner,
+extracted with the kit's nominal rules, one corner a session.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Database
      - Figure
      - Verdict
    * - hold buffers
-     - ``cts.odb``
-     - 1,436 ``sg13g2_dlygate4sd3_1``, 23,449 um2 of 1,135,125 um2, 2.07%
+     - 2,547 ``sg13g2_dlygate4sd3_1`` and two hold ``buf_1``, 41,606 um2 of
+       1,171,458 um2, 3.55%
      - PASS
-   * - group skew, func
-     - ``cts.odb``
-     - worst 0.192 ns at slow and 0.266 ns at fast (core 2)
-     - PASS
-   * - domain skew, func
-     - ``cts.odb``
-     - ``clk`` 0.192 ns at slow and 0.295 ns at fast, ``reg_clk`` 0.025 and
-       0.028 ns
-     - PASS
-   * - domain skew, capture
-     - ``cts.odb``
-     - ``test_clk`` 0.560 ns at slow and 0.295 ns at fast
-     - FAIL at slow
-   * - insertion delay, func
-     - ``cts.odb``
-     - ``clk`` 4.165 ns and ``reg_clk`` 4.163 ns at slow, 2.018 and 1.784 ns
-       at fast
+   * - group skew
+     - worst 1.557 ns at slow and 0.806 ns at fast (core 2), in func and
+       capture
+     - FAIL
+   * - domain skew
+     - ``clk`` 1.764 ns at slow and 0.823 ns at fast, ``reg_clk`` 0.037 and
+       0.029 ns, ``test_clk`` in capture as ``clk``
+     - FAIL
+   * - insertion delay
+     - group means 4.07 to 4.26 ns at slow and 1.77 to 1.96 ns at fast in
+       func, 4.55 to 4.79 ns at slow in capture
      - reported
    * - SRAM clock offset
-     - ``cts.odb``
-     - 0.855 to 0.945 ns at slow and 0.403 to 0.529 ns at fast, the same in
-       func and capture
-     - PASS
-   * - clock-path slew, mode SDCs
-     - ``cts.odb``
-     - no limit set, nothing measured
+     - 0.56 to 1.15 ns at slow, 16 macro and corner cases outside the window
+     - FAIL
+   * - clock-path slew
+     - no SDC sets a limit, nothing measured
      - N/A
-   * - clock-path slew, 0.5 ns case SDC
-     - ``cts.odb``
-     - 24,642 pins, worst 0.432 ns at slow, 0.431 ns at typical and
-       0.438 ns at fast
-     - PASS
    * - TopMetal2 spacing
-     - GDS of ``place.def``
-     - four merged TopMetal2 shapes (the landing bars and their tap stubs),
-       bars 15 um wide and 6 um apart, no pair under 5 um
+     - four TopMetal2 shapes, no pair under 5 um
      - PASS
    * - keep-out
-     - GDS of ``place.def``
-     - keep-out (1622.88, 1442.45) to (2163.84, 1803.06), 16 GDS layers
-       checked, nothing inside
-     - PASS
+     - no shape on Metal1 to TopMetal1 inside; 93 fill cells whose drawn
+       layers reach past its edge
+     - FAIL
 
-The capture failure comes from the register group. In func its ``reg_clk``
-tree arrives with the core groups (4.163 against 4.165 ns at slow), but in
-capture its ``test_clk`` arrives 0.44 ns after them (4.706 against 4.23 to
-4.28 ns at slow), because the tree is balanced in func only. At fast the gap
-is 0.05 ns in capture and -0.23 ns in func.
+The clock tree was balanced on placement estimates (runs/cts-8.rst, skew
+0.22 ns over ``clk``). The likely cause, not yet traced net by net, is that
+the extracted clock wires are faster than the estimate's per-micron
+resistance, most on the long branches that the balancing padded least, so
+those now arrive first. The early registers of the core 2 group reach 2.94
+ns against a mean of 4.21 ns. The fill cells fill the rows up to the
+placement blockage, which ends exactly on the keep-out's edge, and their
+drawn layers other than metal reach past it.
 
 Not run
 -------
 
-The final layout, its SPEF and its GDS do not exist yet, so no check has run
-on them, and no figure above rests on extracted parasitics. The routed GDS
-will add the signal wires and fill that the placed GDS lacks. Shift mode is
-not part of the skew check.
+Shift mode is not part of the skew check. The clock-path slew check has
+measured nothing, since no mode SDC sets a limit.

@@ -30,10 +30,11 @@ report_tns -min
 source $root/flow/halmahera_dmc/eco.tcl
 report_checks -path_delay max -format end -group_path_count 5 > $output_dir/setup_before.rpt
 report_checks -path_delay min -format end -group_path_count 5 > $output_dir/hold_before.rpt
+# Extraction has dropped the router's patches from this session's database,
+# so the routed database is passed on as a file.
 if {!$eco_edit} {
     puts "eco: no edits in this round, the routed database is passed on"
-    write_db $output_dir/eco.odb
-    write_def $output_dir/eco.def
+    file copy -force $build/route/route.odb $output_dir/eco.odb
     exit
 }
 

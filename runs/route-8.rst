@@ -52,3 +52,58 @@ nets whose antenna diodes were added after their global routes.
 
 It now repairs on the extracted parasitics and estimates only the nets it
 changes from placement.
+
+route-8b: repair on the global routes
+-------------------------------------
+
+The route stage of commit 3980a2d repaired on the global routes before the
+detailed route. Repair added 187 buffers for 57 slew and 93 capacitance
+misses, then setup repair (634 endpoints, -2.15 ns) and hold repair (1,180
+endpoints, -0.38 ns) on the router's parasitics.
+
+.. code-block:: text
+
+   route: timing at global route after repair
+   worst slack max -0.03
+   worst slack min 0.03
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 21 net violations.
+
+The detailed route ended clean after eight iterations (28,073, 8,465, 7,468,
+204, 2, 1, 1, 0) in about 70 minutes on 8 threads, with 21 nets over the
+antenna ratio (up to 231 against 200). Sign-off's extraction of this
+database (max RC at slow) still finds the detours: the worst setup path,
+into the core 3 write buffer's ``A_ADDR[6]``, crosses a 201 fF net driven by
+an ``a22oi_1`` (2.04 ns) and three 155 to 206 fF nets on ``buf_1`` repair
+buffers, and misses by 1.43 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func, slow, sign-off extraction)
+     - route-8
+     - route-8b
+   * - worst setup slack
+     - -3.870 ns
+     - -1.432 ns
+   * - setup endpoints missing, total
+     - 590, -264.2 ns
+     - 112, -33.8 ns
+   * - worst hold slack
+     - -0.255 ns
+     - -0.079 ns
+   * - pins over the slew limit
+     - 140
+     - 75
+   * - pins over the capacitance limit
+     - 176
+     - 102
+   * - nets over the antenna ratio
+     - 33
+     - 21
+
+The repair buffers are minimum size where the global routes underestimated
+the detours, and the remaining misses call for sizing on extracted
+parasitics followed by an incremental detailed route. That ECO round did
+not work in a session of its own (runs/signoff-8.rst), so this database
+went to sign-off as routed.

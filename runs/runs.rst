@@ -123,3 +123,51 @@ figure.
      - 1,504, 102, 17 and 0 (runs/groute-8.rst)
      - 
      - 
+   * - route-8
+     - 1517f5f
+     - detailed route of cts-8; sign-off trial on it (signoff-8t)
+     - -3.870 (sign-off, func slow)
+     - -264.2
+     - -0.465 (shift), -0.255 (func)
+     - 0
+     - 0 router markers; 33 antenna nets; DRC with extra rules and LVS
+       clean in the trial
+     - 53,428 cells, 1,149,194 um2, 54.9%
+   * - route-8b
+     - 3980a2d
+     - detailed route with repair on the global routes
+     - -0.03 at global route; -1.432 (sign-off, func slow)
+     - -33.8 (sign-off)
+     - +0.03 at global route; -0.079 (sign-off, func slow)
+     - 0
+     - 0 router markers; 21 antenna nets
+     - 
+   * - signoff-8
+     - bd260fd
+     - ``make signoff`` on route-8b, full ``signoff run`` and own checks
+     - -1.432 (func slow)
+     - -33.8
+     - -0.190 (shift), -0.079 (func), removal -0.456
+     - 0
+     - routing 8,341 Min_Area markers and DRC 6 M2.b from the ECO round's
+       write after extraction; LVS clean
+     - 54,751 cells, 1,171,458 um2, 55.5%; 118.1 mW; IR 0.547%
+   * - signoff-8b
+     - working tree after bd260fd with the ECO fix
+     - ``signoff run --only routing,antenna,drc,lvs`` on route-8b passed on
+       by the fixed ECO round
+     - 
+     - 
+     - 
+     - 0
+     - routing, DRC (main rules) and LVS pass; 21 antenna nets
+     - 
+   * - ci-bd260fd
+     - bd260fd
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in about 16 minutes

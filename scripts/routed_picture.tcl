@@ -7,7 +7,7 @@ foreach layer {Metal4 Metal5 TopMetal1 TopMetal2} {
     gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 800 $::env(PICTURE_PNG)
+save_image -width 640 $::env(PICTURE_PNG)
 
 if {![file exists $::env(PICTURE_PNG)]} {
     error "routed_picture: $::env(PICTURE_PNG) was not written"
