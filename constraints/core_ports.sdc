@@ -28,12 +28,9 @@ set_output_delay {*}$register_reference -min 0 $register_outputs
 
 # The resets are asynchronous and in functional mode reach only the first two
 # stages of their synchronizers, which release them on a later edge. Each is
-# bounded there to one period of its own clock, with no hold check. The
-# test-mode bypass behind the synchronizers is a tester channel, timed in the
-# test modes against test_clk.
+# bounded there to one period of its own clock. The test-mode bypass behind the
+# synchronizers is a tester channel, timed in the test modes against test_clk.
 set core_synchronizer [get_pins core_reset.sync_*/RESET_B]
 set register_synchronizer [get_pins register_reset.sync_*/RESET_B]
 set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_n] -to $core_synchronizer
-set_false_path -hold -from [get_ports rst_n] -to $core_synchronizer
 set_max_delay 14.28 -ignore_clock_latency -from [get_ports reg_rst_n] -to $register_synchronizer
-set_false_path -hold -from [get_ports reg_rst_n] -to $register_synchronizer

@@ -22,5 +22,6 @@ set_false_path -from [get_ports scan_en] -to [get_pins clock_control.*gate.latch
 
 # The tester's input delay on the resets would also count into the one-period
 # functional bound at the synchronizers, which holds in func only and is timed
-# there at sign-off.
-set_false_path -from [get_ports {rst_n reg_rst_n}] -to [concat $core_synchronizer $register_synchronizer]
+# there at sign-off. The removal check stays, so that repair meets it for the
+# test modes.
+set_false_path -setup -from [get_ports {rst_n reg_rst_n}] -to [concat $core_synchronizer $register_synchronizer]

@@ -20,9 +20,109 @@ split_tie_nets 8
 # global placement
 global_placement -timing_driven -density 0.60
 
+# No signal layer crosses a macro upright, so the channel that a macro's pins
+# face is reached only round the stack's ends. The placer takes the macros as
+# open to wires and puts some of the cells on the pin nets on the far side of
+# the stack (run route-8). Each such cell is moved into the channel that its
+# pins face and held there while the rest is placed again from the first
+# placement's positions. It is freed for legalization.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else { continue } }]
+set channel_depth [expr {100 * [$block getDbUnitsPerMicron]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set channel_of [dict create]
+set conflicts 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {!$found} {
+            continue
+        }
+
+        # the channel runs from the pin edge to the next macro or the core edge
+        if {$pin_y < $middle} {
+            set far [$core yMin]
+            foreach other $macros {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax] && [$other_box yMax] <= [$box yMin]} {
+                    set far [expr {max($far, [$other_box yMax])}]
+                }
+            }
+            set y0 [expr {max($far + $row_height, [$box yMin] - $channel_depth)}]
+            set y1 [expr {[$box yMin] - $row_height}]
+        } else {
+            set far [$core yMax]
+            foreach other $macros {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax] && [$other_box yMin] >= [$box yMax]} {
+                    set far [expr {min($far, [$other_box yMin])}]
+                }
+            }
+            set y0 [expr {[$box yMax] + $row_height}]
+            set y1 [expr {min($far - $row_height, [$box yMax] + $channel_depth)}]
+        }
+        set channel [list [$box xMin] $y0 [$box xMax] $y1]
+
+        # the driver of an input pin, the loads of an output pin
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            set others [expr {$driver eq "NULL" ? {} : [list $driver]}]
+        } else {
+            set others [lmap other [$net getITerms] { if {[$other isInputSignal]} { set other } else { continue } }]
+        }
+        foreach other $others {
+            set inst [$other getInst]
+            if {[[$inst getMaster] isBlock] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set name [$inst getName]
+            if {[dict exists $channel_of $name] && [dict get $channel_of $name] ne $channel} {
+                dict set channel_of $name conflict
+                continue
+            }
+            dict set channel_of $name $channel
+        }
+    }
+}
+
+set moved 0
+set held {}
+dict for {name channel} $channel_of {
+    if {$channel eq "conflict"} {
+        incr conflicts
+        continue
+    }
+    lassign $channel x0 y0 x1 y1
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set new_x [expr {min(max($x, $x0), $x1 - $width)}]
+    set new_y [expr {min(max($y, $y0), $y1 - $height)}]
+    if {$new_x != $x || $new_y != $y} {
+        $inst setLocation $new_x $new_y
+        incr moved
+    }
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+puts "place: [llength $held] cells on macro pin nets held in their channels, $moved moved, $conflicts facing two channels left free"
+# Timing-driven, this placement stopped in the resizer's rebuffering of the
+# first placement's buffers (RSZ-2008), so it keeps the first one's start.
+global_placement -density 0.60 -skip_initial_place
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
 # scan groups, from the group gate that clocks each flop
 source [file join $root constraints scan_groups.sdc]
-set block [ord::get_db_block]
 set die [$block getDieArea]
 set curve_step [expr {max([$die dx], [$die dy]) / 1024.0}]
 set scan_masters [lsort -unique [lmap {plain scan} [array get scan_master] { set scan }]]

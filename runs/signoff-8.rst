@@ -73,6 +73,8 @@ figures are in ``doc/checks.rst``.
      - 93 fill cells reach past the edge, FAIL
    * - clock skew and SRAM offset
      - 1.56 ns in the core 2 group at slow, offsets 0.56 to 1.15 ns, FAIL
+       (skew corrected to 0.49 ns below, since the check counted antenna
+       diodes as registers)
    * - clock-path slew
      - no SDC limit, N/A
 
@@ -118,4 +120,51 @@ Figures
      - 4,178,200 um
    * - time
      - about 35 minutes for ``signoff run``
+
+Clock check correction
+----------------------
+
+The clock check took every load below a group gate that is not a tree cell
+for a register, so the antenna diodes that the route stage put on clock nets
+counted as sinks. In the core 2 group one diode read 2.939 ns at slow, 1.07 ns
+ahead of the earliest register, and it alone set the 1.557 ns figure. The
+check now leaves ``sg13g2_antennanp`` out. Run again on the signoff-8 layout
+and SPEF (run clock-8c), it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (func, slow)
+     - Registers
+     - Latency (ns)
+     - Skew (ns)
+   * - register (``reg_clk``)
+     - 364
+     - 4.134 to 4.171
+     - 0.037
+   * - core 0
+     - 2,668
+     - 3.960 to 4.214
+     - 0.254
+   * - core 1
+     - 2,633
+     - 3.822 to 4.296
+     - 0.474
+   * - core 2
+     - 2,565
+     - 4.007 to 4.496
+     - 0.488
+   * - core 3
+     - 2,213
+     - 4.084 to 4.702
+     - 0.618
+   * - all of ``clk``
+     - 10,079
+     - 3.822 to 4.702
+     - 0.881
+
+The SRAM offsets are unchanged (0.56 to 1.21 ns at slow), and the check
+still fails on skew in three groups, over the domain, and on the offsets. It
+now also holds the functional insertion delay at slow to 3.0 ns, which the
+layout misses at 4.70 ns.
 

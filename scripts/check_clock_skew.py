@@ -18,6 +18,10 @@ SRAM_OFFSET = {"slow": (0.70, 1.00), "fast": (0.25, 0.70)}
 GROUP_SKEW = 0.30
 DOMAIN_SKEW = 0.40
 
+# Insertion delay of the functional clocks at the slow corner, so that the
+# chip's tree can balance the block against its neighbours.
+INSERTION = {"slow": 3.0}
+
 # Shift is left out because its group clocks are the capture trees below the
 # same gates, each group alone in its domain.
 MODES = ("func", "capture")
@@ -74,6 +78,8 @@ def check_corner(mode, corner, data, lines, failures):
                      f"{statistics.mean(values):>7.3f} {max(values):>7.3f} {skew:>7.3f}")
         if skew > DOMAIN_SKEW:
             failures.append(f"{where}: skew {skew:.3f} ns over the {domain} domain, over {DOMAIN_SKEW}")
+        if mode == "func" and corner in INSERTION and max(values) > INSERTION[corner]:
+            failures.append(f"{where}: insertion delay {max(values):.3f} ns on {domain}, over {INSERTION[corner]}")
 
     low, high = SRAM_OFFSET[corner]
     if not data["srams"]:

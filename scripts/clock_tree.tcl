@@ -158,6 +158,9 @@ foreach inst [$block getInsts] {
                 lappend pending [output_net $cell]
             } elseif {[[$cell getMaster] isBlock]} {
                 dict set sram_gate [$cell getName] [$inst getName]
+            } elseif {[string match sg13g2_antennanp* $master]} {
+                # antenna diodes load the tree but clock nothing
+                continue
             } else {
                 lappend sinks $iterm
                 set pin [pin_name $iterm]

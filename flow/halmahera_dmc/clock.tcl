@@ -49,3 +49,8 @@ set test_clock_rounds 4
 
 # repair after the tree
 set hold_margin 0.03
+
+# balancing again on the global routes
+set route_clock_rounds 2
+set route_balance_rounds 3
+set route_trim_rounds 4

@@ -132,7 +132,11 @@ make_tracks TopMetal2
 set_routing_layers -signal $signal_layers
 
 # keep-out for the process monitor, blocked through TopMetal1
-odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $die_width $die_height
+# The placement blockage and the row cut stand one row and four sites off the
+# keep-out, since cells beside it draw wells and implants past their outline.
+set guard_x0 [expr {$keepout_x0 - 4 * $site_width}]
+set guard_y0 [expr {$keepout_y0 - $row_height}]
+odb::dbBlockage_create $block $guard_x0 $guard_y0 $die_width $die_height
 set blocking 0
 foreach layer [[$db getTech] getLayers] {
     if {[$layer getName] eq "Metal1"} {
@@ -252,14 +256,14 @@ foreach core {0 1 2 3} {
 cut_rows -halo_width_x 9.6 -halo_width_y [microns $row_height]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $keepout_y0 || [$box xMax] <= $keepout_x0} {
+    if {[$box yMin] < $guard_y0 || [$box xMax] <= $guard_x0} {
         continue
     }
     set name [$row getName]
     lassign [$row getOrigin] x y
     set orientation [$row getOrient]
     odb::dbRow_destroy $row
-    set sites [expr {($keepout_x0 - $x) / $site_width}]
+    set sites [expr {($guard_x0 - $x) / $site_width}]
     if {$sites > 0} {
         odb::dbRow_create $block $name $site $x $y $orientation HORIZONTAL $sites $site_width
     }
