@@ -37,6 +37,7 @@ ci:
 include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
+include flow/chain_view.mk
 include flow/checks.mk
 include flow/ir.mk
 include flow/backend.mk

@@ -37,9 +37,10 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=read_stream", "+test=latency", "+test=ordering", "+test=narrow",
-                 "+test=ecc", "+test=refresh", "+test=registers", "+test=core_reset", "+test=reg_reset",
-                 "+test=resets", "+test=random +seed=1"]
+    "plusargs": ["+test=workload", "+test=read_stream", "+test=latency", "+test=ordering", "+test=narrow,ecc",
+                 "+test=refresh", "+test=registers", "+test=core_reset,reg_reset", "+test=resets",
+                 "+test=random +seed=1", "+test=power_up,reset_first_access +verilator+rand+reset+2",
+                 "+test=reset_crossings"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dmc_model.tcl",

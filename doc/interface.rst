@@ -582,3 +582,200 @@ by holding ``scan_in[c]`` over its group's edge, and reads ``scan_out[c]``
 after that edge. Every SRAM is idle while ``scan_en`` is high. The reset
 synchronizers are bypassed while ``test_mode`` is high, so that ``rst_n``
 and ``reg_rst_n`` reach the flops directly.
+
+Scan chain description
+----------------------
+
+The scan chains are handed over as a text file, ``halmahera_dmc.chains``,
+which ``make chain-view`` builds beside the other views from the chain record
+of placement and the final netlist. The generator follows every chain through
+the final netlist, across buffers and latches, and stops with an error where
+the netlist and the record disagree or where a scan flop is on no chain. The
+first line of the file is a comment that names the generator and its inputs.
+Every other line is blank, a comment starting with ``#``, or a keyword with
+its fields separated by single spaces. A reader must reject any other line.
+
+The file opens with these lines, each given once, except that there is one
+``mode`` line for each of ``func``, ``shift`` and ``capture``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``format scan_chains 1``
+     - format name and version
+   * - ``design halmahera_dmc``
+     - module that holds every instance named below
+   * - ``test_clock test_clk``
+     - clock port whose rising edges the shift edges count
+   * - ``mode M test_mode T scan_en S``
+     - levels of ``test_mode`` and ``scan_en`` in mode ``M``
+   * - ``chains N``
+     - number of chain blocks that follow
+
+A block follows for each chain, in chain order from 0, with its lines in the
+order of the table below. The ``flop`` and ``latch`` lines come after
+``lockup_latches`` and before ``end``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``chain C``
+     - chain number
+   * - ``group G``
+     - scan group whose clock gate clocks every flop of the chain
+   * - ``scan_in scan_in[I]``
+     - input port that feeds the first flop
+   * - ``scan_out scan_out[O]``
+     - output port that the last flop drives
+   * - ``shift_edges Pk+F``
+     - the chain shifts on ``test_clk`` rising edges ``Pk+F`` (k = 0, 1, 2
+       and so on), counted from 1 at the first rising edge with ``scan_en``
+       high
+   * - ``length N``
+     - number of ``flop`` lines
+   * - ``lockup_latches L``
+     - number of ``latch`` lines
+   * - ``flop NAME``
+     - one scan flop, in shift order from ``scan_in``
+   * - ``latch NAME``
+     - one lockup latch, between the ``flop`` lines of the two flops that it
+       joins
+   * - ``end``
+     - end of the block
+
+Names are instance names of the final netlist without the Verilog escape, so
+``datapath.stage_data[14]$_DFF_P_`` is ``\datapath.stage_data[14]$_DFF_P_``
+in the netlist. Flop positions count from 0 at ``scan_in``. After the chain's
+shift edge n, the flop at position p holds the bit that was on ``scan_in`` at
+shift edge n - p, and ``scan_out`` shows the last flop. A lockup latch adds
+no position. The shift edges are those of the group's shift clock in the
+shift-mode constraints, so every chain of a group has the same edges. In
+capture every group takes every ``test_clk`` edge, and the file gives no
+capture edges. As placed, no chain crosses groups, so every block has
+``lockup_latches 0``.
+
+A block of the file reads as follows, with the middle of its flop list left
+out::
+
+    chain 5
+    group 1
+    scan_in scan_in[5]
+    scan_out scan_out[5]
+    shift_edges 4k+2
+    length 658
+    lockup_latches 0
+    flop slice1.u_write_buffer.beats[3].beat[59]$_DFF_P_
+    ...
+    flop slice1.u_front.read_entries[0].record[4]$_DFF_P_
+    end
+
+Reset tests
+-----------
+
+Each reset test holds a reset at its minimum length (16 ``clk`` cycles, which
+are also 8 ``reg_clk`` cycles) and asserts it at a random point within a
+``clk`` cycle, unless the table below says otherwise. From the second edge of
+the reset's own clock until the reset ends, every AXI4 and AXI4-Lite ready
+and valid output, ``irq``, every DFI command and both DFI data enables must
+be low. After the reset the testbench requires the outcomes of the Resets
+table above and no response to a transfer that the reset dropped. A first
+transfer is offered in the first cycle after the reset, and must be refused
+while the ports are closed and then completed with the right response and
+data. A reset in mid-traffic is asserted only while a read burst and a write
+burst are both partly through their ports and write data is still due on the
+DFI.
+
+A transfer between the clocks is a start or stop request, a direct command
+with its acknowledge, or an ECC error report with its address.
+``reset_crossings`` (and ``reset_direct_command`` for the direct command)
+first runs each transfer without a reset and counts the
+``clk`` cycles from its launch (the AXI4-Lite write, or the AXI4 read for the
+error report) to its last event at the pins, plus two ``reg_clk`` cycles for
+the value to reach the other domain. It then asserts ``rst_n`` alone,
+``reg_rst_n`` alone and both resets in each of those cycles. The AXI4-Lite
+write is launched while the register file offers AW, so that a given cycle
+falls at the same point of the transfer in every pass.
+
+Tests are selected with ``+test=``, which may list several tests for one
+simulation run. Each test after the first starts from both resets at their
+minimum length. ``power_up`` must come first, in a run that starts from
+random register and memory contents (``+verilator+rand+reset+2``), and it
+fails if the run starts from zeros.
+
+The results are those of the sign-off bench run of 2026-12-25 10:35 UTC on
+the working tree (``signoff run signoff/halmahera_dmc.toml --only
+lock,design,bench``). The cycle counts of the transfers come from the same
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Tests
+     - Result
+   * - ``rst_n`` alone, in mid-traffic
+     - ``reset_first_access``, and ``core_reset`` and ``resets``, which do not
+       check that traffic is under way when the reset falls
+     - pass
+   * - ``reg_rst_n`` alone, in mid-traffic
+     - ``reset_first_access``, and ``reg_reset`` and ``resets``
+     - pass
+   * - Access in the first cycle after ``rst_n``
+     - ``reset_first_access`` (AW, W and AR on every port, a ``DCMD``
+       precharge-all), ``core_reset`` (one AR)
+     - pass
+   * - Access in the first cycle after ``reg_rst_n``
+     - ``reset_first_access`` (a ``TIMING2`` write), ``reg_reset`` (an ``ID``
+       read)
+     - pass
+   * - Access in the first cycle after both resets
+     - ``power_up``, ``reset_first_access`` (every AXI4 port and an ``ID``
+       read)
+     - pass
+   * - ``rst_n`` alone at its minimum length
+     - ``resets``, ``reset_first_access``, ``reset_crossings``
+     - pass
+   * - ``reg_rst_n`` alone at its minimum length
+     - ``resets``, ``reset_first_access``, ``reset_crossings``
+     - pass
+   * - Both resets together at their minimum length
+     - ``resets``, ``power_up``, ``reset_first_access``, ``reset_crossings``
+     - pass
+   * - Both resets at their minimum length from a random start state
+     - ``power_up``
+     - pass
+   * - Each reset in each cycle of a start (24 cycles)
+     - ``reset_crossings``, and ``resets`` for ``reg_rst_n`` in the first 12
+       cycles
+     - pass
+   * - Each reset in each cycle of a stop (20 cycles)
+     - ``reset_crossings``
+     - pass
+   * - Each reset in each cycle of a direct command (28 cycles)
+     - ``reset_direct_command``, and ``resets`` for ``rst_n`` and
+       ``reg_rst_n`` in the first 12 cycles
+     - fail for ``rst_n`` in cycles 17 to 19 and ``reg_rst_n`` in cycles 9
+       to 13
+   * - Each reset in each cycle of an ECC error report (33 cycles)
+     - ``reset_crossings``
+     - pass
+
+``rst_n`` in cycles 17 to 19 of a direct command falls after the
+precharge-all has been issued on the DFI and before its acknowledge reaches
+the register file. The ``DCMD`` write is then answered SLVERR, although the
+command was issued. ``reg_rst_n`` in cycles 9 to 13 falls after the command
+has reached the core domain and before it is issued. The write is dropped
+without a response, but the reset also clears ``CTRL.CKE``, so the command
+waits and is issued when software next sets ``CKE``, with no ``DCMD`` write
+outstanding. Both failures are in the RTL, and the bench keeps both cases
+in ``reset_direct_command``. That test runs apart from the sign-off bench,
+through ``make bench-misses``, because a failing run stops the coverage and
+mutant checks of every other run, and it stands in ``signoff/pending``.
+Because each reset falls at a random point of its cycle, the failing cycles
+move a little with the seed. Local runs of the same three tests with
+``+seed=2`` and ``+seed=3`` failed for ``rst_n`` in cycles 17 to 19 and for
+``reg_rst_n`` in cycles 9 to 12 and 10 to 12.

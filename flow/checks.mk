@@ -11,7 +11,7 @@ xcheck:
 	scripts/xcheck/xcheck.sh netlist $(XCHECK_NETLIST)
 
 SCAN_DESIGN ?= $(BUILD)/$(TOP)/final/final.odb
-SCAN_CHAINS ?= $(BUILD)/$(TOP)/place/chains.txt
+SCAN_CHAINS ?= $(CHAIN_VIEW)
 
-scan-shift: $(SCAN_DESIGN)
+scan-shift: $(SCAN_DESIGN) $(SCAN_CHAINS)
 	scripts/scan_shift/scan_shift.sh $(SCAN_DESIGN) $(SCAN_CHAINS)

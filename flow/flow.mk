@@ -7,7 +7,8 @@ OUTSTANDING ?= 8
 FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLOW_RTL := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_COMMON := design.json flow/halmahera_dmc/setup.tcl $(sort $(wildcard flow/lib/*))
+FLOW_PERIOD := $(shell python3 -c 'import json;print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+FLOW_COMMON := flow/halmahera_dmc/setup.tcl $(sort $(wildcard flow/lib/*))
 
 -include flow/halmahera_dmc/floorplan.mk
 
@@ -30,7 +31,7 @@ define write_stamp
 endef
 
 $(FLOW_DIR)/synth/inputs.md5: $(SRAM_LIBS) FORCE
-	$(call write_stamp,$(FLOW_COMMON) $(FLOW_RTL) $(SRAM_LIBS) flow/synth.tcl,OUTSTANDING=$(OUTSTANDING))
+	$(call write_stamp,$(FLOW_COMMON) $(FLOW_RTL) $(SRAM_LIBS) flow/synth.tcl,OUTSTANDING=$(OUTSTANDING) PERIOD=$(FLOW_PERIOD))
 
 $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/synth/inputs.md5
 	OUTSTANDING=$(OUTSTANDING) yosys -q -c flow/synth.tcl -l $(@D)/synth.log > /dev/null

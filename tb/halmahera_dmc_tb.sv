@@ -382,6 +382,17 @@ module halmahera_dmc_tb;
   int write_commands = 0;
   int refresh_due = NEVER;
   logic responses_held [CORES];
+  int cycle_limit = CYCLE_LIMIT;
+
+  // reset tests
+  logic reset_watch = 0;
+  int core_edges_low = 0;
+  int reg_edges_low = 0;
+  realtime reset_start = 0;
+  int unsigned crossing_tag = 0;
+  string crossing_names [4] = '{"start", "stop", "direct command", "ECC error report"};
+  string reset_names [4] = '{"rst_n", "reg_rst_n", "both resets", "no reset"};
+  logic [63:0] start_pattern;
 
   // column commands in issue order, for counting who went ahead of whom
   int column_log_cycle [$];
@@ -1214,7 +1225,7 @@ module halmahera_dmc_tb;
       fail("watchdog: traffic did not drain");
       finish_bench();
     end
-    if (cycle > CYCLE_LIMIT) begin
+    if (cycle > cycle_limit) begin
       fail("watchdog: cycle limit reached");
       finish_bench();
     end
@@ -1244,6 +1255,27 @@ module halmahera_dmc_tb;
   always @(lite_outputs)
     if (checking && $realtime != reg_edge_time && $realtime != direct_reset_time)
       fail("AXI4-Lite output changed between reg_clk edges");
+
+  // quiet ports and DFI from the second edge of a reset
+  always @(posedge clk) begin
+    if (rst_n) core_edges_low = 0;
+    else core_edges_low++;
+    if (checking && reset_watch && core_edges_low >= 2) begin
+      for (int c = 0; c < CORES; c++)
+        if (awready[c] || wready[c] || arready[c] || bvalid[c] || rvalid[c])
+          fail($sformatf("core %0d ready or valid high at clk edge %0d of rst_n", c, core_edges_low));
+      if (!dfi_cs_n || dfi_cke || dfi_odt || dfi_wrdata_en || dfi_rddata_en || dfi_init_start)
+        fail($sformatf("DFI not idle at clk edge %0d of rst_n", core_edges_low));
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n) reg_edges_low = 0;
+    else reg_edges_low++;
+    if (checking && reset_watch && reg_edges_low >= 2 && !test_mode)
+      if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid || irq)
+        fail($sformatf("AXI4-Lite ready, valid or irq high at reg_clk edge %0d of reg_rst_n", reg_edges_low));
+  end
 
   // register model
   function automatic logic [31:0] writable_bits(logic [11:0] address);
@@ -2460,6 +2492,364 @@ module halmahera_dmc_tb;
     quick_check();
   endtask
 
+  // resets at their minimum length from a random phase
+  task automatic assert_resets(input logic core, input logic registers);
+    random_phase();
+    reset_start = $realtime;
+    if (core) rst_n = 0;
+    if (registers) begin
+      reg_rst_n = 0;
+      reset_register_model();
+    end
+    if (core && registers) cke_allowed = 0;
+  endtask
+
+  task automatic release_resets();
+    realtime left;
+    left = reset_start + CORE_RESET_CYCLES * period_ns - $realtime;
+    if (left < 0) fail("reset held past its minimum length");
+    else #(left);
+    rst_n = 1;
+    reg_rst_n = 1;
+  endtask
+
+  // offers in the first cycle after a reset
+  task automatic expect_core_offers();
+    repeat (2) @(posedge clk);
+    for (int c = 0; c < CORES; c++)
+      if (!awvalid[c] || !wvalid[c] || !arvalid[c])
+        fail($sformatf("core %0d AW, W and AR were not offered in the first cycle after rst_n", c));
+  endtask
+
+  task automatic expect_lite_offer();
+    repeat (2) @(posedge reg_clk);
+    if (!axil_arvalid && !(axil_awvalid && axil_wvalid))
+      fail("no AXI4-Lite transfer offered in the first reg_clk cycle after the reset");
+  endtask
+
+  // first accesses on every port
+  task automatic queue_first_accesses(input int row);
+    for (int c = 0; c < CORES; c++) begin
+      write_block(c, address_of(1, row, c));
+      read_block(c, address_of(0, row, c));
+    end
+  endtask
+
+  task automatic read_first_writes(input int row);
+    for (int c = 0; c < CORES; c++) read_block(c, address_of(1, row, c));
+    wait_idle();
+  endtask
+
+  function automatic logic traffic_under_way();
+    logic reading;
+    logic writing;
+    reading = 0;
+    writing = 0;
+    for (int c = 0; c < CORES; c++) begin
+      if (r_queue[c].size() != 0 && r_queue[c][0].beat != 0) reading = 1;
+      if (w_beat[c] != 0) writing = 1;
+    end
+    return reading && writing && wdata_queue.size() != 0;
+  endfunction
+
+  // mid-traffic means a read and a write burst partly through their ports, with write data due on the DFI
+  task automatic wait_mid_traffic();
+    int limit;
+    int open;
+    random_traffic(40, 3, 8, 0);
+    limit = cycle + 4000;
+    while (!traffic_under_way() && cycle < limit) tick();
+    if (!traffic_under_way()) fail("no read and write burst were ever partly through the ports together");
+    open = 0;
+    for (int c = 0; c < CORES; c++) open += open_requests[c];
+    note($sformatf("reset with %0d requests open", open));
+  endtask
+
+  // counters and status as after power-up
+  task automatic check_cleared();
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (value[0] || !value[1] || value[4:3] != 0) fail($sformatf("STATUS %b after the resets", value[4:0]));
+    reg_read(REG_ECC_COUNT, value);
+    if (value != 0) fail($sformatf("ECC_COUNT %h after the resets", value));
+    reg_read(REG_ECC_ADDR, value);
+    if (value != 0) fail($sformatf("ECC_ADDR %h after the resets", value));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value != 0) fail($sformatf("IRQ_STATUS %h after the resets", value));
+    reg_read(REG_HIT_COUNT, value);
+    if (value != 0) fail($sformatf("HIT_COUNT %h after the resets", value));
+    if (irq) fail("irq high after the resets");
+  endtask
+
+  // software's recovery after a core reset
+  task automatic restore_stopped();
+    reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT);
+    wait_status(2, 1);
+    direct(1);
+  endtask
+
+  // the random start state comes from +verilator+rand+reset+2, and a zero start fails the run
+  task automatic run_power_up();
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic aborted;
+    if (start_pattern == 0) fail("the bench's uninitialised state reads zero, so this run did not start from a random state");
+    reset_watch = 1;
+    tick(8);
+    checking = 1;
+    queue_first_accesses(60);
+    reg_launch(0, REG_ID, '0, 4'hF, RESP_OKAY, 1, 1);
+
+    // the pins rise after the sixteenth clk edge and before the seventeenth, no less than 16 periods from time zero
+    #((CORE_RESET_CYCLES - 8 + $urandom_range(45, 5) / 100.0) * period_ns);
+    rst_n = 1;
+    reg_rst_n = 1;
+    fork
+      expect_core_offers();
+      expect_lite_offer();
+    join_none
+    reg_collect(resp, value, aborted);
+    if (aborted || resp != RESP_OKAY || value != ID_VALUE)
+      fail($sformatf("first AXI4-Lite read after power-up returned %h response %0d", value, resp));
+    check_all_registers();
+    check_cleared();
+    initialize();
+    wait_idle();
+    read_first_writes(60);
+
+    random_traffic(30, 3, 8, 5);
+    wait_idle();
+    for (int c = 0; c < CORES; c++) read_back(c);
+    wait_idle();
+    reset_watch = 0;
+  endtask
+
+  task automatic run_reset_first_access();
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic aborted;
+    initialize();
+    for (int c = 0; c < CORES; c++) begin
+      write_block(c, address_of(0, 60, c));
+      write_block(c, address_of(0, 62, c));
+    end
+    wait_idle();
+    reset_watch = 1;
+
+    // rst_n alone, then every AXI4 port and a precharge-all in the first cycle after it
+    wait_mid_traffic();
+    assert_resets(1, 0);
+    tick(RESET_GRACE + 4);
+    queue_first_accesses(60);
+    release_resets();
+    fork
+      expect_core_offers();
+      expect_lite_offer();
+    join_none
+    direct(1);
+    reg_read(REG_STATUS, value);
+    if (value[0] || value[4]) fail($sformatf("STATUS %b after a core reset", value[4:0]));
+    check_register(REG_CTRL);
+    initialize();
+    wait_idle();
+    read_first_writes(60);
+
+    // reg_rst_n alone with a register read under way, then a register write in the first cycle after it
+    wait_mid_traffic();
+    reg_launch(0, REG_HIT_COUNT);
+    tick(3);
+    assert_resets(0, 1);
+    reg_collect(resp, value, aborted);
+    reg_launch(1, REG_TIMING2, {12'b0, 4'd2, 4'd1, 12'd1000}, 4'hF, RESP_OKAY, 1);
+    release_resets();
+    fork
+      expect_lite_offer();
+    join_none
+    reg_collect(resp, value, aborted);
+    if (aborted) fail("the first AXI4-Lite write after reg_rst_n was dropped");
+    check_all_registers();
+    reg_read(REG_STATUS, value);
+    if (!value[0]) fail("STATUS.RUNNING low after a register reset alone");
+    wait_idle(40000);
+    stop_controller();
+    start_controller();
+
+    // both resets, then every port in the first cycle after them
+    wait_mid_traffic();
+    assert_resets(1, 1);
+    tick(RESET_GRACE + 4);
+    queue_first_accesses(62);
+    reg_launch(0, REG_ID, '0, 4'hF, RESP_OKAY, 1, 1);
+    release_resets();
+    fork
+      expect_core_offers();
+      expect_lite_offer();
+    join_none
+    reg_collect(resp, value, aborted);
+    if (aborted || resp != RESP_OKAY || value != ID_VALUE)
+      fail($sformatf("first AXI4-Lite read after both resets returned %h response %0d", value, resp));
+    check_all_registers();
+    check_cleared();
+    initialize();
+    wait_idle();
+    read_first_writes(62);
+    reset_watch = 0;
+  endtask
+
+  // transfers between the clocks: 0 start, 1 stop, 2 direct command and its acknowledge, 3 ECC error report
+  task automatic prepare_crossing(input int crossing);
+    case (crossing)
+      0: if (run_state != STOPPED) stop_controller();
+      1: if (run_state != RUNNING) start_controller();
+      2: begin
+        if (run_state != STOPPED) stop_controller();
+        if (!reg_model[REG_CTRL >> 2][1]) reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT);
+      end
+      default: begin
+        if (run_state != RUNNING) start_controller();
+        write_block(0, address_of(0, 24, 3));
+        wait_idle();
+        read_block(0, address_of(0, 24, 2));
+        wait_idle();
+        reg_write(REG_ECC_COUNT, 0);
+        reg_write(REG_IRQ_STATUS, 3);
+        inject(0, address_of(0, 24, 3), 5, 40'h800010);
+      end
+    endcase
+  endtask
+
+  task automatic launch_crossing(input int crossing);
+    direct_t d;
+
+    // launched while the register file offers AW, so that its handshake falls in the same cycle of every pass
+    if (crossing < 3) while (!(reg_clk && axil_awready)) tick();
+    case (crossing)
+      0: begin
+        shadow_timing = timing_of(reg_model[REG_TIMING0 >> 2], reg_model[REG_TIMING1 >> 2], reg_model[REG_TIMING2 >> 2]);
+        shadow_map = reg_model[REG_BANK_MAP >> 2];
+        run_state = STARTING;
+        reg_launch(1, REG_CTRL, CTRL_RUN | CTRL_CKE | CTRL_ODT | CTRL_IRQ_EN);
+      end
+      1: begin
+        run_state = STOPPING;
+        reg_launch(1, REG_CTRL, CTRL_CKE | CTRL_ODT | CTRL_IRQ_EN);
+      end
+      2: begin
+        d.command = CMD_PREA;
+        d.bank = 0;
+        d.address = 0;
+        direct_expect.push_back(d);
+        reg_launch(1, REG_DCMD, 32'h1, 4'hF, RESP_OKAY, 0, 0, 1);
+      end
+      default: crossing_tag = traffic::add(0, 0, address_of(0, 24, 3));
+    endcase
+    if (crossing < 3) while (lite_state == LITE_IDLE) tick();
+  endtask
+
+  // last event of a crossing seen at the pins
+  function automatic logic crossing_done(input int crossing);
+    case (crossing)
+      0: return run_state == RUNNING && lite_finished == lite_issued && arready[0];
+      1: return lite_finished == lite_issued && !arready[0];
+      2: return lite_finished == lite_issued;
+      default: return r_cycle.exists(crossing_tag);
+    endcase
+  endfunction
+
+  // the outcome after a reset: 0 rst_n, 1 reg_rst_n, 2 both, 3 none
+  task automatic settle_crossing(input int crossing, input int which, input int offset);
+    logic [31:0] value;
+    logic [31:0] address;
+    logic [31:0] fresh;
+    logic [31:0] stale;
+    logic [1:0] resp;
+    logic aborted;
+    string name;
+    name = $sformatf("%s with %s in cycle %0d", crossing_names[crossing], reset_names[which], offset);
+    resp = RESP_OKAY;
+    aborted = 0;
+    if (crossing < 3) reg_collect(resp, value, aborted);
+    tick(24);
+    if (aborted && (which == 0 || which == 3)) fail({name, ": AXI4-Lite transfer dropped"});
+    if (!aborted && crossing < 2 && resp != RESP_OKAY) fail($sformatf("%s: CTRL write answered %0d", name, resp));
+    case (crossing)
+      0, 1: begin
+        reg_read(REG_STATUS, value);
+        if (which == 0 || which == 2) begin
+          if (value[0] || value[4]) fail($sformatf("%s: STATUS %b", name, value[4:0]));
+        end else begin
+          if (value[0] && crossing == 0 && run_state != RUNNING) fail({name, ": running without a PREA at start"});
+          if (!value[0] && crossing == 0 && run_state == RUNNING) fail({name, ": a register reset stopped a started controller"});
+          if (which == 3 && value[0] != (crossing == 0)) fail($sformatf("%s: STATUS %b", name, value[4:0]));
+          run_state = value[0] ? RUNNING : STOPPED;
+        end
+      end
+      2: begin
+        if (which == 3 && (resp != RESP_OKAY || direct_expect.size() != 0)) fail({name, ": DCMD not answered and issued"});
+        if (which == 1 && !aborted && resp != RESP_OKAY) fail($sformatf("%s: DCMD answered %0d", name, resp));
+        if (!aborted && resp == RESP_SLVERR && direct_expect.size() == 0) fail({name, ": DCMD answered SLVERR but was issued"});
+        if (!aborted && resp != RESP_OKAY && resp != RESP_SLVERR) fail($sformatf("%s: DCMD answered %0d", name, resp));
+        direct_expect.delete();
+
+        // a write that reg_rst_n dropped must not reach the DFI later, when software sets CKE again
+        if (which == 1 && aborted) begin
+          direct_expect.push_back('{CMD_PREA, 3'd0, 14'd0});
+          reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT);
+          tick(40);
+          if (direct_expect.size() == 0) fail({name, ": a DCMD that reg_rst_n dropped was issued once CKE was set again"});
+          direct_expect.delete();
+        end
+      end
+      default: begin
+        fresh = {6'b0, 2'd0, device_key(0, address_of(0, 24, 3))};
+        stale = (which == 0) ? {6'b0, 2'd0, device_key(0, address_of(0, 24, 2))} : 32'h0;
+        reg_read(REG_ECC_COUNT, value);
+        reg_read(REG_ECC_ADDR, address);
+        if (which == 2 && value != 0) fail($sformatf("%s: ECC_COUNT %h", name, value));
+        if (which == 3 && value != 32'h00010000) fail($sformatf("%s: ECC_COUNT %h", name, value));
+        if (value[15:0] != 0 || value[31:16] > 1) fail($sformatf("%s: ECC_COUNT %h", name, value));
+        if (address != ((value[31:16] == 1) ? fresh : stale))
+          fail($sformatf("%s: ECC_ADDR %h with %0d errors counted, expected %h or %h", name, address, value[31:16], fresh, stale));
+        reg_read(REG_IRQ_STATUS, address);
+        if (address[1:0] != {1'b0, value[16]}) fail($sformatf("%s: IRQ_STATUS %b", name, address[1:0]));
+      end
+    endcase
+    if (which == 0 || which == 2) restore_stopped();
+  endtask
+
+  // the direct command's crossing runs apart, as its own test, since the RTL fails it
+  task automatic run_reset_crossings(input bit direct_command);
+    int anchor;
+    int window;
+    initialize();
+    reset_watch = 1;
+    write_block(0, address_of(0, 24, 2));
+    wait_idle();
+    inject(0, address_of(0, 24, 2), 1, 40'h30);
+
+    for (int crossing = 0; crossing < 4; crossing++) begin
+      if ((crossing == 2) != direct_command) continue;
+      prepare_crossing(crossing);
+      launch_crossing(crossing);
+      anchor = cycle;
+      while (!crossing_done(crossing) && cycle < anchor + 2000) tick();
+      // two reg_clk cycles more for the value to reach the other domain's registers
+      window = cycle - anchor + 4;
+      settle_crossing(crossing, 3, 0);
+      note($sformatf("%s spans %0d clk cycles from its launch", crossing_names[crossing], window));
+      for (int which = 0; which < 3; which++)
+        for (int offset = 0; offset <= window; offset++) begin
+          prepare_crossing(crossing);
+          launch_crossing(crossing);
+          tick(offset);
+          pulse_resets(which != 1, which != 0);
+          settle_crossing(crossing, which, offset);
+        end
+    end
+    reset_watch = 0;
+    if (run_state != RUNNING) start_controller();
+  endtask
+
   task automatic run_random();
     initialize();
     valid_gap_percent = 20;
@@ -2503,26 +2893,8 @@ module halmahera_dmc_tb;
     if (missing != 0) fail($sformatf("latency bound table %s lacks %0d of its 64 entries", file, missing));
   endtask
 
-  initial begin
-    string bound_file;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(seed));
-    if (!$value$plusargs("latency_bound=%s", bound_file)) bound_file = "tests/cases/latency_bound.hex";
-    load_bounds(bound_file);
-
-    // power-up with both resets
-    rst_n = 0;
-    reg_rst_n = 0;
-    tick(8);
-    checking = 1;
-    tick(12);
-    random_phase();
-    reg_rst_n = 1;
-    rst_n = 1;
-    tick(4);
-
-    case (test_name)
+  task automatic run_test(input string name, input int position);
+    case (name)
       "workload": run_workload();
       "read_stream": run_read_stream();
       "latency": run_latency();
@@ -2535,10 +2907,59 @@ module halmahera_dmc_tb;
       "reg_reset": run_reg_reset();
       "resets": run_resets();
       "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "power_up": begin
+        if (position == 0) run_power_up();
+        else fail("power_up must be the first test of its run");
+      end
+      "reset_first_access": run_reset_first_access();
+      "reset_crossings": run_reset_crossings(0);
+      "reset_direct_command": run_reset_crossings(1);
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    wait_idle();
-    if (direct_expect.size() != 0) fail("direct commands never issued");
+  endtask
+
+  initial begin
+    string bound_file;
+    string tests [$];
+    int from;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("latency_bound=%s", bound_file)) bound_file = "tests/cases/latency_bound.hex";
+    load_bounds(bound_file);
+
+    // +test= may list several tests, run one after another, which keeps the bench within twelve runs
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    // power-up with both resets
+    if (tests[0] != "power_up") begin
+      rst_n = 0;
+      reg_rst_n = 0;
+      tick(8);
+      checking = 1;
+      tick(12);
+      random_phase();
+      reg_rst_n = 1;
+      rst_n = 1;
+      tick(4);
+    end
+
+    foreach (tests[i]) begin
+      // each later test starts from both resets at their minimum length
+      if (i > 0) begin
+        pulse_resets(1, 1);
+        tick(20);
+      end
+      cycle_limit = cycle + CYCLE_LIMIT;
+      run_test(tests[i], i);
+      wait_idle();
+      if (direct_expect.size() != 0) fail("direct commands never issued");
+    end
     finish_bench();
   end
 

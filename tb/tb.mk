@@ -3,10 +3,10 @@
 BENCH_FILES := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS := $(shell python3 -c 'import json;print(";".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-SPECIFYIGN --top-module halmahera_dmc_tb -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+  -Wno-SPECIFYIGN --x-initial unique --x-assign unique --top-module halmahera_dmc_tb -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 BENCH_PERIOD_NS := 7.14
 
-.PHONY: bench-build bench-runs bench-outstanding
+.PHONY: bench-build bench-runs bench-outstanding bench-misses
 
 # the sign-off bench built and run with Verilator alone, between sign-off runs
 bench-build: $(BUILD)/tb_dev/sim
@@ -19,6 +19,20 @@ bench-runs: $(BUILD)/tb_dev/sim
 	IFS=';'; for run in $$runs; do \
 	  name=$$(echo $$run | tr -d '+' | tr ' =' '_-'); \
 	  IFS=' '; $(BUILD)/tb_dev/sim $$run +period_ns=$(BENCH_PERIOD_NS) > $(BUILD)/tb_dev/$$name.log 2>&1; \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb_dev/$$name.log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# Bench tests that the frozen RTL fails, each listed in signoff/pending. They
+# stay out of the sign-off runs, where one failing run stops the coverage and
+# mutant checks of all the others. The target fails while any of them does.
+BENCH_MISSES := +test=reset_direct_command
+
+bench-misses: $(BUILD)/tb_dev/sim
+	@status=0; for run in $(BENCH_MISSES); do \
+	  name=$$(echo $$run | tr -d '+' | tr ' =' '_-'); \
+	  $(BUILD)/tb_dev/sim $$run +period_ns=$(BENCH_PERIOD_NS) > $(BUILD)/tb_dev/$$name.log 2>&1; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/tb_dev/$$name.log | tail -1); \
 	  echo "$$run: $${verdict:-no verdict}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \

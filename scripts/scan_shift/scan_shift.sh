@@ -1,12 +1,12 @@
 #!/bin/bash
-# usage: scripts/scan_shift/scan_shift.sh [DESIGN.odb|NETLIST.v [CHAINS]]
+# usage: scripts/scan_shift/scan_shift.sh [DESIGN.odb|NETLIST.v [DESCRIPTION]]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/scan_shift
-place=build/halmahera_dmc/place
-design=${1:-$place/place.odb}
-chains=${2:-$(dirname $design)/chains.txt}
+build=${SCAN_SHIFT_BUILD:-build/scan_shift}
+jobs=${SCAN_SHIFT_JOBS:-4}
+design=${1:-build/halmahera_dmc/final/final.odb}
+description=${2:-build/halmahera_dmc/views/halmahera_dmc.chains}
 
 fail() {
   echo "SCAN SHIFT FAIL: $*"
@@ -17,12 +17,13 @@ fail() {
 for tool in verilator openroad python3 md5sum; do
   command -v $tool >/dev/null || fail "$tool is not installed"
 done
-[ -f "$design" ] || fail "missing placed design $design"
-[ -f "$chains" ] || fail "missing chains description $chains"
+[ -f "$design" ] || fail "missing design $design"
+[ -f "$description" ] || fail "missing chain description $description"
 mkdir -p $build
 
-# chains description
-python3 scripts/scan_shift/chains.py "$chains" $build/chains.hex || exit 1
+# chain description
+rm -rf $build/description
+python3 scripts/scan_shift/chains.py "$description" $build/description || exit 1
 
 # netlist, written from the database unless given
 case $design in
@@ -55,20 +56,20 @@ for model in "${models[@]}"; do
 done
 
 # Verilator build, repeated only when an input changed
-sources=(scripts/scan_shift/scan_shift_tb.sv $netlist "${models[@]}")
+sources=(scripts/scan_shift/scan_shift_tb.sv $build/description/flops.svh $netlist "${models[@]}")
 md5sum "${sources[@]}" > $build/sources.md5.new
 if [ ! -x $build/sim ] || ! cmp -s $build/sources.md5.new $build/sources.md5; then
   rm -f $build/sim $build/sources.md5
   echo "scan_shift: building the simulation of $netlist"
   verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
-    -Werror-MULTIDRIVEN --top-module scan_shift_tb -j 4 -Mdir $build/obj -o ../sim \
-    "${sources[@]}" > $build/build.log 2>&1 \
+    -Werror-MULTIDRIVEN --top-module scan_shift_tb -j $jobs -I$build/description -Mdir $build/obj -o ../sim \
+    scripts/scan_shift/scan_shift_tb.sv $netlist "${models[@]}" > $build/build.log 2>&1 \
     || { grep '%Error' $build/build.log | head -20; fail "Verilator could not build the simulation ($build/build.log)"; }
   mv $build/sources.md5.new $build/sources.md5
 fi
 
 # shift, from a random start state
-timeout 600 $build/sim +verilator+rand+reset+2 +verilator+seed+1 +chains=$build/chains.hex > $build/shift.log 2>&1
+timeout 600 $build/sim +verilator+rand+reset+2 +verilator+seed+1 +description=$build/description > $build/shift.log 2>&1
 status=$?
 grep -E '^chain ' $build/shift.log
 verdict=$(grep -E '^SCAN SHIFT (PASS|FAIL)' $build/shift.log | tail -1)

@@ -1,18 +1,18 @@
 # chain 5 described one flop shorter than built
-$1 == "chain" && $2 == 5 {
-    $6 = $6 - 1
+$0 == "chain 5" {
     inside = 1
-    print
-    next
 }
-inside && NF == 0 {
-    inside = 0
-    held = ""
+inside && $1 == "length" {
+    $2 = $2 - 1
 }
-inside {
+inside && $1 == "flop" {
     if (held != "")
         print held
     held = $0
     next
+}
+inside && $0 == "end" {
+    inside = 0
+    held = ""
 }
 { print }
