@@ -37,6 +37,7 @@ ci:
 include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
+include flow/sdc_check.mk
 include flow/chain_view.mk
 include flow/checks.mk
 include flow/ir.mk
@@ -59,7 +60,7 @@ picture-placed: place
 # project's own checks. The own checks run whatever the sign-off verdict, and
 # the target fails if either fails. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
-OWN_CHECKS := backend-checks xcheck scan-shift ir check-floorplan
+OWN_CHECKS := backend-checks xcheck scan-shift ir check-floorplan check-sdc-modes
 
 SIGNOFF_ARGS ?=
 

@@ -274,3 +274,142 @@ Not run
 
 Shift mode is not part of the skew check. The clock-path slew check has
 measured nothing, since no mode SDC sets a limit.
+
+Flow SDC against the sign-off modes
+-----------------------------------
+
+Repair in the placement, clock-tree and routing stages reads one merged SDC,
+``constraints/flow.sdc``, in which ``test_mode`` and ``scan_en`` are free and
+shift is timed on ``test_clk``. Sign-off times each mode on its own SDC, so
+an exception in the merged file can remove a check that a mode keeps, and
+repair then never meets it. ``make check-sdc-modes`` compares the two on a
+placed or routed database with placement parasitics. The rules are in
+``flow/sdc_check.mk`` and the script is ``scripts/check_sdc_modes.tcl``.
+
+The modes and their SDC files are taken from the sign-off configuration. The
+flow SDC and every mode are timed in OpenROAD sessions of their own, one at
+slow and one at fast. A session reads the database, the Liberty views of its
+corner and the SDC, after setting ``clock_tree_built`` where most register
+clock pins are driven by tree buffers, so that the port budgets follow the
+built tree. It writes the setup or recovery slack and the hold or removal
+slack of every endpoint. The check fails on each of these, with a line for
+every endpoint, and for every corner where the hold slack falls short:
+
+- an endpoint that a mode checks for setup or recovery, or for hold or
+  removal, and that the flow SDC leaves unconstrained or false
+- an endpoint whose hold or removal slack in a mode is more than 20 ps below
+  its slack under the flow SDC at the same corner, since repair meets only
+  the latter
+
+A mode is timed alone because this OpenROAD cannot be trusted with several
+at once. ``set_mode`` does not return to a mode once another exists, so the
+SDC commands land in the wrong mode. In a session with both corners, a
+generated clock takes its source latency from the slowest corner on late
+paths and from the fastest on early ones, whatever the corner of the path. On
+the clock-tree database of the signoff-8 build, a session holding both
+corners gave shift hold at fast of -1.58 ns from ``scan_in[3]`` where a
+fast-only session gave -0.07 ns.
+
+The make variables select the database and the flow SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``SDC_CHECK_DB``
+     - ``build/halmahera_dmc/place/place.odb``, checked as it stands
+   * - ``SDC_CHECK_FLOW``
+     - ``constraints/flow.sdc``
+   * - ``SDC_CHECK_REPORTS``
+     - ``build/halmahera_dmc/checks/sdc_modes``
+   * - ``SDC_CHECK_THREADS``
+     - 2 for each session
+
+The report directory holds ``check.rpt``, the endpoint table and log of every
+session, and ``MODE.checks``, which lists every endpoint that the mode checks
+with its slack in the mode and under the flow SDC at each corner. A session
+that stops early, a table line that cannot be parsed, a mode entry with a key
+other than ``name`` and ``sdc``, and a mode with no checked endpoint all end
+in ``FAIL``.
+
+The bad input is ``tests/cases/flow_sdc_drops_hold.sdc``, which reads the
+flow SDC and adds a hold false path to the scan inputs of core 0's queue head
+registers::
+
+    make check-sdc-modes SDC_CHECK_FLOW=tests/cases/flow_sdc_drops_hold.sdc
+
+On the placed database of the signoff-8 build it fails with 89 hold lines in
+each mode, among them::
+
+    shift: slice0.u_head.next_write$_DFFE_PN0P_/SCD: hold/removal checked by the mode, unchecked under the flow SDC
+
+The table gives the check on the same placed database, with the mode SDC
+files of commit cd3312c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow SDC
+     - Endpoints checked in func, shift, capture (setup, hold)
+     - Failing lines
+     - Verdict
+   * - commit 0e91f1e, resets false to the synchronizers
+     - 25,000 and 24,996, 23,999 and 23,999, 25,000 and 25,000
+     - 20: recovery at the four synchronizer ``RESET_B`` pins in every mode,
+       removal there in shift and capture
+     - FAIL
+   * - commit cd3312c, removal kept
+     - as above
+     - 12: recovery at the four synchronizer ``RESET_B`` pins in every mode
+     - FAIL
+   * - ``tests/cases/flow_sdc_drops_hold.sdc``
+     - as above
+     - 279
+     - FAIL
+
+The removal lines of commit 0e91f1e are the removal failures of run signoff-8
+(-0.456 ns at the first synchronizer stages in shift and capture). The
+recovery lines remain because the flow SDC takes the one-period bound on the
+resets out for setup, which func times at sign-off and the test modes time
+against ``test_clk``. No endpoint had a hold slack in a mode more than 20 ps
+below the flow's, since with ideal clocks both compare the same data paths.
+
+On the clock-tree database of the signoff-8 build, with the SDC files of
+commit cd3312c, the check fails with the same 12 recovery lines and 6,899
+hold lines, all in shift, with 0.02 to 0.15 ns less hold slack in shift than
+under the flow SDC. Of these endpoint and corner pairs, 495 are negative in
+shift, and 488 of those meet hold under the flow SDC, so repair leaves them
+alone. Among them are paths from ``scan_in`` to scan flop inputs, the kind
+of hold failure that run signoff-8 found at four endpoints in shift:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Corner
+     - Shift
+     - Flow SDC
+   * - ``slice0.u_head.next_write$_DFFE_PN0P_/SCD``
+     - slow
+     - -0.048 ns
+     - 0.104 ns
+   * - ``datapath.front_words[258]$_DFF_P_/SCD``
+     - slow
+     - -0.058 ns
+     - 0.094 ns
+   * - ``datapath.front_words[256]$_DFF_P_/SCD``
+     - slow
+     - -0.056 ns
+     - 0.096 ns
+   * - ``slice0.u_head.next_write$_DFFE_PN0P_/SCD``
+     - fast
+     - -0.071 ns
+     - 0.067 ns
+
+The likely cause is the reference of the port budgets. In shift ``test_clk``
+reaches no register behind the group gates, so its mean arrival is that of
+the phase counter (``clock_control.shift_phase[0]``) near the root of the
+tree. Under the flow SDC it is the mean over every register. The tester's
+inputs therefore arrive earlier in shift, and repair against the flow SDC
+leaves those paths short.
