@@ -233,3 +233,155 @@ proc delay_leaf {net stages} {
         set input [cell_input $buffer]
     }
 }
+
+# The strips of core between the macros of each macro column, where a column
+# is the macros that share one x span. No signal layer crosses a macro
+# upright, so a net between two strips of one column detours round the
+# column's end, while a net that reaches a strip from its end does not.
+proc macro_strips {} {
+    global block
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set columns [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            dict lappend columns [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+        }
+    }
+    set strips {}
+    dict for {span spans} $columns {
+        lassign $span x0 x1
+        set bottom [$core yMin]
+        foreach macro [lsort -integer -index 0 $spans] {
+            lassign $macro y0 y1
+            if {$y0 - $bottom > 5 * $row_height} {
+                lappend strips [list $x0 $x1 $bottom $y0]
+            }
+            set bottom $y1
+        }
+        if {[$core yMax] - $bottom > 5 * $row_height} {
+            lappend strips [list $x0 $x1 $bottom [$core yMax]]
+        }
+    }
+    return $strips
+}
+
+proc strip_at {strips x y} {
+    set index 0
+    foreach strip $strips {
+        lassign $strip x0 x1 y0 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# where a clock buffer serving loads in one strip stands: at the strip's end
+# nearer to where it was, two rows clear of the macros
+proc strip_entry {strip x y} {
+    global block
+    lassign $strip x0 x1 y0 y1
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+    set entry_x [expr {$x - $x0 < $x1 - $x ? $x0 + $margin : $x1 - 3 * $margin}]
+    set entry_y [expr {min(max($y, $y0 + 2 * $row_height), $y1 - 3 * $row_height)}]
+    return [list $entry_x $entry_y]
+}
+
+# Every clock buffer is moved to, or copied into, the strip of its loads, so
+# that no clock net joins two strips of one column and placement estimates
+# see the clock wires as they route. Nets are taken deepest first, so that a
+# buffer's loads stand where they end up before the buffer is placed.
+proc keep_clock_to_strips {} {
+    global block
+    set strips [macro_strips]
+    set depth [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set levels 0
+        set inst [$driver getInst]
+        while {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $levels < 100} {
+            set above [[cell_input $inst] getNet]
+            if {$above eq "NULL" || [$above getFirstOutput] eq "NULL"} {
+                break
+            }
+            set inst [[$above getFirstOutput] getInst]
+            incr levels
+        }
+        dict set depth [$net getName] $levels
+    }
+
+    set moved 0
+    set copied 0
+    foreach entry [lsort -integer -decreasing -index 1 [lmap {name levels} $depth { list $name $levels }]] {
+        set net [$block findNet [lindex $entry 0]]
+        set driver [[$net getFirstOutput] getInst]
+        lassign [inst_center $driver] driver_x driver_y
+        set own [strip_at $strips $driver_x $driver_y]
+        set groups [dict create]
+        set macro_leaf 0
+        foreach iterm [input_iterms $net] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro_leaf 1
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [inst_center [$iterm getInst]] x y
+            }
+            dict lappend groups [strip_at $strips $x $y] $iterm
+        }
+        # a macro's leaf buffer stands at its clock pin
+        if {$macro_leaf || [dict size $groups] == 0 || ([dict size $groups] == 1 && [dict exists $groups $own])} {
+            continue
+        }
+
+        # the driver keeps its own strip's loads, or else the largest group
+        if {[dict exists $groups $own]} {
+            set kept $own
+        } else {
+            set kept [lindex [lsort -integer -decreasing -index 1 [lmap {strip loads} $groups { list $strip [llength $loads] }]] 0 0]
+            if {$kept >= 0} {
+                lassign [strip_entry [lindex $strips $kept] $driver_x $driver_y] x y
+            } else {
+                lassign [[lindex [dict get $groups $kept] 0] getAvgXY] - x y
+            }
+            $driver setLocation $x $y
+            incr moved
+        }
+        dict for {strip loads} $groups {
+            if {$strip == $kept} {
+                continue
+            }
+            if {$strip >= 0} {
+                set location [strip_entry [lindex $strips $strip] $driver_x $driver_y]
+            } else {
+                lassign [[lindex $loads 0] getAvgXY] - x y
+                set location [list $x $y]
+            }
+            set input_net [[cell_input $driver] getNet]
+            set copy [buffer_loads [[$driver getMaster] getName] $input_net {} {0 0} clock_strip]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect [[lindex [lmap pin [$copy getITerms] { if {[$pin isOutputSignal]} { set pin } else { continue } }] 0] getNet]
+            }
+            lassign $location x y
+            $copy setLocation $x $y
+            incr copied
+        }
+    }
+    puts "clock: [llength $strips] strips between macros, $moved clock buffers moved to their loads' strip, $copied copied into another"
+}
