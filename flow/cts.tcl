@@ -152,7 +152,6 @@ dict for {gate_name group_srams} $sram_groups {
     }
     dict set sram_trunk $gate_name [lindex $loads 0]
 }
-keep_clock_to_strips
 
 set_propagated_clock [all_clocks]
 
