@@ -98,6 +98,40 @@ placed at (1492.8, 408.2), in the channel inside the stack. That net
 reaches its loads only round the stack's end, 1.3 ns later than estimated.
 The late leaves of the other groups follow the same pattern on a smaller
 scale. Balancing cannot mend this without delaying every other leaf, as
-route-9a showed. The tree stage now moves each clock buffer into the strip
-of core between macros where its loads are, entering the strip at its end,
-or copies it where its loads lie in several strips (run route-9b).
+route-9a showed.
+
+route-9b: clock buffers kept to the strips between macros
+---------------------------------------------------------
+
+The tree stage of commit 822b3c6 divided the core into strips, the space
+between the macros of a column (nine strips), and moved each clock buffer
+whose loads all lie in another strip to that strip's end, or put a copy of
+it there for each other strip, deepest nets first.
+
+.. code-block:: text
+
+   clock: 9 strips between macros, 131 clock buffers moved to their loads' strip, 694 copied into another
+   cts: register trees balanced to 6.505 ns at the slow corner
+   cts: after repair
+   worst slack max -3.29
+   tns max -683.55
+   worst slack min -0.48
+
+The copies made things worse. Each group gate drove five copies of its
+group driver at the strip ends (0.203 pF, 1.28 ns of slew, 0.93 ns in the
+gate), and copies of successive tree levels stood in series at the same
+strip end, so a register clock path now ran through four to six extra
+buffers. Insertion rose from 3.94 to 6.5 ns at slow on placement estimates,
+and setup after repair from -1.03 to -3.29 ns. The run was stopped before
+the global route and the change taken out (commit 2812483).
+
+Both attempts leave the tree builder's geometry as it is and mend it
+afterwards. The next attempt builds the tree for each strip on its own,
+rooted at the strip's end, and joins the strip roots by a top tree that
+runs only through the open space beside the columns.
+
+route-9d: the run taken on
+--------------------------
+
+The clock tree of cts-9 was routed as in route-9c, with the stage of
+commit e3f04ce, for the sign-off of this round.
