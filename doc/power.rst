@@ -129,7 +129,7 @@ sources, and the check multiplies the worst drop by 1.25.
    * - ``make ir``
      - both, and the larger figure, which is the requirement's
    * - ``make ir-maps``
-     - ``build/ir/maps/MODE_RAIL.png``
+     - ``build/halmahera_dmc/views/ir/MODE_RAIL.png`` and ``MODE_RAIL.csv``
 
 The database is ``build/halmahera_dmc/final/final.odb`` when it exists and the
 placed database before that (``IR_DB`` overrides it). Each mode's folder under

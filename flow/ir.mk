@@ -2,12 +2,14 @@
 
 .PHONY: ir ir-shift ir-func ir-maps
 
-IR_BUILD := $(BUILD)/ir
+IR_BUILD ?= $(BUILD)/ir
+IR_VIEWS ?= $(BUILD)/$(TOP)/views/ir
 IR_DB ?= $(firstword $(wildcard $(BUILD)/$(TOP)/final/final.odb) $(BUILD)/$(TOP)/place/place.odb)
 IR_SETTINGS ?= scripts/ir/settings.tcl
 IR_SCALE := 1.25
 IR_LIMIT := 2.0
-IR_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+IR_THREADS ?= 4
+IR_OPENROAD := openroad -no_init -no_splash -exit -threads $(IR_THREADS)
 IR_COMMON := $(IR_DB) $(IR_SETTINGS) scripts/ir/ir_drop.tcl flow/halmahera_dmc/setup.tcl $(wildcard constraints/*.sdc)
 
 # workload activity from the testbench's write stream
@@ -50,10 +52,12 @@ ir-func: $(IR_BUILD)/func/ir.log
 ir: $(IR_BUILD)/shift/ir.log $(IR_BUILD)/func/ir.log
 	python3 scripts/ir/ir_check.py --scale $(IR_SCALE) --limit $(IR_LIMIT) $(IR_BUILD)/shift $(IR_BUILD)/func
 
+# a picture and a table of tiles for each mode and rail, handed over with the views
 ir-maps: $(IR_BUILD)/shift/ir.log $(IR_BUILD)/func/ir.log
-	@mkdir -p $(IR_BUILD)/maps
+	@mkdir -p $(IR_VIEWS)
 	for mode in shift func; do \
 	  for net in VDD VSS; do \
-	    python3 scripts/ir/ir_map.py --scale $(IR_SCALE) --net $$net $(IR_BUILD)/$$mode $(IR_BUILD)/maps/$${mode}_$$net.png || exit 1; \
+	    python3 scripts/ir/ir_map.py --scale $(IR_SCALE) --net $$net --data $(IR_VIEWS)/$${mode}_$$net.csv \
+	      $(IR_BUILD)/$$mode $(IR_VIEWS)/$${mode}_$$net.png || exit 1; \
 	  done; \
 	done
