@@ -171,3 +171,79 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in about 16 minutes
+   * - clock-8c
+     - cd3312c
+     - clock check, without antenna diodes as sinks, on the signoff-8
+       layout and SPEF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - skew at slow 0.254 to 0.618 ns per group, 0.881 ns over ``clk``
+   * - place-9
+     - cd3312c
+     - placement with the macro pin cells held in their channels
+     - -0.109 (``clk``, 27 endpoints)
+     - -1.4
+     - 
+     - 
+     - 
+     - 1,428 cells held, 631 moved
+   * - cts-9
+     - cd3312c
+     - clock tree of place-9 and repair
+     - -1.03 (core 2 group gate enable, shift-only path)
+     - -1.5
+     - +0.02
+     - 
+     - 
+     - 57% utilization in the stage's report; insertion 3.94 ns at slow
+   * - route-9a
+     - cd3312c
+     - global route of cts-9 and clock balance on it, stopped
+     - -2.05 at global route, before repair
+     - -489.4
+     - -0.67
+     - 0
+     - 
+     - 6,850 leaf delay buffers; group latencies 5.0 to 6.7 ns
+   * - route-9b
+     - 822b3c6
+     - clock tree with the strip moves and repair, stopped
+     - -3.29 (placement estimates)
+     - -683.6
+     - -0.48
+     - 
+     - 
+     - insertion 6.5 ns at slow
+   * - route-9c
+     - e3f04ce
+     - global route of cts-9 and repair on it, stopped before hold repair
+     - -0.655 at global route after setup repair
+     - -56.7
+     - -0.67 before hold repair
+     - 0
+     - 
+     - 
+   * - clk-9
+     - cd3312c
+     - clock leaves of cts-9 on placement estimates and on global routes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - core 3 leaves 3.853 to 4.006 ns estimated, 4.224 to 5.422 ns on the
+       global routes
+   * - function-9
+     - working tree after a862c81
+     - ``signoff run --only lock,design,bench,coverage,mutants`` with the
+       reset tests
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5 of 5 checks pass; ``make bench-misses`` fails on
+       ``reset_direct_command`` as listed
