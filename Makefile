@@ -42,6 +42,7 @@ include flow/chain_view.mk
 include flow/checks.mk
 include flow/ir.mk
 include flow/backend.mk
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -60,7 +61,7 @@ picture-placed: place
 # project's own checks. The own checks run whatever the sign-off verdict, and
 # the target fails if either fails. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
-OWN_CHECKS := backend-checks xcheck scan-shift ir check-floorplan check-sdc-modes
+OWN_CHECKS := backend-checks xcheck scan-shift ir check-floorplan check-sdc-modes check-views
 
 SIGNOFF_ARGS ?=
 

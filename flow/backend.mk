@@ -25,7 +25,8 @@ define openroad_stage
 endef
 
 # clock tree
-CTS_INPUTS := $(BACKEND)/place/place.odb flow/cts.tcl flow/halmahera_dmc/clock.tcl $(KIT_SETUP) $(FLOW_SDC)
+CLOCK_SCRIPTS := flow/halmahera_dmc/clock.tcl flow/clock_balance.tcl
+CTS_INPUTS := $(BACKEND)/place/place.odb flow/cts.tcl $(CLOCK_SCRIPTS) $(KIT_SETUP) $(FLOW_SDC)
 
 $(BACKEND)/cts/inputs.md5: $(CTS_INPUTS) FORCE
 	$(content_stamp)
@@ -36,7 +37,7 @@ $(BACKEND)/cts/cts.odb: $(BACKEND)/cts/inputs.md5
 cts: $(BACKEND)/cts/cts.odb
 
 # routing
-ROUTE_INPUTS := $(BACKEND)/cts/cts.odb flow/route.tcl $(KIT_SETUP) $(FLOW_SDC)
+ROUTE_INPUTS := $(BACKEND)/cts/cts.odb flow/route.tcl $(CLOCK_SCRIPTS) $(KIT_SETUP) $(FLOW_SDC)
 
 $(BACKEND)/route/inputs.md5: $(ROUTE_INPUTS) FORCE
 	$(content_stamp)
@@ -68,21 +69,6 @@ $(BACKEND)/final/final.gds: $(BACKEND)/finish/inputs.md5
 
 finish: $(BACKEND)/final/final.gds
 
-# hand-off views, each corner in a session of its own
-VIEWS_INPUTS := $(BACKEND)/final/final.gds flow/views.tcl $(KIT_SETUP) $(FLOW_SDC)
-VIEW_FILES := $(foreach corner,$(CORNERS),$(BACKEND)/views/$(TOP)_$(corner).lib) $(BACKEND)/views/$(TOP).lef
-
-$(BACKEND)/views/inputs.md5: $(VIEWS_INPUTS) FORCE
-	$(content_stamp)
-
-$(BACKEND)/views/$(TOP)_%.lib: $(BACKEND)/views/inputs.md5
-	$(call openroad_stage,flow/views.tcl,$(@D)/$*.log,VIEW=$*)
-
-$(BACKEND)/views/$(TOP).lef: $(BACKEND)/views/inputs.md5
-	$(call openroad_stage,flow/views.tcl,$(@D)/abstract.log,VIEW=abstract)
-
-views: $(VIEW_FILES)
-
 # own back-end checks on the final layout
 # CHECK_DB (a database or DEF), CHECK_GDS and CHECK_SPEF_DIR point the checks
 # at another layout. Parasitics default to the hand-off SPEF for the final
@@ -100,7 +86,6 @@ CHECK_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 # the finishing and view stages write these beside their targets
 $(FINAL)/final.odb: $(FINAL)/final.gds ;
-$(foreach corner,$(CORNERS),$(BACKEND)/views/$(corner).spef): $(BACKEND)/views/%.spef: $(BACKEND)/views/$(TOP)_%.lib ;
 
 # Only the final layout and its views are built first. Any other layout is
 # checked as it stands, so that a check never reruns the stage that wrote it.
