@@ -29,7 +29,9 @@ Bars
    * - ``check-clock-skew``
      - skew and insertion delay per scan group and clock domain
      - skew at most 0.30 ns within a group and 0.40 ns over a domain, in
-       func and capture, at slow and fast
+       func and capture, at slow and fast; functional insertion delay at
+       most 3.0 ns at slow. Registers are every load below a group gate
+       that is not a tree cell, an SRAM or an antenna diode
    * - ``check-clock-skew``
      - SRAM clock offset
      - every macro clocked 0.70 to 1.00 ns ahead of its 32 nearest registers
@@ -413,3 +415,15 @@ the phase counter (``clock_control.shift_phase[0]``) near the root of the
 tree. Under the flow SDC it is the mean over every register. The tester's
 inputs therefore arrive earlier in shift, and repair against the flow SDC
 leaves those paths short.
+
+Antennas at the SRAM pins
+-------------------------
+
+The kit's SRAM abstracts carry antenna values on their pins: a gate area
+and a maximum cumulative area ratio on every input (283 pins of the 256x64
+macro, 279 of the 64x64), a diffusion area on every output, and partial
+metal areas. The router's antenna check and ``repair_antennas`` therefore
+count the gates behind every macro input, and sign-off's antenna check
+reads the same abstracts, so the nets into the macros need no protection
+beyond the route stage's repair.
+
