@@ -14,91 +14,83 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-8 (commit bd260fd), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-9 (commit 84b8e57), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
 Figures come from the runs named, listed in `runs/runs.rst`. Sign-off
-figures are from `make signoff` (run signoff-8) on the routed database of
-commit bd260fd, timed by `signoff run` with its own extraction.
+figures are from `make signoff` (run signoff-9) on commit 84b8e57, timed by
+`signoff run` with its own extraction.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | func -1.432 ns (112 endpoints, -33.8 ns); capture +0.993 ns and shift +1.265 ns; met at typical and fast | signoff-8 |
-| hold 50 ps at slow and fast, every mode | func -0.079 ns at slow (16 endpoints), -0.005 ns at typical, met at fast; shift -0.190 ns from scan inputs; removal down to -0.456 ns at the four reset synchronizer first stages in shift and capture | signoff-8 |
-| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-8 |
+| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | func -2.112 ns (318 endpoints, -94.0 ns), mostly SRAM inputs and core 3 port registers; met in shift and capture and at typical and fast | signoff-9 |
+| hold 50 ps at slow and fast, every mode | func -0.137 ns at slow (43 endpoints, SRAM `A_DIN`), -0.064 ns at typical, -0.029 ns at fast; shift -0.033 ns (12); removal at the reset synchronizers met | signoff-9 |
+| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-9 |
 | grant path: 5.9 ns of logic and wire after clock-to-output | 5.86 ns (placed) | place-8r |
-| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-8 |
-| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-8 |
-| the same for reads | 4.000 cycles per burst | signoff-8 |
+| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-9 |
+| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-9 |
+| the same for reads | 4.000 cycles per burst | signoff-9 |
 | throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | `make bench-outstanding` on f666bdf |
 | about 31,000 cells, `OUTSTANDING` set nearest | 34,971 cells at 8 (42,318 at 16) | synth-8, synth-16 |
-| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001); 55.5% over the core after the tree, repair and routing | place-8, signoff-8 |
-| chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0% | place-8 |
-| static IR drop within 2% per rail at 1.25 times the larger load | 0.547% at the write workload's own power against 1.6% (sign-off); 0.635% (func, VSS) and 0.201% (shift) at 1.25 times (`make ir`) | signoff-8 |
-| hold buffers under 8% of cell area | 3.55% (2,547 delay cells) | signoff-8 |
-| DRC and LVS clean | clean with the kit's main rules (and with the extra rules on route-8); signoff-8 saw 6 M2.b markers from an ECO-round fault, fixed and rerun clean | signoff-8b |
-| mutants 85% (all) and 70% (control) | 27 of 30, 19 of 20; the four survivors cannot change the ports (runs/function-8.rst) | signoff-8 |
-| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-8 |
+| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 56% over the core after the tree, repair and routing | place-9, signoff-9 |
+| chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | place-9 |
+| static IR drop within 2% per rail at 1.25 times the larger load | 0.500% (VSS) and 0.419% (VDD) at the write workload's own power against 1.6% (sign-off) | signoff-9 |
+| hold buffers under 8% of cell area | 4.55% | signoff-9 |
+| DRC and LVS clean | clean with the kit's main rules; routing check clean | signoff-9 |
+| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-9 |
+| mutants 85% (all) and 70% (control) | 27 of 30, 19 of 20; the four survivors cannot change the ports (runs/function-8.rst) | signoff-9 |
+| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-9 |
+| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | 0.317 to 0.556 ns per group, 1.001 ns over `clk`, 4.50 ns insertion at slow | signoff-9 |
 
 ## Status
 
-Not signed off. The last full run (signoff-8) ended SIGNOFF FAIL: routing
-and DRC on an ECO-round fault that is fixed and rerun clean (signoff-8b),
-record on a pending row left from before the first recorded run, and four
-checks open in `signoff/pending` (slack, electrical, antenna, clocks), with
-two own checks (clock skew, keep-out).
+Not signed off. The last full run, signoff-9, ended SIGNOFF OPEN: 25
+checks pass, and slack, electrical, antenna and clocks fail on items listed
+in `signoff/pending`. Of the own checks, the clock check fails, and the
+four-state reset check, the scan shift through the 16 chains as the chain
+description gives them, the hold-buffer area, TopMetal2 spacing and the
+keep-out pass (`doc/checks.rst`, runs/signoff-9.rst).
 
 RTL freeze is declared on the RTL of commit 6bd84fb (no file under `rtl/`
 has changed since), with the outline fixed from that netlist at
-2163.84 x 1803.06 um (`doc/spec.rst`). `make signoff` builds
-it from a clean checkout through synthesis, scan, floorplan, grid,
-placement, clock tree, global and detailed routing, the ECO round, GDS and
-the hand-off views, then runs `signoff run` in full in func, shift and
-capture at slow, typical and fast, and the project's own checks.
+2163.84 x 1803.06 um (`doc/spec.rst`), which the locked limits now hold as
+a goal. `make signoff` builds it from a clean checkout through synthesis,
+scan, floorplan, grid, placement, clock tree, global and detailed routing,
+the ECO round, GDS and the hand-off views, then runs `signoff run` in full
+in func, shift and capture at slow, typical and fast, and the project's own
+checks.
 
-Passed in signoff-8: function (bench, coverage, mutants, gatesim on the
-synthesized and final netlists), logic (size, equivalence, RTL match,
-structure, crossings), layout (placement, macros, grid, power, IR), LVS,
-and the timing checks of corners, parasitics, SDC, constraints and
-exceptions. Routing and DRC failed there because the ECO round wrote its
-database after extraction, which drops the router's patches; with that
-fixed they pass on the same routes (signoff-8b, `signoff run --only
-routing,antenna,drc,lvs`). The full run has not been repeated since the
-fix. Open:
+Closed since signoff-8: removal at the reset synchronizers in the test modes
+(the flow now repairs that check), the keep-out (guard band), the figures
+of the clock check (it had counted antenna diodes as registers), routing
+and DRC after the ECO round. Open, each with its figure and cause in
+`signoff/pending`:
 
-- Setup at slow in func misses by 1.43 ns on 112 endpoints, with 75 slew
-  and 102 capacitance misses on the same nets. Nets from a macro stack's
-  inner channel to the band below it detour round the stack's end, since no
-  signal layer crosses a macro upright, and still carry minimum-size repair
-  buffers (runs/route-8.rst). Repair on the global routes took the worst
-  slack from -3.87 to -1.43 ns.
-- Hold misses by up to 0.19 ns on 20 endpoints, and removal by 0.46 ns at
-  the four reset synchronizer first stages in the test modes, where the
-  merged flow SDC drops the check.
-- 21 nets break the antenna ratio (up to 231 against 200), and one clock
-  pin has a 250 ps slew at typical against 150.
-- The fix for the first three is an ECO round that sizes and repairs hold
-  on extracted parasitics and routes again in the route stage's own
-  session. In a session of its own the incremental detailed route failed
-  (runs/signoff-8.rst), so the ECO round passes the routed database on.
-- The clock tree was balanced on placement estimates, and on the routed
-  layout its skew is 1.56 ns within the core 2 group at slow (0.22 ns
-  before routing), with SRAM clock offsets from 0.56 to 1.15 ns; this is
-  the main source of the hold misses. Its insertion delay is 4.1 to 4.8 ns
-  at slow, from the tree builder's padding and leaf delay buffers
-  (runs/cts-8.rst). Balancing on extracted clock wires, or estimating them
-  on the layers they route on, is the next change to the tree.
-- The placement blockage ends exactly on the keep-out's edge, so fill
-  cells' drawn layers reach past it (no metal does); a one-site margin in
-  the floorplan fixes it.
+- Setup at slow in func misses by 2.11 ns on 318 endpoints, with 123 slew
+  and 111 capacitance misses. No signal layer crosses a macro upright, so
+  nets between the strips of core that the macro stacks separate detour
+  round the stacks' ends. Holding the cells on the macro pin nets in the
+  channels that the pins face (place-9) took the crossing macro pin nets
+  from 111 to 2 but moved the detours one cell back (`doc/design_review.rst`).
+- The clock tree is balanced on placement estimates while some of its
+  branches detour round the stacks, so skew reaches 0.56 ns within a group
+  and 1.0 ns over `clk`, the port registers of core 3 sit 0.66 ns off the
+  mean arrival, and insertion is 4.5 ns. Balancing on the global routes
+  (route-9a) and keeping clock buffers to the strips (route-9b) both made it
+  worse and were taken out. The next attempt builds a tree per strip.
+- Hold misses by up to 0.14 ns on SRAM inputs, 33 nets break the antenna
+  ratio, 10 clock pins exceed 150 ps of slew at typical, and 62 ports meet
+  logic with no buffer.
+- The ECO round now makes its edits on the routed database (run eco-9b,
+  `runs/eco-9.rst`).
+- The frozen RTL fails one reset case of the specification, a reset inside
+  a direct command (`make bench-misses`, `doc/interface.rst`).
+- The flow SDC still drops the recovery check at the reset synchronizers
+  (`make check-sdc-modes`), and the Liberty models give eight DFI mask
+  outputs a clock-to-output up to 0.225 ns early (`make check-views`).
 
 The design is flat, one level, so there is no hierarchy to time flat.
-
-The project's own checks run in `make signoff` after the sign-off command:
-the four-state reset check and the scan shift through all 16 chains pass on the final netlist, IR drop and hold-buffer area are within their bars, and TopMetal2 spacing passes. The clock skew check fails (1.56 ns in the core 2 group at slow on the routed tree, SRAM offsets 0.56 to 1.15 ns), and the keep-out check fails on fill cells whose drawn layers reach past its edge, with no metal inside. The clock-path slew check has nothing to measure, since no SDC sets a limit. Their bars, bad inputs and results are in
-`doc/checks.rst`. Icarus and Verilator are the simulators; rumur runs
-`make model`.
 
 ## Using the repository
 
@@ -113,12 +105,15 @@ command, which is the project's sign-off.
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the reference model's check |
 | `make lint` | Verilator lint of the RTL with the kit's models |
 | `make bench-runs` | the twelve bench runs in Verilator, outside sign-off |
+| `make bench-misses` | the bench tests that the frozen RTL fails, listed in `signoff/pending` |
 | `make bench-outstanding` | the workload and read-stream runs at `OUTSTANDING` 8 and 24 |
 | `make model`, `make model-check` | the Murphi ordering models (outside CI), and the reference model against its directed streams |
 | `make synth floorplan scan pdn place` | the flow stages, each saving a database under `build/halmahera_dmc/` |
-| `make cts route eco finish views` | the back-end stages and the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make cts route eco finish views` | the back-end stages and the hand-off views: GDS, netlist, LEF abstract, Liberty for func at slow, typical and fast and for shift and capture at slow and fast, SPEF, an SDC per mode |
+| `make chain-view` | the scan chain description (`doc/interface.rst`) |
+| `make check-views`, `make check-sdc-modes` | the views held to the block's own timing, and the flow SDC held to every check of the sign-off modes |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run` in full and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make backend-checks`, `make ir`, `make ir-maps` | the own back-end checks (`doc/checks.rst`), the static IR drop of shift and of the write stream, and their IR maps |
+| `make backend-checks`, `make ir`, `make ir-maps` | the own back-end checks (`doc/checks.rst`), the static IR drop of shift and of the write stream, and their IR maps as pictures and tables |
 | `make picture` | the layout picture above |
 | `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation |
 
@@ -135,6 +130,7 @@ results between sessions.
 - `doc/floorplan.rst`, `doc/power.rst`: the floorplan and power-grid
   derivations.
 - `doc/checks.rst`: the project's own back-end checks.
+- `doc/integration.rst`: notes for the chip team that integrates the block.
 - `model/README.rst`: the reference model and the ordering models.
 - `runs/`: the table of runs and the record of each run that decided
   something.
