@@ -222,7 +222,7 @@ inside, of ['intruder']`` and ``check_keepout: FAIL``.
 Results
 -------
 
-The figures below are from ``make signoff`` (run signoff-8, commit bd260fd)
+The figures below are from ``make signoff`` (run signoff-9, commit 84b8e57)
 on the final layout. The clock checks read the hand-off SPEF of each corner,
 extracted with the kit's nominal rules, one corner a session.
 
@@ -233,23 +233,23 @@ extracted with the kit's nominal rules, one corner a session.
      - Figure
      - Verdict
    * - hold buffers
-     - 2,547 ``sg13g2_dlygate4sd3_1`` and two hold ``buf_1``, 41,606 um2 of
-       1,171,458 um2, 3.55%
+     - 3,295 ``sg13g2_dlygate4sd3_1`` and the resizer's hold buffers,
+       53,860 um2 of 1,182,965 um2, 4.55%
      - PASS
    * - group skew
-     - worst 1.557 ns at slow and 0.806 ns at fast (core 2), in func and
-       capture
+     - 0.317 to 0.556 ns at slow (worst core 2) and 0.178 to 0.333 ns at
+       fast, in func and capture
      - FAIL
    * - domain skew
-     - ``clk`` 1.764 ns at slow and 0.823 ns at fast, ``reg_clk`` 0.037 and
+     - ``clk`` 1.001 ns at slow and 0.571 ns at fast, ``reg_clk`` 0.038 and
        0.029 ns, ``test_clk`` in capture as ``clk``
      - FAIL
    * - insertion delay
-     - group means 4.07 to 4.26 ns at slow and 1.77 to 1.96 ns at fast in
-       func, 4.55 to 4.79 ns at slow in capture
-     - reported
+     - 4.503 ns on ``clk`` and 3.979 ns on ``reg_clk`` at slow in func
+     - FAIL
    * - SRAM clock offset
-     - 0.56 to 1.15 ns at slow, 16 macro and corner cases outside the window
+     - 0.551 to 1.311 ns at slow, 12 macro, mode and corner cases outside
+       the window
      - FAIL
    * - clock-path slew
      - no SDC sets a limit, nothing measured
@@ -258,18 +258,13 @@ extracted with the kit's nominal rules, one corner a session.
      - four TopMetal2 shapes, no pair under 5 um
      - PASS
    * - keep-out
-     - no shape on Metal1 to TopMetal1 inside; 93 fill cells whose drawn
-       layers reach past its edge
-     - FAIL
+     - no shape on Metal1 to TopMetal1 and no cell inside
+     - PASS
 
-The clock tree was balanced on placement estimates (runs/cts-8.rst, skew
-0.22 ns over ``clk``). The likely cause, not yet traced net by net, is that
-the extracted clock wires are faster than the estimate's per-micron
-resistance, most on the long branches that the balancing padded least, so
-those now arrive first. The early registers of the core 2 group reach 2.94
-ns against a mean of 4.21 ns. The fill cells fill the rows up to the
-placement blockage, which ends exactly on the keep-out's edge, and their
-drawn layers other than metal reach past it.
+The clock tree is balanced on placement estimates, and some of its branches
+detour round the macro stacks (runs/route-9.rst). The core 3 registers and
+macros are clocked latest, which gives the largest offsets, 1.26 to 1.31 ns,
+while the core 0 queue, fed across its stack, is clocked 0.55 ns ahead.
 
 Not run
 -------
