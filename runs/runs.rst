@@ -247,3 +247,41 @@ figure.
      - 
      - 5 of 5 checks pass; ``make bench-misses`` fails on
        ``reset_direct_command`` as listed
+   * - route-9d
+     - e3f04ce
+     - global route of cts-9, repair on it, detailed route
+     - -0.69 at global route after repair
+     - -39.0
+     - -0.14 at global route
+     - 0
+     - 0 router markers; 33 antenna nets
+     - 56% utilization in the stage's report
+   * - signoff-9
+     - 84b8e57
+     - ``make signoff SIGNOFF_ARGS=--record`` on route-9d, full ``signoff
+       run`` and own checks
+     - -2.112 (func slow)
+     - -94.0
+     - -0.137 (func slow), -0.033 (shift), removal met
+     - 0
+     - routing, DRC and LVS clean; 33 antenna nets
+     - 1,182,970 um2; 119.3 mW; IR 0.500%
+   * - eco-9b
+     - a5e5b82 to 3dbc5de and working copies
+     - the ECO round with edits on route-9d
+     - -1.40 before, -0.215 estimated after sizing
+     - 
+     - -0.14 before, +0.081 after hold repair (estimated)
+     - 0
+     - stopped in the global router (GRT-0703), then in the detailed
+       router (DRT-1231)
+     - 209 new or resized cells
+   * - ci-region
+     - 3dbc5de
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 15 minutes 36 seconds

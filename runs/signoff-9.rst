@@ -71,3 +71,31 @@ buffer on every port at placement fixes both.
 
 The record check was not applicable because the run renewed
 ``runs/signoff.csv`` with ``--record``.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset check (RTL and final netlist)
+     - 35 control outputs known in each of 64 cycles after reset, PASS
+   * - scan shift, 16 chains, read from the chain description
+     - 10,435 flops, no lockup latch, 795 shifts each, PASS
+   * - floorplan and scan targets (placed database)
+     - PASS
+   * - IR drop at 1.25 times, limit 2%
+     - 0.582% (func, VSS), 0.196% (shift, VSS), PASS
+   * - hold buffers under 8%
+     - 4.55%, PASS
+   * - TopMetal2 spacing, keep-out
+     - PASS, PASS
+   * - clock skew, insertion and SRAM offset
+     - FAIL (``doc/checks.rst``)
+   * - flow SDC against the sign-off modes
+     - FAIL, recovery at the four synchronizers, as listed
+   * - hand-off views (LEF, SDC, Liberty against the block)
+     - see ``make check-views`` below
+
