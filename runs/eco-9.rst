@@ -57,3 +57,40 @@ route (commit 3dbc5de).
    eco: 209 new or resized cells, 431 nets to route again
    [INFO GRT-0012] Found 39 antenna violations.
    [INFO GRT-0015] Inserted 59 diodes.
+
+The detailed route of the edited database then stopped in pin access, on
+pins of cells that repair had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin datapath.staging\[0\].words\[212\]$_DFF_P_/SCD does not have access point
+
+Two more runs routed the nets of every cell within 2 um of a changed cell
+again (1,188 cells, 2,642 nets), and then added a site of padding each side
+of the changed cells before legalization. Both stopped the same way, on
+other pins (``clkbuf_leaf_7_...``, ``_29509_/A1``, ``clkbuf_leaf_165_...``).
+The same edits had routed clean on the routed database of route-8b in a
+scratch run with an incremental global route, which on route-9d stops in
+repair (GRT-0703), so the two faults block each other. The round therefore
+passes the routed database on again, with its extraction in a session of
+its own and the edits switched off (commit 1f5a4ca). Not tried: finding why
+pin access fails on those cells (their pins against the track grid after
+legalization), and repair in the route stage's own session after the
+detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow extraction, slow)
+     - before
+     - after the edits, estimated
+   * - worst setup slack
+     - -1.40 ns
+     - -0.215 ns (5 endpoints)
+   * - worst hold slack
+     - -0.14 ns
+     - +0.081 ns
+   * - cells
+     - 
+     - 2 buffers removed, 58 resized, 8 buffers and 144 hold buffers added
+

@@ -96,6 +96,7 @@ Own checks
      - FAIL (``doc/checks.rst``)
    * - flow SDC against the sign-off modes
      - FAIL, recovery at the four synchronizers, as listed
-   * - hand-off views (LEF, SDC, Liberty against the block)
-     - see ``make check-views`` below
+   * - hand-off views (``make check-views``)
+     - LEF abstract PASS (1,410 pins), mode SDCs PASS, Liberty models FAIL
+       with 36 misses a session on nine outputs fed from other ports' nets
 

@@ -82,8 +82,12 @@ and DRC after the ECO round. Open, each with its figure and cause in
 - Hold misses by up to 0.14 ns on SRAM inputs, 33 nets break the antenna
   ratio, 10 clock pins exceed 150 ps of slew at typical, and 62 ports meet
   logic with no buffer.
-- The ECO round now makes its edits on the routed database (run eco-9b,
-  `runs/eco-9.rst`).
+- The ECO round still passes the routed database on. The cause of its
+  earlier DRT-1010 is found and fixed (extraction now runs in a session of
+  its own), and its repair works on the routed database (setup -1.40 to
+  -0.22 ns and hold to +0.08 ns on the flow's extraction), but the detailed
+  route after the edits stops in pin access (DRT-1231), so no edited
+  database has been routed (`runs/eco-9.rst`).
 - The frozen RTL fails one reset case of the specification, a reset inside
   a direct command (`make bench-misses`, `doc/interface.rst`).
 - The flow SDC still drops the recovery check at the reset synchronizers
