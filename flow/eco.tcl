@@ -15,10 +15,19 @@ set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 
-# parasitics of the routed wires, from the kit's extraction rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output_dir/route.spef
+# Parasitics of the routed wires, extracted in a session of their own. The
+# placement estimate comes after every database edit of this block and
+# before the SPEF, since the estimator refuses repair with edits pending
+# (EST-0104). Nets that repair changes are then estimated on Steiner trees of
+# their pins, and every other net keeps its extracted values.
+remove_fillers
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -start_incremental
+estimate_parasitics -placement
 read_spef $output_dir/route.spef
 
 puts "eco: before the edits, extracted parasitics"
@@ -30,8 +39,6 @@ report_tns -min
 source $root/flow/halmahera_dmc/eco.tcl
 report_checks -path_delay max -format end -group_path_count 5 > $output_dir/setup_before.rpt
 report_checks -path_delay min -format end -group_path_count 5 > $output_dir/hold_before.rpt
-# Extraction has dropped the router's patches from this session's database,
-# so the routed database is passed on as a file.
 if {!$eco_edit} {
     puts "eco: no edits in this round, the routed database is passed on"
     file copy -force $build/route/route.odb $output_dir/eco.odb
@@ -43,18 +50,6 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-
-# Global routes for every net as routed, antenna diodes included, with the
-# route stage's settings. Repair estimates the nets it changes from them, and
-# stops on a net whose diode came after its global route (RSZ-0074).
-remove_fillers
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -congestion_iterations 50
-global_route -start_incremental
 
 eco_edits
 
@@ -71,6 +66,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+check_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -89,23 +85,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The detailed router reads some of its own wires back as non-orthogonal
-# (DRT-1010), all at off-grid pins of ports and macros, so those nets are
-# routed again too.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set off_grid [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set off_grid 1
-        }
-    }
-    if {$off_grid} {
-        dict set touched [$net getName] $net
-    }
-}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -117,9 +96,8 @@ puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets to
 global_route -end_incremental
 detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 
-# Antennas left by the detailed routes of this round and the last get diodes
-# and another detailed route.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# antennas left by this round's routes get diodes and another detailed route
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
     detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 }
@@ -130,7 +108,8 @@ global_connect
 write_db $output_dir/eco.odb
 write_def $output_dir/eco.def
 
-# extraction drops the router's patches, so it comes after the database is written
+# extraction rewrites the wires, so it comes after the database is written
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts "eco: after the edits, extracted parasitics"
 report_worst_slack -max
