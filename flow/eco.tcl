@@ -19,14 +19,11 @@ set antenna_diode sg13g2_antennanp
 # placement estimate comes after every database edit of this block and
 # before the SPEF, since the estimator refuses repair with edits pending
 # (EST-0104). Nets that repair changes are then estimated on Steiner trees of
-# their pins, and every other net keeps its extracted values.
+# their pins, and every other net keeps its extracted values. The global
+# router stays out of repair: the stored guides of many nets miss their pins
+# in a new session, and an incremental route stopped on the first net that
+# repair touched (GRT-0703, run eco-9b).
 remove_fillers
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -start_incremental
 estimate_parasitics -placement
 read_spef $output_dir/route.spef
 
@@ -93,11 +90,22 @@ dict for {name net} $touched {
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets to route again"
 
-global_route -end_incremental
+# guides for every net from the edited placement, with the route stage's settings
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -congestion_iterations 50
+
+# Antennas of the routed nets and of the new guides get diodes ahead of the
+# detailed route, since each later round is another detailed route of about
+# half an hour.
+repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
 detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 
 # antennas left by this round's routes get diodes and another detailed route
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 1 && [check_antennas]} {incr round} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
     detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 }
