@@ -39,6 +39,8 @@ report_checks -path_delay min -format end -group_path_count 5 > $output_dir/hold
 if {!$eco_edit} {
     puts "eco: no edits in this round, the routed database is passed on"
     file copy -force $build/route/route.odb $output_dir/eco.odb
+    # the copy keeps the routed database's date, older than this stage's stamp
+    file mtime $output_dir/eco.odb [clock seconds]
     exit
 }
 
