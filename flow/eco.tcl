@@ -64,6 +64,9 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+# A site of space each side of the new and resized cells keeps the pins
+# beside them reachable for the router (DRT-1231, run eco-9b).
+set_placement_padding -instances [lmap inst $changed { $inst getName }] -left 1 -right 1
 detailed_placement
 check_placement
 foreach inst $held {
@@ -84,6 +87,40 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A new cell can take the access point of a pin beside it, and the router
+# then stops on that pin (DRT-1231, run eco-9b), so the nets of the cells
+# next to every changed cell are routed again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set neighbours 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        if {![dict exists $rows $y]} {
+            continue
+        }
+        foreach entry [dict get $rows $y] {
+            lassign $entry x0 x1 other
+            if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach || [[$other getMaster] isBlock]} {
+                continue
+            }
+            incr neighbours
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+}
+puts "eco: $neighbours cells beside the changed ones"
+
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
