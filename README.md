@@ -47,10 +47,12 @@ figures are from `make signoff` (run signoff-9) on commit 84b8e57, timed by
 
 Not signed off. The last full run, signoff-9, ended SIGNOFF OPEN: 25
 checks pass, and slack, electrical, antenna and clocks fail on items listed
-in `signoff/pending`. Of the own checks, the clock check fails, and the
-four-state reset check, the scan shift through the 16 chains as the chain
-description gives them, the hold-buffer area, TopMetal2 spacing and the
-keep-out pass (`doc/checks.rst`, runs/signoff-9.rst).
+in `signoff/pending`. Of the own checks, the four-state reset check, the
+scan shift through the 16 chains as the chain description gives them, IR
+drop in both modes, the floorplan and scan targets, the hold-buffer area,
+TopMetal2 spacing, the keep-out and the LEF and SDC views pass; the clock
+check, the flow SDC check and the Liberty model check fail, each listed in
+`signoff/pending` (`doc/checks.rst`, runs/signoff-9.rst).
 
 RTL freeze is declared on the RTL of commit 6bd84fb (no file under `rtl/`
 has changed since), with the outline fixed from that netlist at
