@@ -285,3 +285,14 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in 15 minutes 36 seconds
+   * - pins-snap8, ir-snap8, insertion-snap8
+     - working tree after cd3312c
+     - pin table, IR maps and clock insertion for the integration notes,
+       on the final database of signoff-8 (route-8b)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR 0.635% (func, VSS) at 1.25 times; ``clk`` insertion 4.152 ns mean
+       at slow
