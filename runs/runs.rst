@@ -296,3 +296,12 @@ figure.
      - 
      - IR 0.635% (func, VSS) at 1.25 times; ``clk`` insertion 4.152 ns mean
        at slow
+   * - ci-2db1ae7
+     - 2db1ae7
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 15 minutes 3 seconds
