@@ -33,24 +33,6 @@ set channel_depth [expr {100 * [$block getDbUnitsPerMicron]}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set channel_of [dict create]
 set conflicts 0
-
-# a cell on a macro's pin net goes to that macro's channel; one that two
-# channels claim is left free
-proc hold_in_channel {inst channel} {
-    global channel_of
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^sg13g2_(tie|slgcp|lgcp)} [$master getName]]} {
-        return
-    }
-    set name [$inst getName]
-    if {[dict exists $channel_of $name]} {
-        if {[dict get $channel_of $name] ne $channel} {
-            dict set channel_of $name conflict
-        }
-        return
-    }
-    dict set channel_of $name $channel
-}
 foreach macro $macros {
     set box [$macro getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -96,18 +78,20 @@ foreach macro $macros {
             set others [lmap other [$net getITerms] { if {[$other isInputSignal]} { set other } else { continue } }]
         }
         foreach other $others {
-            hold_in_channel [$other getInst] $channel
+            set inst [$other getInst]
+            if {[[$inst getMaster] isBlock] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set name [$inst getName]
+            if {[dict exists $channel_of $name] && [dict get $channel_of $name] ne $channel} {
+                dict set channel_of $name conflict
+                continue
+            }
+            dict set channel_of $name $channel
         }
     }
 }
 
-# A cell placed outside its channel is moved in and spread over the
-# channel's depth, and, if it lay beyond the channel's end, over the
-# channel's length less its mouths. Clamped onto the channel's edge, the
-# moved cells had filled the mouths that are kept light for the global
-# router (design review P6), and spread over 150 um behind the mouths they
-# packed those bands to 65 to 81% (P15).
-set mouth [expr {60 * [$block getDbUnitsPerMicron]}]
 set moved 0
 set held {}
 dict for {name channel} $channel_of {
@@ -120,29 +104,14 @@ dict for {name channel} $channel_of {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    # low-discrepancy sequences spread the moved cells evenly
-    set spread_x [expr {fmod($moved * 0.7548776662, 1.0)}]
-    set spread_y [expr {fmod($moved * 0.5698402910, 1.0)}]
-    set new_x $x
-    set new_y $y
-    if {$y < $y0 || $y > $y1 - $height} {
-        set new_y [expr {$y0 + int($spread_y * ($y1 - $y0 - $height))}]
-    }
-    if {$x < $x0 + $mouth || $x > $x1 - $mouth - $width} {
-        set new_x [expr {$x0 + $mouth + int($spread_x * ($x1 - $x0 - 2 * $mouth - $width))}]
-    }
+    set new_x [expr {min(max($x, $x0), $x1 - $width)}]
+    set new_y [expr {min(max($y, $y0), $y1 - $height)}]
     if {$new_x != $x || $new_y != $y} {
         $inst setLocation $new_x $new_y
         incr moved
     }
-    lappend held $inst
-}
-
-# Held where they were put, the moved cells overlapped and the second
-# placement diverged (GPL-0305), so every cell is legalized first.
-detailed_placement
-foreach inst $held {
     $inst setPlacementStatus FIRM
+    lappend held $inst
 }
 puts "place: [llength $held] cells on macro pin nets held in their channels, $moved moved, $conflicts facing two channels left free"
 # Timing-driven, this placement stopped in the resizer's rebuffering of the
@@ -225,19 +194,6 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts [format "scan: %d chains of %d to %d flops, spread %.1f%%" [llength $lengths] $shortest $longest \
     [expr {100.0 * ($longest - $shortest) / $longest}]]
-
-# Every port that switches meets one buffer, placed at the port, so that the
-# load outside reaches no gate inside and no two ports share a net. The clock
-# ports are left to the tree.
-buffer_ports -inputs -outputs
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
-        incr port_buffers
-    }
-}
-puts "place: $port_buffers of [llength [$block getBTerms]] ports on a net of their own with one cell"
 
 # repair and legalization
 estimate_parasitics -placement

@@ -103,14 +103,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("db", help="database (.odb) or DEF")
     parser.add_argument("--spef-dir", help="folder of CORNER.spef; without it, placement estimates")
-    parser.add_argument("--global-route", action="store_true",
-                        help="without --spef-dir, route the database globally and time it on the global routes")
     parser.add_argument("--mode", action="append", help=f"sign-off mode, {' and '.join(MODES)} unless given")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    if args.global_route:
-        os.environ["CLOCK_GLOBAL_ROUTE"] = "1"
     lines = [f"database {os.path.abspath(args.db)}"]
     failures = []
     try:

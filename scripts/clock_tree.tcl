@@ -48,18 +48,6 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     puts "PARASITICS [file normalize $::env(CLOCK_SPEF)]"
-} elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE) eq "1"} {
-    # a tree judged before the route stage, on global routes made with the
-    # route stage's layer settings
-    set_estimates
-    set_global_routing_layer_adjustment Metal2 0.4
-    set_global_routing_layer_adjustment Metal3 0.25
-    set_global_routing_layer_adjustment Metal4 0.1
-    set_global_routing_layer_adjustment Metal5 0.1
-    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-    global_route -congestion_iterations 50 -allow_congestion
-    estimate_parasitics -global_routing
-    puts "PARASITICS global_route"
 } else {
     set_estimates
     estimate_parasitics -placement
