@@ -64,9 +64,6 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-# A site of space each side of the new and resized cells keeps the pins
-# beside them reachable for the router (DRT-1231, run eco-9b).
-set_placement_padding -instances [lmap inst $changed { $inst getName }] -left 1 -right 1
 detailed_placement
 check_placement
 foreach inst $held {
@@ -87,47 +84,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# A new cell can take the access point of a pin beside it, and the router
-# then stops on that pin (DRT-1231, run eco-9b), so the nets of the cells
-# next to every changed cell are routed again too.
-set rows [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set neighbours 0
-foreach inst $changed {
-    set box [$inst getBBox]
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-        if {![dict exists $rows $y]} {
-            continue
-        }
-        foreach entry [dict get $rows $y] {
-            lassign $entry x0 x1 other
-            if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach || [[$other getMaster] isBlock]} {
-                continue
-            }
-            incr neighbours
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-    }
-}
-puts "eco: $neighbours cells beside the changed ones"
-
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets to route again"
+puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets on them"
 
 # guides for every net from the edited placement, with the route stage's settings
 set_global_routing_layer_adjustment Metal2 0.4
@@ -137,11 +94,30 @@ set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -congestion_iterations 50
 
-# Antennas of the routed nets and of the new guides get diodes ahead of the
-# detailed route, since each later round is another detailed route of about
-# half an hour.
-repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+# Every signal and clock wire is destroyed and the detailed route starts
+# from the new guides. With only the nets of changed cells cleared, and
+# again with the nets of every cell within 2 um of a changed cell, the
+# router stopped in pin access on pins of untouched cells (DRT-1231, run
+# eco-9b).
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco: wires of $destroyed nets destroyed, guides kept"
+
+# The route stage's diodes stay. Diodes on the new guides ahead of the
+# detailed route (749 of them) left the incremental global route of the
+# antenna repair in maze routing for over 45 minutes (run eco-10a), so the
+# antennas are repaired on the detailed routes below.
 detailed_route -output_drc $output_dir/drc.rpt -verbose 1
+write_db $output_dir/eco_detailed.odb
 
 # antennas left by this round's routes get diodes and another detailed route
 for {set round 0} {$round < 1 && [check_antennas]} {incr round} {

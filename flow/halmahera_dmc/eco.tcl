@@ -2,12 +2,7 @@
 # flow's nominal extraction and sign-off's corner extraction. Setup repair
 # sizes and swaps cells only: buffering a net into a macro pin stopped the
 # round in the global router (GRT-0703, run eco-9b).
-#
-# The round makes no edit yet. With edits, the detailed route of run eco-9b
-# stopped in pin access on pins beside and away from the new cells
-# (DRT-1231), with the nets of neighbouring cells routed again and with a
-# site of padding round the new cells, so the routed database is passed on.
-set eco_edit 0
+set eco_edit 1
 set eco_setup_margin 0.05
 set eco_hold_margin 0.08
 
