@@ -222,7 +222,7 @@ inside, of ['intruder']`` and ``check_keepout: FAIL``.
 Results
 -------
 
-The figures below are from ``make signoff`` (run signoff-9, commit 84b8e57)
+The figures below are from ``make signoff`` (run signoff-10, commit 04690ca)
 on the final layout. The clock checks read the hand-off SPEF of each corner,
 extracted with the kit's nominal rules, one corner a session.
 
@@ -233,22 +233,22 @@ extracted with the kit's nominal rules, one corner a session.
      - Figure
      - Verdict
    * - hold buffers
-     - 3,295 ``sg13g2_dlygate4sd3_1`` and the resizer's hold buffers,
-       53,860 um2 of 1,182,965 um2, 4.55%
+     - 3,436 ``sg13g2_dlygate4sd3_1`` and 8 buffers of the resizer,
+       56,177 um2 of 1,185,812 um2, 4.74%
      - PASS
    * - group skew
-     - 0.317 to 0.556 ns at slow (worst core 2) and 0.178 to 0.333 ns at
+     - 0.315 to 0.561 ns at slow (worst core 2) and 0.178 to 0.343 ns at
        fast, in func and capture
      - FAIL
    * - domain skew
-     - ``clk`` 1.001 ns at slow and 0.571 ns at fast, ``reg_clk`` 0.038 and
-       0.029 ns, ``test_clk`` in capture as ``clk``
+     - ``clk`` 1.009 ns at slow and 0.579 ns at fast, ``reg_clk`` 0.041 and
+       0.033 ns, ``test_clk`` in capture as ``clk``
      - FAIL
    * - insertion delay
-     - 4.503 ns on ``clk`` and 3.979 ns on ``reg_clk`` at slow in func
+     - 4.463 ns on ``clk`` and 3.981 ns on ``reg_clk`` at slow in func
      - FAIL
    * - SRAM clock offset
-     - 0.551 to 1.311 ns at slow, 12 macro, mode and corner cases outside
+     - 0.550 to 1.321 ns at slow, 12 macro, mode and corner cases outside
        the window
      - FAIL
    * - clock-path slew
@@ -262,9 +262,11 @@ extracted with the kit's nominal rules, one corner a session.
      - PASS
 
 The clock tree is balanced on placement estimates, and some of its branches
-detour round the macro stacks (runs/route-9.rst). The core 3 registers and
-macros are clocked latest, which gives the largest offsets, 1.26 to 1.31 ns,
-while the core 0 queue, fed across its stack, is clocked 0.55 ns ahead.
+detour round the macro stacks (runs/route-9.rst). The ECO round of
+signoff-10 routed every clock wire again from new guides, and the figures
+moved by under 0.04 ns from signoff-9. The core 3 registers and macros are
+clocked latest, which gives the largest offsets, 1.27 to 1.32 ns, while the
+core 0 queue, fed across its stack, is clocked 0.55 ns ahead.
 
 Not run
 -------

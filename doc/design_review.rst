@@ -388,3 +388,254 @@ reference and which carry two hold delay cells. They reflect the core 3
 clock rather than this placement. No timing, extraction or sign-off was run
 for this review, and the crossing counts use cell centres rather than pin
 shapes.
+
+Strip clock tree and channel spreading
+--------------------------------------
+
+The third clock-tree attempt (commit 176fd51, runs cts-10 and cts-10c)
+builds a tree for each scan group and strip between macros, joined by a
+spine of taps between the macro columns, with balance delay ahead of each
+strip root. The same commit spreads the cells that placement moves into a
+channel, legalizes before the second placement and buffers every port, and
+removed the reset false path from the flow SDC. The change was reviewed on
+the cts-10 and place-10b databases by read-only OpenROAD queries (placement
+estimates, two threads), which are not part of the flow. The items below
+also give the state after cts-10c and after the change was taken out again
+(commit f945b53).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - P10
+     - Insertion delay is over the 3.0 ns limit before routing. The review
+       query on cts-10 at slow in func mode gave 3.558 ns on ``clk`` (max
+       sink ``slice1.entry[22]``) and 3.496 ns on ``reg_clk``. The latest
+       branch before balancing is the write-buffer beat registers behind
+       functional gates (``slice2/3.u_write_buffer.beats[*]``). Those sinks
+       carry only 1 added buffer, and their clock passes gate 0.68 ns,
+       spine tap 1.65 ns, feed root, and ``slgcp_1`` output 2.54 ns (0.62 ns
+       in the gate, which drives roots in further strips). Every other sink
+       is delayed to match. On average a sink carries 8.8 added delay
+       buffers: 3,071 leaf skew, 295 root delay and 25 group balance
+       buffers, with 15 ``buf_4`` in series on the register group. Group
+       balance also overshot, to 3.464 ns on core 1 against its 3.388 ns
+       target (cts-10 log). Global routes add to all of this (clk-9: up to
+       1.3 ns).
+     - high
+     - First write the insertion budget of the top tree into the run record
+       (P9 asked for this). Then shorten the latest branch: add repeaters to
+       the spine, feed the functional gates from the group driver ahead of
+       the taps, and give the gate outputs and feed nets to the tree
+       builder, so that the gated branch is no longer the longest.
+     - Open. cts-10c reads 3.177 to 3.297 ns on estimates with repeaters on
+       the spine (runs/route-10.rst).
+   * - P11
+     - The nets kept from the tree builder break the fanout and slew limits.
+       Seven feed-root nets drive 9 to 20 gate clock pins against the
+       fanout limit of 8 (``clock_strip_root_gates_30`` and ``_40`` drive
+       20). The split loop never sees them because ``buffer_loads`` copies
+       the group gate net's SIGNAL type. In all, 550 of the 6,108 nets of
+       the clock network are SIGNAL (review query, cts-10). At typical, 172
+       clock-tree pins are over 150 ps (301 at slow). The worst are
+       ``clock_spine_tap_41/A`` at 0.706 ns and ``tap_42/A`` at 0.647 ns,
+       because their spine nets run about 1.3 mm from the gate at
+       y ≈ 1510 um to taps at y 215 and 608 um with no repeater. Also over
+       150 ps are 73 functional-gate CLK pins (up to 0.48 ns), 21 gate
+       outputs (up to 0.47 ns), 28 root-delay inputs and 24 strip-root
+       inputs. The tree builder's ``-repair_clock_nets`` added one repeater
+       (``wire21271``, group 2) and no others.
+     - high
+     - Set CLOCK on every net that the stage creates under a clock. Split
+       the feed roots by position into groups of 8 or fewer. Add repeaters
+       to each spine net at ``clock_buffer_distance``. Put the functional
+       gates' output nets in ``-clk_nets``. The requirement is to build to
+       the slew limit at slow.
+     - Changed in cts-10c (gate outputs typed as clock nets, so that the
+       fanout split took 12 nets, and spine repeaters every 400 um),
+       not measured after the change. The stage was taken out with
+       commit f945b53.
+   * - P12
+     - With the ``-setup`` false path removed, the merged flow SDC times
+       rst_n against a limit that no mode has. ``set_max_delay 7.14
+       -ignore_clock_latency`` still counts the tester input delay (4.0 ns)
+       and the clock arrival at its reference register (3.633 ns). The
+       path therefore arrives at 7.828 ns against 6.914 ns required, and no
+       repair can bring it under 7.661 ns. Review query on cts-10 at slow,
+       same path: flow.sdc -0.914 ns, func.sdc +6.719 ns, capture.sdc
+       recovery +4.963 ns. The stage reports this false -0.91 ns as its
+       WNS. Hold repair also left the real removal check at
+       ``core_reset.sync_first/RESET_B`` failing: -0.070 ns at slow and
+       -0.118 ns at fast, in flow.sdc and in capture.sdc alike ("Unable to
+       repair all hold checks within margin", cts-10). Setup on the same
+       path is negative, and that probably stops hold repair from adding
+       delay there.
+     - high
+     - Put the false path back with its reason. The one-period bound is
+       timed in func at sign-off, and the tester delay belongs only to the
+       test modes. Then check the removal slack in capture at both corners
+       on the next tree.
+     - Fixed. cts-10c put the false path back (hold after repair +0.03 ns),
+       and commit f945b53 returns the SDC of route-9d.
+   * - P13
+     - OCV between strips is not covered by CRPR. The worst ``clk`` setup
+       path of cts-10 (-0.010 ns, func, slow, review query) runs from
+       ``datapath.decode_high.data[8]`` (strip 7, tap 33, root 27) to
+       ``datapath.ecc_corrected_toggle`` (strip 8, tap 34, root 23). The
+       two clock paths share nothing below ``wire21271`` (1.136 ns). Below
+       that point the launch side has 2.47 ns and the capture side 2.23 ns
+       of clock, including 9 and 10 ``buf_2`` root-delay stages. CRPR gives
+       back 0.111 ns, so about 0.24 ns of the path goes to the 5% derate.
+       The root balance places all of its delay below the point where the
+       strips divide.
+     - medium
+     - Equalize the strips on the shared part, with taps placed at equal
+       delay and the balance delay at each tap rather than at each root.
+       Report the CRPR credit of paths between strips in the run record.
+     - Open.
+   * - P14
+     - Skew over a domain goes over its limit at fast, because balancing is
+       done only at slow. Review query, cts-10, fast: ``test_clk`` in
+       capture 0.408 ns (limit 0.40) and ``clk`` in func 0.390 ns. Both
+       ends are delay chains. The latest sinks carry 7 ``buf_2`` skew
+       stages (``slice2.u_front.read_entries[3]``, 1.846 ns). The earliest
+       are the register group with 15 ``buf_4`` in series (1.439 ns). At
+       slow the same domains read 0.274 ns and 0.165 ns.
+     - high
+     - Balance groups and leaves against the worse of slow and fast, or use
+       one cell type for every balance stage. Cut the register group's
+       15-stage chain (P10).
+     - Open.
+   * - P15
+     - Spreading clears the mouths (P6) but packs the next 150 um. On
+       place-10b the four write/read buffer channels read 2 to 6% in the
+       60 um mouths but 65 to 81% in the 150 um bands behind them. On cts-10
+       the bands read 74 to 95% (strip 5 east band 95%) and the middles 81
+       to 86%. Whole channels read 61.4 to 75.4%, against 61 to 67% on
+       cts-9 and the 75% failing case of R5. Clock cells take 10 to 14% of
+       the row area in these channels. One sequence value sets both x and
+       y, so cells moved in both coordinates fall on a diagonal.
+     - medium
+     - Spread moved cells over the whole channel length outside the
+       mouths, weighted by free row area, and keep room for the tree's
+       cells (about 12%). Use independent sequences for x and y.
+     - Open. place-10c spread the moved cells over the whole channel, and its
+       global route still ended with 30 overflows in the core 0
+       channel (x 216 to 273 um, y 1605 to 1685 um) after 50 extra
+       iterations. The spreading was taken out with commit f945b53.
+   * - P16
+     - The register strip roots do not stay at the strip ends. All 91 roots
+       given in ``-clk_nets`` end up at the centres of their trees. For
+       example, ``clock_strip_root_4`` sits at (536.6, 1323.0), while its
+       sibling ``clock_strip_root_gates_5``, built at the same point, is
+       still at (919.7, 1330.6). The 12 feed roots that were not given to
+       the tree builder all stay at x = 919.7 or 1166.9 um. The stage's
+       detailed placements moved no cell more than 72.9 um, so the tree
+       builder did this. The root delay chains then go into the middle of
+       the channels, and each tap drives a wire of about 400 um into the
+       strip to a ``buf_2``.
+     - medium
+     - Keep each root as a fixed driver (placed FIRM before the tree
+       builder) or pass the tree builder the net below it. Place the delay
+       chain at the strip end.
+     - Changed in cts-10c (roots and taps held while the tree builder runs),
+       not measured.
+   * - P17
+     - Functional gates with registers in two strips route their clock
+       round the column end. Review query, cts-10: 9 gate output nets have
+       the driver and a load on opposite sides of a macro, 4.17 mm round the
+       ends in all. They include ``slice1.u_write_buffer.beats[0..3]``
+       (626 to 653 um each), ``datapath.staging[3]`` (403 um) and
+       ``slice3.u_write_buffer.beats[0..3]`` (288 to 313 um). These are the
+       only clock nets that cross a macro. By the earlier review's query,
+       0 of 5,706 clock nets cross on cts-10, against 118 of 6,107 on
+       cts-9.
+     - medium
+     - Clone the gate once per strip in its wrapper, each copy fed from the
+       spine, or hold the gate in the strip that holds most of its
+       registers and feed the other strip from the spine.
+     - Open.
+   * - P18
+     - The ``--global-route`` option routes the whole design once in each
+       of its four sessions. ``-allow_congestion`` lets a result taken on
+       an overflowed route pass without a word, and the session names no
+       overflow. The layer adjustments are a copy of the route stage's and
+       can drift from them. No bad input for the option is kept in
+       ``tests/cases``.
+     - low
+     - Route once and save the database for the sessions. Print the
+       overflow and fail when it is nonzero. Source the route settings from
+       one file. Add a case.
+     - Open. The option was taken out with commit f945b53.
+   * - P19
+     - The root balance assumes 0.13 ns for each ``buf_2`` stage. The first
+       stage drives the long wire from the tap and takes 0.17 to 0.31 ns
+       (``clock_root_delay_231`` 0.245 ns, ``_309`` 0.235 ns), so a root
+       can pass the group's latest mean, against the comment. The comment
+       says "latest registers", but the room comes from root means. The
+       spine ends up in the gap only because the group gates sit 46 um from
+       the east column's west edge. With the gates east of x ≈ 1544 um the
+       mean of the outside points would fall over the east column's macros,
+       and nothing checks for that.
+     - low
+     - Take the stage delay from the timing after each round. Fix the
+       comment. Fail the stage when a spine x or tap lies within a column's
+       x span.
+     - Open.
+
+Other items. P4 is not addressed. By the same crossing query, place-10b has
+155 nets one cell back from a held cell crossing a macro (65.0 mm), against
+165 (66.5 mm) on place-9. The abandoned place-10a reduced these to 124
+(53.1 mm) but raised scan crossings to 478 (195.0 mm) and other crossings to
+447 (184.6 mm). P6 (mouths) and P7 are fixed at placement. P9's trunk and
+strip points are met on estimates, but its insertion and OCV points are
+still open (P10, P13).
+
+Some concerns were checked and showed no fault:
+
+- The room and depth order of the root balance. Roots are sorted by
+  ancestor depth, so a parent is always given its delay before its children.
+  A parent's room is the minimum over all roots below it, so a child's room
+  less the parent's delay is never negative.
+- Sinks outside every strip go to the nearest column and then the nearest
+  strip. None of the 5,706 clock-typed nets of cts-10 crosses a macro, and
+  neither do the tap, feed, root, trunk or leaf nets in the driver-to-load
+  query. The register group's single root needs no spine.
+- Spine taps (x 993 to 1137 um) and all 49 SRAM trunk buffers sit in the
+  gap between the columns. Each SRAM trunk ends in the strip that its
+  macro's pins face, and no trunk or SRAM leaf net crosses a macro. The
+  ``except`` list of the group balance now takes every trunk.
+- SRAM offsets on estimates (cts-10): 0.855 to 0.949 ns at slow and 0.407 to
+  0.564 ns at fast, inside both windows. This includes the core 0 queue
+  macro (0.945 ns and 0.481 ns), which was outside both windows on
+  signoff-8.
+- Group skew on estimates (cts-10) is 0.083 to 0.256 ns in every group,
+  mode and corner.
+- Hold after the tree: cts-10 added 1,004 hold buffers, and ``clk`` hold on
+  estimates is +0.011 ns at fast. The removal check of P12 is the only hold
+  failure found.
+- P7: 1 of the 1,428 held cells on place-10b is outside its channel, by
+  2.1 um (114 on place-9, P7). Legalizing before the second placement leaves
+  the held cells in their channels.
+- buffer_ports: 1,404 of 1,410 ports are on a net of their own with one
+  cell. The six that are not are VDD, VSS, ``test_clk`` (two loads) and
+  three unused inputs (``axil_wdata[30]``, ``dfi_rddata[39]``,
+  ``dfi_rddata[79]``).
+- The clock ports are left to the tree.
+
+Not checked in this review:
+
+- No global-route, extracted or routed figure of cts-10.
+- The shift mode.
+- Port budgets after buffer_ports. The review sessions did not rebuild the
+  mean-arrival references, so their port paths were discarded.
+- The removal check before this change (cts-9). Only the cts-10 and
+  place-10b databases were opened.
+- Whether the two ``shift_phase`` register clock pins, at 0.181 ns at
+  typical, were over 150 ps before the change.
+- Equivalence and scan after gate cloning, since that fix is only proposed.

@@ -305,3 +305,82 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in 15 minutes 3 seconds
+   * - place-10a
+     - working copy after 60ac897
+     - placement holding each macro pin's cone; stopped in the second
+       placement (GPL-0305), then completed with legalization first
+     - -0.232 (``clk``)
+     - -0.790
+     - 
+     - 
+     - 
+     - 5,635 cells held; round-the-end length 458.9 mm (place-9 313.7)
+   * - place-10b
+     - working copy after 60ac897 (flow SDC without the reset false path)
+     - placement with spreading behind the mouths and port buffers
+     - -0.077 (``clk``)
+     - -1.216
+     - 
+     - 
+     - 
+     - 1,404 of 1,410 ports buffered
+   * - clk-10
+     - working copies after 60ac897
+     - scratch tree-stage runs of the strip tree on place-9's database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - gated registers 0.8 to 1.3 ns after the rest when clocked at a leaf
+   * - cts-10
+     - working copy after 60ac897
+     - strip tree on place-10b
+     - -0.91 (reset bound of the flow SDC), -0.01 (``clk``)
+     - -1.84
+     - -0.12 (reset removal)
+     - 
+     - 
+     - groups 3.367 to 3.464 ns at slow
+   * - place-10c, cts-10c
+     - 176fd51
+     - placement spread over the whole channel, strip tree with spine
+       repeaters; global route of the placement alone
+     - -0.137 placed; -0.01 after the tree
+     - -0.830 placed; -0.01 after the tree
+     - +0.03 after the tree
+     - 30 (core 0 channel), 14 minutes
+     - 
+     - groups 3.177 to 3.297 ns at slow; clock check on global routes
+       timed out after 3,600 s
+   * - eco-10a
+     - working copy after 60ac897
+     - ECO round with edits on route-9d, every wire destroyed, diodes on
+       the new guides; stopped in the antenna repair's global route after
+       45 minutes
+     - -1.40 before
+     - 
+     - -0.14 before
+     - 0
+     - 
+     - 749 diodes
+   * - eco-10
+     - 04690ca
+     - ECO round with edits on route-9d, every wire destroyed, detailed
+       route from the new guides
+     - -1.40 before, -0.215 estimated after sizing
+     - 
+     - -0.14 before, +0.081 after hold repair (estimated)
+     - 0
+     - 0 router violations after 57 minutes; 3 antenna nets
+     - 209 new or resized cells
+   * - signoff-10
+     - 04690ca
+     - ``make signoff SIGNOFF_ARGS=--record`` on route-9d and eco-10, full
+       ``signoff run`` and own checks
+     - -1.143 (func slow)
+     - -29.3
+     - -0.029 (func slow), -0.035 (shift), -0.093 (capture)
+     - 0
+     - routing, DRC and LVS clean; 3 antenna nets
+     - 1,185,812 um2; 119.3 mW; IR 0.501%

@@ -14,45 +14,49 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-9 (commit 84b8e57), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-10 (commit 04690ca), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
 Figures come from the runs named, listed in `runs/runs.rst`. Sign-off
-figures are from `make signoff` (run signoff-9) on commit 84b8e57, timed by
-`signoff run` with its own extraction.
+figures are from `make signoff` (run signoff-10) on commit 04690ca, timed by
+`signoff run` with its own extraction. Later commits change records and
+documents only, apart from the strip clock tree of commit 176fd51, which
+commit f945b53 took out again.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | func -2.112 ns (318 endpoints, -94.0 ns), mostly SRAM inputs and core 3 port registers; met in shift and capture and at typical and fast | signoff-9 |
-| hold 50 ps at slow and fast, every mode | func -0.137 ns at slow (43 endpoints, SRAM `A_DIN`), -0.064 ns at typical, -0.029 ns at fast; shift -0.033 ns (12); removal at the reset synchronizers met | signoff-9 |
-| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-9 |
+| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | func -1.143 ns (135 endpoints, -29.3 ns), mostly SRAM inputs and core 3 port registers; met in shift and capture and at typical and fast | signoff-10 |
+| hold 50 ps at slow and fast, every mode | func -0.029 ns at slow (9 endpoints), -0.025 ns at typical, -0.028 ns at fast; shift -0.035 ns (12); capture -0.093 ns at slow (39); all on core 3 port paths; removal at the reset synchronizers met | signoff-10 |
+| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-10 |
 | grant path: 5.9 ns of logic and wire after clock-to-output | 5.86 ns (placed) | place-8r |
-| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-9 |
-| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-9 |
-| the same for reads | 4.000 cycles per burst | signoff-9 |
+| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-10 |
+| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-10 |
+| the same for reads | 4.000 cycles per burst | signoff-10 |
 | throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | `make bench-outstanding` on f666bdf |
 | about 31,000 cells, `OUTSTANDING` set nearest | 34,971 cells at 8 (42,318 at 16) | synth-8, synth-16 |
-| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 56% over the core after the tree, repair and routing | place-9, signoff-9 |
+| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 56% over the core after the tree, repair and routing | place-9, signoff-10 |
 | chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | place-9 |
-| static IR drop within 2% per rail at 1.25 times the larger load | 0.500% (VSS) and 0.419% (VDD) at the write workload's own power against 1.6% (sign-off) | signoff-9 |
-| hold buffers under 8% of cell area | 4.55% | signoff-9 |
-| DRC and LVS clean | clean with the kit's main rules; routing check clean | signoff-9 |
-| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-9 |
-| mutants 85% (all) and 70% (control) | 27 of 30, 19 of 20; the four survivors cannot change the ports (runs/function-8.rst) | signoff-9 |
-| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-9 |
-| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | 0.317 to 0.556 ns per group, 1.001 ns over `clk`, 4.50 ns insertion at slow | signoff-9 |
+| static IR drop within 2% per rail at 1.25 times the larger load | 0.501% (VSS) and 0.419% (VDD) at the write workload's own power against 1.6% (sign-off); 0.582% at 1.25 times (own check) | signoff-10 |
+| hold buffers under 8% of cell area | 4.74% | signoff-10 |
+| DRC and LVS clean | clean with the kit's main rules; routing check clean | signoff-10 |
+| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-10 |
+| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst) | signoff-10 |
+| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-10 |
+| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | 0.315 to 0.561 ns per group, 1.009 ns over `clk`, 4.46 ns insertion at slow | signoff-10 |
 
 ## Status
 
-Not signed off. The last full run, signoff-9, ended SIGNOFF OPEN: 25
+Not signed off. The last full run, signoff-10, ended SIGNOFF OPEN: 24
 checks pass, and slack, electrical, antenna and clocks fail on items listed
-in `signoff/pending`. Of the own checks, the four-state reset check, the
-scan shift through the 16 chains as the chain description gives them, IR
-drop in both modes, the floorplan and scan targets, the hold-buffer area,
-TopMetal2 spacing, the keep-out and the LEF and SDC views pass; the clock
-check, the flow SDC check and the Liberty model check fail, each listed in
-`signoff/pending` (`doc/checks.rst`, runs/signoff-9.rst).
+in `signoff/pending` (the `lock` check was not applicable in the worktree
+where the run was made; `signoff lock` passes here). Of the own checks, the
+four-state reset check, the scan shift through the 16 chains as the chain
+description gives them, IR drop in both modes, the floorplan and scan
+targets, the hold-buffer area, TopMetal2 spacing, the keep-out and the LEF
+and SDC views pass; the clock check, the flow SDC check and the Liberty
+model check fail, each listed in `signoff/pending` (`doc/checks.rst`,
+runs/signoff-10.rst).
 
 RTL freeze is declared on the RTL of commit 6bd84fb (no file under `rtl/`
 has changed since), with the outline fixed from that netlist at
@@ -63,38 +67,36 @@ the ECO round, GDS and the hand-off views, then runs `signoff run` in full
 in func, shift and capture at slow, typical and fast, and the project's own
 checks.
 
-Closed since signoff-8: removal at the reset synchronizers in the test modes
-(the flow now repairs that check), the keep-out (guard band), the figures
-of the clock check (it had counted antenna diodes as registers), routing
-and DRC after the ECO round. Open, each with its figure and cause in
+Closed since signoff-9: the ECO round now makes edits on the routed
+database and routes again with routing, DRC and LVS clean (it destroys
+every wire and routes in detail from new guides, since the incremental
+route stopped in pin access), which took setup at slow from -2.11 to
+-1.14 ns, func hold from -0.14 to -0.03 ns and the antenna misses from 33
+to 3 nets (runs/route-10.rst). Open, each with its figure and cause in
 `signoff/pending`:
 
-- Setup at slow in func misses by 2.11 ns on 318 endpoints, with 123 slew
-  and 111 capacitance misses. No signal layer crosses a macro upright, so
+- Setup at slow in func misses by 1.14 ns on 135 endpoints, with 97 slew
+  and 107 capacitance misses. No signal layer crosses a macro upright, so
   nets between the strips of core that the macro stacks separate detour
-  round the stacks' ends. Holding the cells on the macro pin nets in the
-  channels that the pins face (place-9) took the crossing macro pin nets
-  from 111 to 2 but moved the detours one cell back (`doc/design_review.rst`).
+  round the stacks' ends.
 - The clock tree is balanced on placement estimates while some of its
   branches detour round the stacks, so skew reaches 0.56 ns within a group
-  and 1.0 ns over `clk`, the port registers of core 3 sit 0.66 ns off the
-  mean arrival, and insertion is 4.5 ns. Balancing on the global routes
-  (route-9a) and keeping clock buffers to the strips (route-9b) both made it
-  worse and were taken out. The next attempt builds a tree per strip.
-- Hold misses by up to 0.14 ns on SRAM inputs, 33 nets break the antenna
-  ratio, 10 clock pins exceed 150 ps of slew at typical, and 62 ports meet
-  logic with no buffer.
-- The ECO round still passes the routed database on. The cause of its
-  earlier DRT-1010 is found and fixed (extraction now runs in a session of
-  its own), and its repair works on the routed database (setup -1.40 to
-  -0.22 ns and hold to +0.08 ns on the flow's extraction), but the detailed
-  route after the edits stops in pin access (DRT-1231), so no edited
-  database has been routed (`runs/eco-9.rst`).
+  and 1.0 ns over `clk`, the port registers of core 3 sit 0.67 ns off the
+  mean arrival, and insertion is 4.5 ns. Three attempts are recorded. The
+  third, a tree per group and strip (cts-10c), gave 3.2 to 3.3 ns of
+  insertion and group skew under 0.26 ns on placement estimates, but the
+  placement that came with it overflowed at global route, so it was taken
+  out again and is not routed (runs/route-10.rst, `doc/design_review.rst`
+  P10 to P19).
+- Hold misses by up to 0.09 ns on core 3 port paths (capture at slow), 3
+  nets break the antenna ratio, 13 clock pins exceed 150 ps of slew at
+  typical, and 62 ports meet logic with no buffer.
 - The frozen RTL fails one reset case of the specification, a reset inside
   a direct command (`make bench-misses`, `doc/interface.rst`).
-- The flow SDC still drops the recovery check at the reset synchronizers
-  (`make check-sdc-modes`), and the Liberty models give eight DFI mask
-  outputs a clock-to-output up to 0.225 ns early (`make check-views`).
+- The flow SDC drops the recovery check at the reset synchronizers, on
+  purpose (`make check-sdc-modes`), and the Liberty models give nine
+  outputs fed from other ports' nets a clock-to-output up to 0.165 ns early
+  (`make check-views`).
 
 The design is flat, one level, so there is no hierarchy to time flat.
 
