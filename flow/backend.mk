@@ -25,7 +25,7 @@ define openroad_stage
 endef
 
 # clock tree
-CLOCK_SCRIPTS := flow/halmahera_dmc/clock.tcl flow/clock_balance.tcl
+CLOCK_SCRIPTS := flow/halmahera_dmc/clock.tcl flow/clock_balance.tcl flow/macro_strips.tcl
 CTS_INPUTS := $(BACKEND)/place/place.odb flow/cts.tcl $(CLOCK_SCRIPTS) $(KIT_SETUP) $(FLOW_SDC)
 
 $(BACKEND)/cts/inputs.md5: $(CTS_INPUTS) FORCE

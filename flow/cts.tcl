@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] halmahera_dmc setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/halmahera_dmc/clock.tcl
 source $root/flow/clock_balance.tcl
+source $root/flow/macro_strips.tcl
 
 # repair sees both ends of the corner range together
 set corners {slow fast}
@@ -52,8 +53,18 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength [concat {*}[dict values $sram_groups]]] sram clock pins on [dict size $sram_groups] group gates taken off the tree"
 
-# register trees
+# register trees, one for each group and strip
+set group_spine_x [dict create]
+set strip_tree_cells {}
+set tree_nets [build_strip_roots [lmap inst [$block getInsts] { if {[group_gate $inst]} { set inst } else { continue } }]]
+# The tree builder moves the driver of each net that it is given to the
+# centre of the net's loads (design review P16), so the roots and taps are
+# held where they stand.
+foreach inst $strip_tree_cells {
+    $inst setPlacementStatus FIRM
+}
 clock_tree_synthesis \
+    -clk_nets [join $tree_nets] \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
@@ -61,6 +72,10 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
     -repair_clock_nets
+
+foreach inst $strip_tree_cells {
+    $inst setPlacementStatus PLACED
+}
 
 # The tree builder can leave a buffer above the kit's fanout limit on a small
 # gated tree. Its loads are split by position among new leaf buffers.
@@ -107,17 +122,21 @@ foreach inst [$block getInsts] {
     dict set group_root [$inst getName] [[$driver findITerm X] getNet]
 }
 
-# The sram branches are left out of the tree builder's balancing. Each has its
-# own trunk from the group root to its core's stack and a leaf buffer at every
-# macro, and buffers ahead of the leaves then set the offset.
+# The sram branches are left out of the tree builder's balancing. Each strip
+# that macro pins face has its own trunk from the group root, along the
+# group's spine and then along the strip, and a leaf buffer at every macro;
+# buffers ahead of the leaves then set the offset. A trunk straight to the
+# stack's middle crossed the stack to reach the queue macro (design review
+# P9).
 set sram_leaf [dict create]
 set sram_trunk [dict create]
+set strips [macro_strips $block]
 dict for {gate_name group_srams} $sram_groups {
     set root_net [dict get $group_root $gate_name]
     lassign [pin_location [[$block findInst $gate_name] findITerm $group_gate_output]] gate_x gate_y
+    set spine_x [dict get $group_spine_x $gate_name]
 
-    set loads {}
-    set leaf_locations {}
+    set strip_leaves [dict create]
     foreach inst $group_srams {
         set clock_pin [$inst findITerm $sram_clock_pin]
         $clock_pin connect $root_net
@@ -130,27 +149,23 @@ dict for {gate_name group_srams} $sram_groups {
         }
         set leaf [buffer_loads $sram_leaf_buffer $root_net [list $clock_pin] [list $x $y] sram_clock_leaf]
         dict set sram_leaf [$inst getName] $leaf
-        lappend loads [$leaf findITerm A]
-        lappend leaf_locations [list $x $y]
+        dict lappend strip_leaves [clock_strip $strips $x $y] [list $x $y [$leaf findITerm A]]
     }
 
-    # the trunk ends at the leaf nearest the middle of the stack
-    set center_x [expr {[tcl::mathop::+ {*}[lmap point $leaf_locations { lindex $point 0 }]] / [llength $leaf_locations]}]
-    set center_y [expr {[tcl::mathop::+ {*}[lmap point $leaf_locations { lindex $point 1 }]] / [llength $leaf_locations]}]
-    set ranked [lsort -real -index 0 [lmap point $leaf_locations {
-        list [expr {abs([lindex $point 0] - $center_x) + abs([lindex $point 1] - $center_y)}] {*}$point
-    }]]
-    lassign [lindex $ranked 0] - end_x end_y
-
-    set length [expr {abs($end_x - $gate_x) + abs($end_y - $gate_y)}]
-    set stages [expr {max(1, int(ceil($length / $sram_trunk_spacing)))}]
-    for {set stage $stages} {$stage >= 1} {incr stage -1} {
-        set x [expr {$gate_x + ($end_x - $gate_x) * double($stage) / $stages}]
-        set y [expr {$gate_y + ($end_y - $gate_y) * double($stage) / $stages}]
-        set trunk [buffer_loads $sram_trunk_buffer $root_net $loads [list $x $y] sram_clock_trunk]
-        set loads [list [$trunk findITerm A]]
+    # each trunk ends at its strip's leaf nearest the spine
+    dict for {index leaves} $strip_leaves {
+        set ranked [lsort -real -index 0 [lmap leaf $leaves { list [expr {abs([lindex $leaf 0] - $spine_x)}] {*}$leaf }]]
+        lassign [lindex $ranked 0] - end_x end_y
+        set path [list [list $gate_x $gate_y] [list $spine_x $gate_y] [list $spine_x $end_y] [list $end_x $end_y]]
+        set length [path_length $path]
+        set stages [expr {max(1, int(ceil($length / $sram_trunk_spacing)))}]
+        set loads [lmap leaf $leaves { lindex $leaf 2 }]
+        for {set stage $stages} {$stage >= 1} {incr stage -1} {
+            set trunk [buffer_loads $sram_trunk_buffer $root_net $loads [path_point $path [expr {$length * $stage / $stages}]] sram_clock_trunk]
+            set loads [list [$trunk findITerm A]]
+        }
+        dict lappend sram_trunk $gate_name [lindex $loads 0]
     }
-    dict set sram_trunk $gate_name [lindex $loads 0]
 }
 
 set_propagated_clock [all_clocks]
@@ -173,6 +188,8 @@ dict for {gate_name root_net} $group_root {
         dict set neighbours [$inst getName] [lmap entry [lrange $ranked 0 [expr {$sram_neighbours - 1}]] { lindex $entry 1 }]
     }
 }
+
+balance_strip_roots $group_sinks $clock_root_rounds
 
 # Within a group the tree builder leaves some leaf clusters late, mostly where
 # a branch detours around the macro stacks. Every earlier leaf net gets delay
@@ -233,7 +250,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
         }
         set delay [dict get $stage_delay $gate_name]
         set stages [expr {$delay > 0 ? max(1, int(round($gap / $delay))) : 1}]
-        set except [expr {[dict exists $sram_trunk $gate_name] ? [list [dict get $sram_trunk $gate_name]] : {}}]
+        set except [expr {[dict exists $sram_trunk $gate_name] ? [dict get $sram_trunk $gate_name] : {}}]
         set location [pin_location [[$block findInst $gate_name] findITerm $group_gate_output]]
         for {set stage 0} {$stage < $stages} {incr stage} {
             set feed [dict get $tree_feed $gate_name]

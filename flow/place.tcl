@@ -195,6 +195,11 @@ set longest [tcl::mathfunc::max {*}$lengths]
 puts [format "scan: %d chains of %d to %d flops, spread %.1f%%" [llength $lengths] $shortest $longest \
     [expr {100.0 * ($longest - $shortest) / $longest}]]
 
+# Every port that switches meets one buffer, placed at the port, so that the
+# load outside reaches no gate inside and no two ports share a net. The clock
+# ports are left to the tree.
+buffer_ports -inputs -outputs
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design

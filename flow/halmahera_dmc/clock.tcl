@@ -9,6 +9,15 @@ set clock_fanout_limit 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
 
+# a tree for each group and strip between macros, joined by a spine of taps
+# beside the columns
+set clock_strip_buffer sg13g2_buf_8
+set clock_spine_buffer sg13g2_buf_16
+set clock_spine_fanout 4
+set clock_spine_spacing 400
+set clock_strip_inset 15
+set clock_root_rounds 3
+
 # balancing within groups, at the leaf nets
 set clock_skew_buffer sg13g2_buf_2
 set clock_leaf_buffer sg13g2_buf_8
