@@ -400,8 +400,9 @@ channel, legalizes before the second placement and buffers every port, and
 removed the reset false path from the flow SDC. The change was reviewed on
 the cts-10 and place-10b databases by read-only OpenROAD queries (placement
 estimates, two threads), which are not part of the flow. The items below
-also give the state after cts-10c and after the change was taken out again
-(commit f945b53).
+also give the state after cts-10c, after the change was taken out again
+(commit f945b53), and after the tree returned without the spreading
+(commit b18dc3e, cts-10d).
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +460,7 @@ also give the state after cts-10c and after the change was taken out again
      - Changed in cts-10c (gate outputs typed as clock nets, so that the
        fanout split took 12 nets, and spine repeaters every 400 um),
        not measured after the change. The stage was taken out with
-       commit f945b53.
+       commit f945b53 and is the flow's again from commit b18dc3e.
    * - P12
      - With the ``-setup`` false path removed, the merged flow SDC times
        rst_n against a limit that no mode has. ``set_max_delay 7.14
@@ -524,10 +525,12 @@ also give the state after cts-10c and after the change was taken out again
      - Spread moved cells over the whole channel length outside the
        mouths, weighted by free row area, and keep room for the tree's
        cells (about 12%). Use independent sequences for x and y.
-     - Open. place-10c spread the moved cells over the whole channel, and its
-       global route still ended with 30 overflows in the core 0
+     - Open. place-10c spread the moved cells over the whole channel, and
+       its global route still ended with 30 overflows in the core 0
        channel (x 216 to 273 um, y 1605 to 1685 um) after 50 extra
-       iterations. The spreading was taken out with commit f945b53.
+       iterations. The spreading was taken out with commit f945b53, and
+       place-10d, with the clamp of place-9 and port buffers, routes
+       globally with no overflow.
    * - P16
      - The register strip roots do not stay at the strip ends. All 91 roots
        given in ``-clk_nets`` end up at the centres of their trees. For
@@ -571,7 +574,9 @@ also give the state after cts-10c and after the change was taken out again
      - Route once and save the database for the sessions. Print the
        overflow and fail when it is nonzero. Source the route settings from
        one file. Add a case.
-     - Open. The option was taken out with commit f945b53.
+     - Fixed. The option was taken out (commit f945b53).
+       ``scripts/clock_at_global_route.tcl`` routes once and stops on any
+       overflow.
    * - P19
      - The root balance assumes 0.13 ns for each ``buf_2`` stage. The first
        stage drives the long wire from the tap and takes 0.17 to 0.31 ns

@@ -246,3 +246,59 @@ eco-10 round (runs/signoff-10.rst).
    * - routing, DRC, LVS
      - pass
      - pass
+
+cts-10d: the strip tree on the route-9d placement, judged at global route
+-------------------------------------------------------------------------
+
+The placement of route-9d (cells clamped into their channels) with a buffer
+on every port (place-10d) and the tree stage of cts-10c were run again, and
+the tree was routed globally in a session of its own with the route stage's
+layer settings (``scripts/clock_at_global_route.tcl``, six threads).
+
+.. code-block:: text
+
+   cts: register trees balanced to 3.263 ns at the slow corner
+   cts: after repair
+   worst slack max -0.03
+   worst slack min 0.03
+   Total          2501205        608706           24.34%             0 /  0 /  0
+   global route 105 s
+
+Global routing needed 12 extra iterations and ended with no overflow. The
+leaves now route as they were estimated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, slow
+     - Placement estimate (ns)
+     - Global routes (ns)
+     - Global routes, clk-9 (ns)
+   * - register
+     - 3.205 to 3.315
+     - 3.324 to 3.433
+     - 4.103 to 4.144
+   * - core 0
+     - 3.137 to 3.300
+     - 3.209 to 3.489
+     - 3.840 to 4.147
+   * - core 1
+     - 3.179 to 3.372
+     - 3.251 to 3.583
+     - 3.857 to 4.452
+   * - core 2
+     - 3.203 to 3.340
+     - 3.221 to 3.587
+     - 3.581 to 4.298
+   * - core 3
+     - 3.147 to 3.319
+     - 3.172 to 3.432
+     - 4.224 to 5.422
+
+The figures are leaf-net means. The spread within a group is 0.11 to
+0.37 ns, against up to 1.2 ns on cts-9, and over ``clk`` 0.42 ns, with the
+latest leaf at 3.59 ns. Setup on the global routes before repair read
+-2.47 ns (route-9d: -2.05 ns) and hold -0.00 ns (route-9d: -0.67 ns). The
+tree stage of this run is the flow's from commit b18dc3e on. Its route
+stage was started at the end of the round and is not part of any figure
+here, so the design has not been signed off with this tree.

@@ -384,3 +384,22 @@ figure.
      - 0
      - routing, DRC and LVS clean; 3 antenna nets
      - 1,185,812 um2; 119.3 mW; IR 0.501%
+   * - place-10d, cts-10d
+     - working copy equal to b18dc3e
+     - placement of route-9d with port buffers, strip tree, global route
+       of the tree in a session of its own
+     - -0.085 placed; -0.03 after the tree; -2.47 on global routes
+     - -1.152 placed; -0.05 after the tree
+     - +0.03 after the tree; -0.00 on global routes
+     - 0 (12 extra iterations, 105 s)
+     - 
+     - leaves 3.172 to 3.587 ns at slow on global routes
+   * - ci-7e1df5b
+     - 7e1df5b
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 15 minutes 30 seconds

@@ -20,9 +20,10 @@ four staggered groups and twelve single-port SRAM macros.
 
 Figures come from the runs named, listed in `runs/runs.rst`. Sign-off
 figures are from `make signoff` (run signoff-10) on commit 04690ca, timed by
-`signoff run` with its own extraction. Later commits change records and
-documents only, apart from the strip clock tree of commit 176fd51, which
-commit f945b53 took out again.
+`signoff run` with its own extraction. Commit b18dc3e then changed the
+placement (a buffer on every port) and the clock tree stage (a tree per
+group and strip), judged only on global routes so far, so `make signoff` on
+later commits builds a layout that has not been signed off.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -83,11 +84,11 @@ to 3 nets (runs/route-10.rst). Open, each with its figure and cause in
   branches detour round the stacks, so skew reaches 0.56 ns within a group
   and 1.0 ns over `clk`, the port registers of core 3 sit 0.67 ns off the
   mean arrival, and insertion is 4.5 ns. Three attempts are recorded. The
-  third, a tree per group and strip (cts-10c), gave 3.2 to 3.3 ns of
-  insertion and group skew under 0.26 ns on placement estimates, but the
-  placement that came with it overflowed at global route, so it was taken
-  out again and is not routed (runs/route-10.rst, `doc/design_review.rst`
-  P10 to P19).
+  third, a tree per group and strip, is now the flow's (commit b18dc3e):
+  on global routes its leaves spread 0.11 to 0.37 ns within a group and
+  0.42 ns over `clk`, with the latest at 3.59 ns (cts-10d), but it has not
+  been routed in detail or signed off (runs/route-10.rst,
+  `doc/design_review.rst` P10 to P19).
 - Hold misses by up to 0.09 ns on core 3 port paths (capture at slow), 3
   nets break the antenna ratio, 13 clock pins exceed 150 ps of slew at
   typical, and 62 ports meet logic with no buffer.
