@@ -209,8 +209,10 @@ left out. The second run (eco-10) routed.
    [INFO ANT-0002] Found 3 net violations.
 
 The detailed route took 57 minutes on eight threads and ended with no
-violation. The antenna loop after it did not run: ``check_antennas``
-reported 3 nets but gave the loop no count, so the 3 nets stand. The round's
+violation. The antenna loop after it did not run, although
+``check_antennas`` reported 3 nets, and the 3 nets stand. Why is not yet
+known. Read back in a new session, the database written right after the
+detailed route gives 34 nets, and ``check_antennas`` returns 34. The round's
 own extraction after the route, in the same session, read setup +0.84 ns
 and hold -0.74 ns, far from sign-off's figures below, so these lines are
 not used.
@@ -302,3 +304,28 @@ latest leaf at 3.59 ns. Setup on the global routes before repair read
 tree stage of this run is the flow's from commit b18dc3e on. Its route
 stage was started at the end of the round and is not part of any figure
 here, so the design has not been signed off with this tree.
+
+route-10d: the route stage of the strip tree
+--------------------------------------------
+
+The route stage of commit b18dc3e ran on cts-10d at the end of the round.
+Its global route ended with no overflow in 2 minutes 46 seconds, and its
+repair on the global routes left one setup miss:
+
+.. code-block:: text
+
+   route: timing at global route
+   worst slack max -1.97
+   tns max -160.01
+   worst slack min -0.03
+   route: timing at global route after repair
+   worst slack max -0.29
+   tns max -0.29
+   worst slack min 0.04
+
+The miss is the SEC-DED syndrome path into
+``datapath.ecc_corrected_toggle`` (-0.29 ns), and one SRAM data pin is over
+the slew limit (``slice2.u_read_buffer`` ``A_DIN[60]``, 0.63 ns against
+0.38). route-9d read -0.69 ns and -39.0 ns at the same point with hold at
+-0.14 ns. The detailed route of this stage, the ECO round and the sign-off
+of this layout are for the next round.

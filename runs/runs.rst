@@ -403,3 +403,12 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in 15 minutes 30 seconds
+   * - ci-3fdbce9
+     - 3fdbce9
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 14 minutes 1 second
