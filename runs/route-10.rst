@@ -327,5 +327,17 @@ The miss is the SEC-DED syndrome path into
 ``datapath.ecc_corrected_toggle`` (-0.29 ns), and one SRAM data pin is over
 the slew limit (``slice2.u_read_buffer`` ``A_DIN[60]``, 0.63 ns against
 0.38). route-9d read -0.69 ns and -39.0 ns at the same point with hold at
--0.14 ns. The detailed route of this stage, the ECO round and the sign-off
-of this layout are for the next round.
+-0.14 ns. The detailed route then converged in the same number of
+iterations as route-9d's (30,188, 8,786 and down to 0 violations):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 49 net violations.
+   route: timing after detailed route, global-route parasitics
+   worst slack max -0.28
+   worst slack min 0.04
+   Design area 2093927 um^2 55% utilization.
+
+49 nets break the antenna ratio after the detailed route (route-9d: 33).
+The ECO round and the sign-off of this layout are for the next round.

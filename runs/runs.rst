@@ -394,6 +394,16 @@ figure.
      - 0 (12 extra iterations, 105 s)
      - 
      - leaves 3.172 to 3.587 ns at slow on global routes
+   * - route-10d
+     - b18dc3e
+     - route stage of cts-10d: global route, repair, detailed route
+     - -0.29 at global route after repair; -0.28 after the detailed route
+       (global-route parasitics)
+     - -0.29
+     - +0.04
+     - 0
+     - 0 router violations; 49 antenna nets
+     - 55% utilization in the stage's report
    * - ci-7e1df5b
      - 7e1df5b
      - ``.ci/run`` on a clean clone with an empty HOME

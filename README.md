@@ -86,8 +86,10 @@ to 3 nets (runs/route-10.rst). Open, each with its figure and cause in
   mean arrival, and insertion is 4.5 ns. Three attempts are recorded. The
   third, a tree per group and strip, is now the flow's (commit b18dc3e):
   on global routes its leaves spread 0.11 to 0.37 ns within a group and
-  0.42 ns over `clk`, with the latest at 3.59 ns (cts-10d), but it has not
-  been routed in detail or signed off (runs/route-10.rst,
+  0.42 ns over `clk`, with the latest at 3.59 ns (cts-10d). Its route
+  stage (route-10d) ended with no router violation and -0.28 ns on
+  global-route parasitics, but the ECO round and sign-off have not been
+  run on it (runs/route-10.rst,
   `doc/design_review.rst` P10 to P19).
 - Hold misses by up to 0.09 ns on core 3 port paths (capture at slow), 3
   nets break the antenna ratio, 13 clock pins exceed 150 ps of slew at
