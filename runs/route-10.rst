@@ -209,12 +209,15 @@ left out. The second run (eco-10) routed.
    [INFO ANT-0002] Found 3 net violations.
 
 The detailed route took 57 minutes on eight threads and ended with no
-violation. The antenna loop after it did not run, although
-``check_antennas`` reported 3 nets, and the 3 nets stand. Why is not yet
-known. Read back in a new session, the database written right after the
-detailed route gives 34 nets, and ``check_antennas`` returns 34. The round's
-own extraction after the route, in the same session, read setup +0.84 ns
-and hold -0.74 ns, far from sign-off's figures below, so these lines are
+violation. The antenna loop after it ran once, as its bound allowed: the
+log of the round shows 34 nets found after the detailed route, 42 diodes
+inserted and a second detailed route of 10 minutes, after which 3 nets
+stood (the ``ANT-0002`` line above is the last check's). An earlier
+reading of this log took the loop for not run; the bound is now three
+rounds (commit f127587). Read back in a new session, the database written
+right after the first detailed route gives 34 nets, as the log does. The
+round's own extraction after the route, in the same session, read setup
++0.84 ns and hold -0.74 ns, far from sign-off's figures below, so these lines are
 not used.
 
 signoff-10
