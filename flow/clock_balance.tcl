@@ -266,7 +266,7 @@ proc clock_strip {strips x y} {
 # buffer in a stack's inner channel drove leaves in the band below, 1.3 ns
 # late once routed). Returns the nets for the tree builder.
 proc build_strip_roots {gate_insts} {
-    global block clock_spine_buffer clock_spine_fanout clock_spine_spacing group_spine_x strip_tree_cells
+    global block clock_spine_buffer clock_spine_fanout clock_spine_spacing group_spine_x strip_tree_cells clock_root_buffer
     set strips [macro_strips $block]
     set strip_tree_cells {}
     # the nets built here inherit the type, so that the fanout split after
@@ -324,6 +324,7 @@ proc build_strip_roots {gate_insts} {
     }
 
     set gated 0
+    set gate_drivers 0
     foreach inst [$block getInsts] {
         if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || [group_gate $inst]} {
             continue
@@ -337,8 +338,18 @@ proc build_strip_roots {gate_insts} {
         incr root_count [llength $roots]
         lappend strip_tree_cells {*}[lmap root $roots { lindex $root 2 }]
         incr gated
+        # A functional gate is a weak cell, and the roots of its loads in
+        # other strips lie at those strips' ends, so a strong buffer beside
+        # the gate drives them, as at the group gates. Driven by the gate
+        # itself, the net to the roots reached 0.99 ns of slew at slow on
+        # the routed layout and set each group's latest leaves (run clk-11).
+        if {[llength $roots]} {
+            set net [$output getNet]
+            lappend strip_tree_cells [buffer_loads $clock_root_buffer $net [input_iterms $net] [pin_location $output] clock_gate_driver]
+            incr gate_drivers
+        }
     }
-    puts "clock: [llength $strips] strips, $root_count strip roots ($tap_count spine taps and repeaters) under [llength $gate_insts] group gates and $gated functional gates, [llength $tree_nets] nets for the tree builder"
+    puts "clock: [llength $strips] strips, $root_count strip roots ($tap_count spine taps and repeaters) under [llength $gate_insts] group gates and $gated functional gates ($gate_drivers with a driver beside them), [llength $tree_nets] nets for the tree builder"
     return $tree_nets
 }
 
