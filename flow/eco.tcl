@@ -86,7 +86,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets on them"
 
-# guides for every net from the edited placement, with the route stage's settings
+# Guides for every net from the edited placement, with the route stage's
+# settings. The route stage's guides are stored in the database, and the
+# global router keeps them on a net that already has guides. After repair
+# had buffered net17336, its two pins kept the guides of the three far loads
+# it drove before, and the detailed route followed them over a macro into
+# three shorts with the macro's supply straps (run eco-11).
+foreach net [$block getNets] {
+    $net clearGuides
+}
 set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.1
@@ -118,6 +126,12 @@ puts "eco: wires of $destroyed nets destroyed, guides kept"
 # antennas are repaired on the detailed routes below.
 detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 write_db $output_dir/eco_detailed.odb
+
+# no net routed on another net's guides
+set astray [nets_off_guides $block 20]
+if {[llength $astray]} {
+    error "eco: [llength $astray] nets routed on guides that miss their pins: [lrange $astray 0 9]"
+}
 
 # Antennas left by this round's routes get diodes and another detailed
 # route, up to three times. One round took 34 nets to 3 (run eco-10), so
