@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] halmahera_dmc setup.tcl]
 source $root/flow/lib/openroad.tcl
+source $root/flow/guides.tcl
 
 set corners {slow fast}
 set_thread_count 8
