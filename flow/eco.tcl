@@ -87,27 +87,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets on them"
 
-# Guides for every net from the edited placement, with the route stage's
-# settings. The route stage's guides are stored in the database, and the
-# global router keeps them on a net that already has guides. After repair
-# had buffered net17336, its two pins kept the guides of the three far loads
-# it drove before, and the detailed route followed them over a macro into
-# three shorts with the macro's supply straps (run eco-11).
-foreach net [$block getNets] {
-    $net clearGuides
-}
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-global_route -congestion_iterations 50
-
-# Every signal and clock wire is destroyed and the detailed route starts
-# from the new guides. With only the nets of changed cells cleared, and
-# again with the nets of every cell within 2 um of a changed cell, the
-# router stopped in pin access on pins of untouched cells (DRT-1231, run
-# eco-9b).
+# Every signal and clock wire and guide is removed, and the nets are routed
+# globally and then in detail from the edited placement. With only the nets
+# of changed cells cleared, and again with the nets of every cell within
+# 2 um of a changed cell, the router stopped in pin access on pins of
+# untouched cells (DRT-1231, run eco-9b). The global router leaves a net
+# that still has its wire on the guides stored with the database, so after
+# repair had buffered net17336 its two pins kept the guides of the three
+# far loads it drove before, and the detailed route followed them over a
+# macro into shorts with the macro's supply straps (run eco-11). With the
+# guides cleared and the wires kept, only 1,079 guides came back (eco-11b).
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -118,8 +107,17 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
         incr destroyed
     }
+    $net clearGuides
 }
-puts "eco: wires of $destroyed nets destroyed, guides kept"
+puts "eco: wires and guides of $destroyed nets removed"
+
+# global route with the route stage's settings
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+global_route -congestion_iterations 50
 
 # The route stage's diodes stay. Diodes on the new guides ahead of the
 # detailed route (749 of them) left the incremental global route of the
@@ -128,10 +126,10 @@ puts "eco: wires of $destroyed nets destroyed, guides kept"
 detailed_route -output_drc $output_dir/drc.rpt -verbose 1
 write_db $output_dir/eco_detailed.odb
 
-# no net routed on another net's guides
+# every net routed on guides of its own
 set astray [nets_off_guides $block 20]
 if {[llength $astray]} {
-    error "eco: [llength $astray] nets routed on guides that miss their pins: [lrange $astray 0 9]"
+    error "eco: [llength $astray] nets without guides or with guides that miss their pins: [lrange $astray 0 9]"
 }
 
 # Antennas left by this round's routes get diodes and another detailed

@@ -1,10 +1,17 @@
-# nets with a pin farther than the margin (um) from every guide of the net
+# signal nets with no guides, or with a pin farther than the margin (um)
+# from every guide of the net
 proc nets_off_guides {block margin} {
     set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
     set found {}
     foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
         set guides [lmap guide [$net getGuides] { $guide getBox }]
         if {![llength $guides]} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend found [$net getName]
+            }
             continue
         }
         foreach iterm [$net getITerms] {
