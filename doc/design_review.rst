@@ -435,7 +435,9 @@ also give the state after cts-10c, after the change was taken out again
        the taps, and give the gate outputs and feed nets to the tree
        builder, so that the gated branch is no longer the longest.
      - Open. cts-10c reads 3.177 to 3.297 ns on estimates with repeaters on
-       the spine (runs/route-10.rst).
+       the spine (runs/route-10.rst). With a driver beside each functional
+       gate (cts-11) the latest leaf reads 3.200 ns on estimates and
+       3.342 ns on global routes (P20, runs/route-11.rst).
    * - P11
      - The nets kept from the tree builder break the fanout and slew limits.
        Seven feed-root nets drive 9 to 20 gate clock pins against the
@@ -562,7 +564,9 @@ also give the state after cts-10c, after the change was taken out again
      - Clone the gate once per strip in its wrapper, each copy fed from the
        spine, or hold the gate in the strip that holds most of its
        registers and feed the other strip from the spine.
-     - Open.
+     - Open. A driver beside each such gate (commit 60b9fe9) takes the
+       long net off the gate's output. The net from the driver still goes
+       round the column end.
    * - P18
      - The ``--global-route`` option routes the whole design once in each
        of its four sessions. ``-allow_congestion`` lets a result taken on
@@ -644,3 +648,148 @@ Not checked in this review:
 - Whether the two ``shift_phase`` register clock pins, at 0.181 ns at
   typical, were over 150 ps before the change.
 - Equivalence and scan after gate cloning, since that fix is only proposed.
+
+Driver beside the multi-strip functional gates
+----------------------------------------------
+
+Commit 60b9fe9 places a ``sg13g2_buf_16`` (``clock_gate_driver_*``) beside
+every functional clock gate whose registers leave the gate's strip, and the
+driver takes over the strip roots that the gate drove. The change was
+reviewed on the tree-stage database of that commit (cts-11 below) against
+cts-10d, by read-only OpenROAD queries with the functional SDC, placement
+estimates and two threads. These queries are not part of the flow. A
+latency is the mean of early and late arrival at a register clock pin, and
+insertion is the latest such latency of a group. The routed figures that
+motivated the change (route-10d, clk-11) were taken as given, except that
+the latest leaves of route-10d (cores 0 and 1) were traced back to the
+gates ``datapath.staging[0]`` and ``slice1.u_write_buffer.beats[2]``, as
+claimed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - P20
+     - The gated branches still set the latest registers, and the driver is
+       one more stage on them. The review query on cts-11 at slow took each
+       register's latency less the root, leaf and group balance delay on its
+       path. In every core group the latest branch is a gate with a driver
+       (``slice2.u_write_buffer.beats[3]`` 2.946 ns,
+       ``slice3.u_write_buffer.beats[0]`` 2.766 ns,
+       ``slice1.u_write_buffer.beats[1]`` 2.725 ns and
+       ``datapath.staging[0]`` 2.281 ns). On the core 2 branch the split
+       buffer ``clock_fanout_193`` takes 0.21 ns, the gate 0.25 ns and
+       ``clock_gate_driver_118`` 0.16 ns, three stages that an ungated strip
+       root does not have. Core 2's mean of 3.048 ns became the target of
+       the group balance (cts-11 log), so the other groups were delayed to
+       it. Insertion reads 3.200 ns on ``clk`` (core 0) and 3.187 ns on
+       ``reg_clk`` against the 3.0 ns limit. The same query gave 3.372 ns on
+       cts-10d, and route-10d measured 3.48 ns, so routing can be expected
+       to add about 0.1 ns.
+     - high
+     - Clone each multi-strip gate once per strip in its wrapper, with each
+       copy fed from the spine tap of its own strip (P17). That removes the
+       driver, the split stage and the net round the column end. Until then
+       split the gate feed roots by position when they are built (P11), so
+       that the fanout split after the tree builder adds no stage there.
+     - Open. P10 stays open with it.
+   * - P21
+     - Group balance ends outside its own tolerance. The cts-11 log
+       balances to 3.048 ns and ends with the register group at 3.112 ns
+       and core 0 at 3.108 ns, 0.064 and 0.060 ns over the target against a
+       tolerance of 0.04 ns (cts-10d at most 0.016 ns over). A ``buf_4``
+       stage in the register group's chain of 13 takes 0.12 to 0.16 ns
+       (review query, cts-11, slow), so whole stages can leave about
+       0.06 ns either way, and the loop never takes a stage out. The
+       overshoot adds directly to the insertion of P20.
+     - low
+     - Round down in every round but the last, as the leaf balance does.
+       Set the tolerance to half a stage or trim the rest with a smaller
+       cell, and print each group's final offset from the target.
+     - Open.
+   * - P22
+     - The new comment in the tree stage cites run clk-11 for the 0.99 ns
+       gate output slew and the latest leaves, but the run table has no
+       clk-11 row and no run record holds these figures.
+     - low
+     - Add clk-11 to the run table and to the route-10 record, with its
+       figures (0.99 ns at ``datapath.staging[0]``, 20 of 129 gate outputs
+       over 0.43 ns, 3.48 ns insertion) and the branches that set the
+       latest leaves.
+     - Fixed. runs/route-11.rst holds clk-11 and cts-11.
+
+Some concerns were checked and showed no fault:
+
+- Drivers. Of the 124 functional gates on cts-11, the 39 whose registers
+  leave the gate's strip have exactly one driver each and the other 85 have
+  none, which matches the stage log. Every driver is placed 8.1 to 23.4 um
+  from its gate's output pin after the stage's last detailed placement, and
+  ``check_placement`` passes. Each driver sits on a net of its own gate
+  alone and drives one to three strip roots.
+- Hold during the tree builder. The driver is added to the list of cells
+  placed FIRM before ``clock_tree_synthesis``. Its net is not given to the
+  tree builder either, so the move of P16 cannot happen to it.
+- Net types and fanout. Of the 5,372 nets traced from the clock ports, the
+  only SIGNAL nets are the three clock port nets and the two mux outputs
+  (``clock_control.core_clock`` and ``register_clock``), as on cts-10d.
+  Both nets at every driver are CLOCK. No clock net drives more than 8
+  pins.
+- Slew on estimates at slow. Gate outputs reach at most 0.148 ns on cts-11,
+  against 0.685 ns on cts-10d (``datapath.staging[0]``, 14 gates over
+  0.43 ns). Driver outputs reach 0.070 ns and strip root inputs below a
+  driver 0.110 ns. Clock pins over 0.15 ns fell from 128 to 43, the worst
+  now ``clock_fanout_191/A`` at 0.283 ns. At fast the gate outputs reach
+  0.067 ns.
+- Gate and driver together take 0.358 to 0.397 ns at slow on all 39 gates.
+  That is earlier than the gate alone on cts-10d for 17 gates (up to
+  0.182 ns) and later for 22 (up to 0.110 ns, on gates of 8 registers). The
+  later ones are not the latest branches, so they only need less balance.
+- Hold at the gated registers. Register-to-register hold at fast on cts-11
+  is +0.04 ns at the registers behind multi-strip gates, +0.05 ns behind the
+  other gates and +0.03 ns elsewhere (cts-10d +0.04, +0.04 and +0.03 ns).
+  Only register-to-register paths were read, because the review sessions
+  did not rebuild the port references. The stage added 860 hold buffers
+  against 949. The gate enable checks have at least +1.12 ns of setup at
+  slow and +0.44 ns of hold at fast.
+- OCV between strips. The worst setup path at slow is still the P13 case
+  (``datapath.decode_high.data[4]`` to ``ecc_corrected_toggle``,
+  -0.02 ns on cts-11). Its clock paths part at ``clock_group_driver_208``
+  and hold 2.39 and 2.12 ns below it, with 0.08 ns of CRPR. The change
+  neither adds to nor removes this.
+- SRAM offsets are 0.872 to 0.947 ns at slow (stage report) and 0.392 to
+  0.485 ns at fast (review query, 32 nearest registers), inside both
+  windows.
+
+Insertion and skew by group in ns, from the review query (func mode,
+placement estimates):
+
+==================  ======================  =====================  =========================  =====================  =========================
+Group               Insertion slow cts-10d  Insertion slow cts-11  Skew slow cts-10d, cts-11  Insertion fast cts-11  Skew fast cts-10d, cts-11
+==================  ======================  =====================  =========================  =====================  =========================
+register (reg_clk)  3.316                   3.187                  0.112, 0.108               1.369                  0.054, 0.052
+core 0              3.302                   3.200                  0.168, 0.181               1.451                  0.140, 0.123
+core 1              3.372                   3.123                  0.195, 0.175               1.461                  0.139, 0.137
+core 2              3.340                   3.143                  0.139, 0.159               1.584                  0.208, 0.200
+core 3              3.320                   3.163                  0.172, 0.181               1.505                  0.128, 0.121
+all of clk          3.372                   3.200                  0.237, 0.252               1.584                  0.299, 0.261
+==================  ======================  =====================  =========================  =====================  =========================
+
+The stage added less balance delay than cts-10d. Root delay cells fell from 312 to 182
+(2,831 to 1,651 um2), leaf skew cells from 2,956 to 2,452 (32,957 to
+28,022 um2) and SRAM trim cells from 71 to 46, while group balance cells
+rose from 22 to 23. The 39 drivers take 1,769 um2. The register group still
+carries 13 ``buf_4`` in series, 1.648 ns at slow and 0.692 ns at fast
+(P14). The design area after repair is 2,061,428 um2 against 2,067,760 um2.
+
+Not checked in this review:
+
+- No global-route, routed or extracted figure of cts-11. The change aims at
+  the routed slew of clk-11, which placement estimates understate.
+- The shift and capture modes and the typical corner.
+- The flow's clock skew and slew scripts, which open four-thread sessions.
+- Electromigration on the driver output nets, and clock power.

@@ -422,3 +422,44 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in 14 minutes 1 second
+   * - clk-11
+     - b18dc3e
+     - clock check on route-10d with the ECO round's nominal extraction
+       standing in for both corners
+     - 
+     - 
+     - 
+     - 
+     - 
+     - insertion 3.480 ns; group skew 0.397 to 0.505 ns; 0.572 ns over clk
+       (slow)
+   * - eco-11
+     - f127587
+     - ECO round on route-10d, stopped in the first antenna round
+     - -1.70 before the edits (extracted), +0.060 after sizing (estimated)
+     - -90.67 before
+     - -0.09 before, +0.080 after hold repair (estimated)
+     - 0
+     - 3 router violations (Metal5 shorts to the macro straps on net17336,
+       routed on another net's guides); 51 antenna nets
+     - 365 new or resized cells
+   * - cts-11
+     - 60b9fe9
+     - tree stage with a driver beside every multi-strip functional gate,
+       global route of the tree in a session of its own
+     - -0.02 after the tree; -2.05 on global routes
+     - -0.04 after the tree
+     - +0.02 after the tree; +0.05 on global routes
+     - 0 (147 s)
+     - 
+     - leaves 2.909 to 3.342 ns at slow on global routes
+   * - route-11
+     - 60b9fe9
+     - route stage of cts-11
+     - -0.28 at global route after repair; -0.28 after the detailed route
+       (global-route parasitics)
+     - -0.28
+     - +0.06
+     - 0
+     - 0 router violations; 40 antenna nets
+     - 55% utilization in the stage's report
