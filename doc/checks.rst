@@ -222,9 +222,10 @@ inside, of ['intruder']`` and ``check_keepout: FAIL``.
 Results
 -------
 
-The figures below are from ``make signoff`` (run signoff-10, commit 04690ca)
-on the final layout. The clock checks read the hand-off SPEF of each corner,
-extracted with the kit's nominal rules, one corner a session.
+The figures below are from run signoff-11 (commit 05816bc, the steps of
+``make signoff``) on the final layout. The clock checks read the hand-off
+SPEF of each corner, extracted with the kit's nominal rules, one corner a
+session.
 
 .. list-table::
    :header-rows: 1
@@ -233,24 +234,23 @@ extracted with the kit's nominal rules, one corner a session.
      - Figure
      - Verdict
    * - hold buffers
-     - 3,436 ``sg13g2_dlygate4sd3_1`` and 8 buffers of the resizer,
-       56,177 um2 of 1,185,812 um2, 4.74%
+     - 1,213 ``sg13g2_dlygate4sd3_1``, 19,808 um2 of 1,141,813 um2, 1.73%
      - PASS
    * - group skew
-     - 0.315 to 0.561 ns at slow (worst core 2) and 0.178 to 0.343 ns at
-       fast, in func and capture
+     - 0.095 to 0.367 ns at slow (core 1 0.315 ns, core 2 0.367 ns) and
+       0.047 to 0.140 ns at fast, in func and capture
      - FAIL
    * - domain skew
-     - ``clk`` 1.009 ns at slow and 0.579 ns at fast, ``reg_clk`` 0.041 and
-       0.033 ns, ``test_clk`` in capture as ``clk``
+     - ``clk`` 0.549 ns at slow and 0.184 ns at fast, ``reg_clk`` 0.095
+       and 0.047 ns, ``test_clk`` in capture as ``clk``
      - FAIL
    * - insertion delay
-     - 4.463 ns on ``clk`` and 3.981 ns on ``reg_clk`` at slow in func
+     - 3.183 ns on ``clk`` and 3.147 ns on ``reg_clk`` at slow in func
      - FAIL
    * - SRAM clock offset
-     - 0.550 to 1.321 ns at slow, 12 macro, mode and corner cases outside
-       the window
-     - FAIL
+     - 0.798 to 0.905 ns at slow and 0.356 to 0.399 ns at fast, inside
+       both windows
+     - PASS
    * - clock-path slew
      - no SDC sets a limit, nothing measured
      - N/A
@@ -261,12 +261,12 @@ extracted with the kit's nominal rules, one corner a session.
      - no shape on Metal1 to TopMetal1 and no cell inside
      - PASS
 
-The clock tree is balanced on placement estimates, and some of its branches
-detour round the macro stacks (runs/route-9.rst). The ECO round of
-signoff-10 routed every clock wire again from new guides, and the figures
-moved by under 0.04 ns from signoff-9. The core 3 registers and macros are
-clocked latest, which gives the largest offsets, 1.27 to 1.32 ns, while the
-core 0 queue, fed across its stack, is clocked 0.55 ns ahead.
+The tree has one root for each group and strip between macros, and a
+driver beside each functional gate whose registers span strips
+(runs/route-11.rst). Its balance is made on placement estimates. The
+latest leaves of each group were behind functional gates on the tree
+stage's estimates (``doc/design_review.rst`` P20). Which leaves set the
+spread on the final layout was not traced.
 
 Not run
 -------

@@ -463,3 +463,43 @@ figure.
      - 0
      - 0 router violations; 40 antenna nets
      - 55% utilization in the stage's report
+   * - eco-11a, eco-11b
+     - 497d09b
+     - ECO round on route-10d and on route-11 with the guides cleared and
+       the wires kept, dropped
+     - 
+     - 
+     - 
+     - 
+     - 13,394 um of wire from 1,079 guides; nothing else routed
+     - 
+   * - ci-4673519
+     - 4673519
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 14 minutes 28 seconds
+   * - eco-11c
+     - 05816bc
+     - ECO round on route-11, every wire and guide removed before the
+       global route
+     - -1.30 before the edits (extracted)
+     - -15.04 before
+     - -0.07 before
+     - 
+     - 0 router violations; antenna 154, 8, 1 and 0 nets over three rounds
+     - 204 new or resized cells, 149 hold buffers
+   * - signoff-11
+     - 05816bc (flow equal to dbfd4c2)
+     - ``make finish views``, then ``signoff run --record`` and the own
+       checks side by side, on route-11 and eco-11c
+     - -1.346 (func slow)
+     - -56.5
+     - met in func and capture at every corner; shift -2.232 (port budgets
+       from an unbalanced reference)
+     - 0
+     - routing, DRC and LVS clean; 0 antenna nets
+     - 1,141,813 um2; 106.4 mW; IR 0.410%

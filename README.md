@@ -14,50 +14,49 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-10 (commit 04690ca), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-11 (commit 05816bc, whose flow is that of dbfd4c2), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
 Figures come from the runs named, listed in `runs/runs.rst`. Sign-off
-figures are from `make signoff` (run signoff-10) on commit 04690ca, timed by
-`signoff run` with its own extraction. Commit b18dc3e then changed the
-placement (a buffer on every port) and the clock tree stage (a tree per
-group and strip), judged only on global routes so far, so `make signoff` on
-later commits builds a layout that has not been signed off.
+figures are from run signoff-11: `make finish views` on commit 05816bc,
+then `signoff run --record` with its own extraction and the own checks, the
+steps of `make signoff`. The flow files of that commit are those of the
+main line from commit dbfd4c2 on.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | func -1.143 ns (135 endpoints, -29.3 ns), mostly SRAM inputs and core 3 port registers; met in shift and capture and at typical and fast | signoff-10 |
-| hold 50 ps at slow and fast, every mode | func -0.029 ns at slow (9 endpoints), -0.025 ns at typical, -0.028 ns at fast; shift -0.035 ns (12); capture -0.093 ns at slow (39); all on core 3 port paths; removal at the reset synchronizers met | signoff-10 |
-| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-10 |
+| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | func -1.346 ns (216 endpoints, -56.5 ns), on nets routed again after the ECO round's repair; shift output `dfi_cs_n` -0.476 ns; met in capture and at typical and fast | signoff-11 |
+| hold 50 ps at slow and fast, every mode | met in func and capture at every corner (+0.028 ns at worst, fast); shift -2.232 ns hold and -1.889 ns removal at slow on port paths, whose budgets count from an unbalanced reference register | signoff-11 |
+| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-11 |
 | grant path: 5.9 ns of logic and wire after clock-to-output | 5.86 ns (placed) | place-8r |
-| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-10 |
-| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-10 |
-| the same for reads | 4.000 cycles per burst | signoff-10 |
+| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-11 |
+| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-11 |
+| the same for reads | 4.000 cycles per burst | signoff-11 |
 | throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | `make bench-outstanding` on f666bdf |
 | about 31,000 cells, `OUTSTANDING` set nearest | 34,971 cells at 8 (42,318 at 16) | synth-8, synth-16 |
-| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 56% over the core after the tree, repair and routing | place-9, signoff-10 |
+| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 55% over the core after the tree, repair and routing | place-9, signoff-11 |
 | chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | place-9 |
-| static IR drop within 2% per rail at 1.25 times the larger load | 0.501% (VSS) and 0.419% (VDD) at the write workload's own power against 1.6% (sign-off); 0.582% at 1.25 times (own check) | signoff-10 |
-| hold buffers under 8% of cell area | 4.74% | signoff-10 |
-| DRC and LVS clean | clean with the kit's main rules; routing check clean | signoff-10 |
-| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-10 |
-| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst) | signoff-10 |
-| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-10 |
-| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | 0.315 to 0.561 ns per group, 1.009 ns over `clk`, 4.46 ns insertion at slow | signoff-10 |
+| static IR drop within 2% per rail at 1.25 times the larger load | 0.410% at the write workload's own power, 106.4 mW (sign-off); 0.479% (func, VSS) at 1.25 times (own check) | signoff-11 |
+| hold buffers under 8% of cell area | 1.73% | signoff-11 |
+| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-11 |
+| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-11 |
+| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst) | signoff-11 |
+| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-11 |
+| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow 0.095 to 0.367 ns per group (core 1 and core 2 over), 0.549 ns over `clk`, 3.183 ns insertion; SRAM offsets 0.798 to 0.905 ns; all inside at fast | signoff-11 |
 
 ## Status
 
-Not signed off. The last full run, signoff-10, ended SIGNOFF OPEN: 24
-checks pass, and slack, electrical, antenna and clocks fail on items listed
-in `signoff/pending` (the `lock` check was not applicable in the worktree
-where the run was made; `signoff lock` passes here). Of the own checks, the
-four-state reset check, the scan shift through the 16 chains as the chain
-description gives them, IR drop in both modes, the floorplan and scan
-targets, the hold-buffer area, TopMetal2 spacing, the keep-out and the LEF
-and SDC views pass; the clock check, the flow SDC check and the Liberty
-model check fail, each listed in `signoff/pending` (`doc/checks.rst`,
-runs/signoff-10.rst).
+Not signed off. The last full run, signoff-11, ended SIGNOFF FAIL with 25
+checks passing: antenna and clocks failed only because their rows in
+`signoff/pending` had nothing left to cover, and both rows are now
+removed, so every failing item of that layout stands under the slack and
+electrical rows (runs/signoff-11.rst). Of the own checks, the four-state
+reset check, the scan shift through the 16 chains as the chain description
+gives them, IR drop in both modes, the floorplan and scan targets, the
+hold-buffer area, TopMetal2 spacing, the keep-out and the LEF, SDC and Liberty views
+pass; the clock check and the flow SDC check fail, each listed in
+`signoff/pending` (`doc/checks.rst`).
 
 RTL freeze is declared on the RTL of commit 6bd84fb (no file under `rtl/`
 has changed since), with the outline fixed from that netlist at
@@ -68,38 +67,30 @@ the ECO round, GDS and the hand-off views, then runs `signoff run` in full
 in func, shift and capture at slow, typical and fast, and the project's own
 checks.
 
-Closed since signoff-9: the ECO round now makes edits on the routed
-database and routes again with routing, DRC and LVS clean (it destroys
-every wire and routes in detail from new guides, since the incremental
-route stopped in pin access), which took setup at slow from -2.11 to
--1.14 ns, func hold from -0.14 to -0.03 ns and the antenna misses from 33
-to 3 nets (runs/route-10.rst). Open, each with its figure and cause in
-`signoff/pending`:
+Closed since signoff-10: the antenna ratio (0 nets), the sign-off clocks
+check (port register skew and clock pin slew), hold and removal in func and
+capture at every corner, and a buffer on every port but `test_clk`. These
+come from a clock tree per group and strip with a driver beside each
+functional gate whose registers span strips (runs/route-11.rst), and from
+an ECO round that removes every wire and guide before it routes again,
+since the guides stored with the routed database had led one net into
+shorts (eco-11). Open, each with its figure and cause in `signoff/pending`:
 
-- Setup at slow in func misses by 1.14 ns on 135 endpoints, with 97 slew
-  and 107 capacitance misses. No signal layer crosses a macro upright, so
-  nets between the strips of core that the macro stacks separate detour
-  round the stacks' ends.
-- The clock tree is balanced on placement estimates while some of its
-  branches detour round the stacks, so skew reaches 0.56 ns within a group
-  and 1.0 ns over `clk`, the port registers of core 3 sit 0.67 ns off the
-  mean arrival, and insertion is 4.5 ns. Three attempts are recorded. The
-  third, a tree per group and strip, is now the flow's (commit b18dc3e):
-  on global routes its leaves spread 0.11 to 0.37 ns within a group and
-  0.42 ns over `clk`, with the latest at 3.59 ns (cts-10d). Its route
-  stage (route-10d) ended with no router violation and -0.28 ns on
-  global-route parasitics, but the ECO round and sign-off have not been
-  run on it (runs/route-10.rst,
-  `doc/design_review.rst` P10 to P19).
-- Hold misses by up to 0.09 ns on core 3 port paths (capture at slow), 3
-  nets break the antenna ratio, 13 clock pins exceed 150 ps of slew at
-  typical, and 62 ports meet logic with no buffer.
+- Setup at slow in func misses by 1.35 ns on 216 endpoints, with 125 slew
+  and 111 capacitance misses. The ECO round repairs on the route stage's
+  extraction and then routes every net again, so a net whose new route is
+  longer is seen by no repair.
+- Hold and removal in shift miss by up to 2.2 ns on port paths. In shift
+  `test_clk` clocks only the `shift_phase` registers, which the tree leaves
+  unbalanced at 0.37 ns, and the tester budgets count from them.
+- The clock tree misses its own limits at slow: 0.315 and 0.367 ns in the
+  core 1 and core 2 groups, 0.549 ns over `clk` and 3.18 ns insertion,
+  against 0.56 ns, 1.0 ns and 4.5 ns on signoff-10 (`doc/design_review.rst`
+  P10 to P22).
 - The frozen RTL fails one reset case of the specification, a reset inside
   a direct command (`make bench-misses`, `doc/interface.rst`).
 - The flow SDC drops the recovery check at the reset synchronizers, on
-  purpose (`make check-sdc-modes`), and the Liberty models give nine
-  outputs fed from other ports' nets a clock-to-output up to 0.165 ns early
-  (`make check-views`).
+  purpose (`make check-sdc-modes`).
 
 The design is flat, one level, so there is no hierarchy to time flat.
 
