@@ -110,8 +110,20 @@ register. The round repaired on the extraction of route-11 and then routed
 every net again, so nets whose new route is longer than the old one are not
 seen by any repair. The round's extraction after its own route does not
 reach the timer either (it is not written and read back), so its
-"after the edits" lines are not used. A second repair on the round's own
-routes is the next step.
+"after the edits" lines are not used.
+
+A query of the two databases with their extractions (route-11 with the
+round's input SPEF, the final layout with the views' slow SPEF) shows
+that the worst net is also a placement fault. ``_38477_`` sits at
+(320.6, 200.3) um below the core 2 stack and its load ``place13955`` at
+(327.4, 631.3) um above it, so the net goes round the column's end. It had
+0.12 pF on route-11 and 0.18 pF after the round's new route, and
+``place13955`` then drives 0.11 pF to (953, 641) um. ``net17386`` went from
+0.67 to 0.75 pF. Setup repair in the round skips buffering, because a
+buffer on a macro input net once stopped its incremental global route
+(eco-9b). Now that the round routes every net from scratch that reason no
+longer holds, so the next round can buffer, and then repair a second time
+on its own routes.
 
 Own checks
 ----------
