@@ -503,3 +503,12 @@ figure.
      - 0
      - routing, DRC and LVS clean; 0 antenna nets
      - 1,141,813 um2; 106.4 mW; IR 0.410%
+   * - ci-e13e3b3
+     - e13e3b3
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 14 minutes 29 seconds
