@@ -354,6 +354,74 @@ update_latencies
 puts [format "cts: test_clk reaches the register domain %.3f ns after the core domain, after %d rounds" \
     [expr {[mux_offset $register_mux reg_clk] - [mux_offset $core_mux clk]}] $round]
 
+# In shift, test_clk itself clocks only the shift phase registers, which sit
+# on the core domain's clock mux output beside the group gates; every other
+# register is behind a gate on a shift clock. Sign-off's test-port budgets
+# count from the test_clk register nearest the mean arrival, so on the mux
+# output they counted from 0.372 ns while the registers that the ports feed
+# are clocked near 3.3 ns, and every shift port path missed hold or removal
+# by about 3 ns (run signoff-11). A chain of buffers ahead of their clock
+# pins brings them to the mean latency of the core groups' registers at the
+# slow corner. Both sit below the same mux, so test_clk reaches them alike.
+proc phase_latency {pins} {
+    set sum 0.0
+    foreach iterm $pins {
+        set at_pin [pin_latencies [pin_name $iterm] slow]
+        if {![dict exists $at_pin clk]} {
+            error "cts: clk does not reach [pin_name $iterm]"
+        }
+        set sum [expr {$sum + [dict get $at_pin clk]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set phase_pins [lmap iterm [input_iterms [[[$block findInst $core_mux] findITerm X] getNet]] {
+    if {[group_gate [$iterm getInst]]} { continue } else { set iterm }
+}]
+if {![llength $phase_pins]} {
+    error "cts: no register on the output of $core_mux"
+}
+foreach iterm $phase_pins {
+    if {[tree_cell [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]} {
+        error "cts: [pin_name $iterm] on the output of $core_mux is not a register clock pin"
+    }
+}
+update_latencies
+set core_means {}
+dict for {gate_name pins} $group_sinks {
+    if {[group_clock $gate_name] eq "clk"} {
+        lappend core_means [mean_latency $gate_name $pins]
+    }
+}
+set phase_target [expr {[tcl::mathop::+ {*}$core_means] / [llength $core_means]}]
+set points [lmap iterm $phase_pins { pin_location $iterm }]
+set phase_location [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+set stage_delay $clock_skew_stage
+set phase_stages 0
+for {set round 0} {$round < $phase_rounds} {incr round} {
+    set latency [phase_latency $phase_pins]
+    set gap [expr {$phase_target - $latency}]
+    puts [format "cts: shift phase registers at %.3f ns, core groups at %.3f ns" $latency $phase_target]
+    if {$gap <= $phase_tolerance} {
+        break
+    }
+    # all but the last round round down, so that the chain does not overshoot
+    if {$round < $phase_rounds - 1} {
+        set stages [expr {max(1, int($gap / $stage_delay))}]
+    } else {
+        set stages [expr {max(1, int(round($gap / $stage_delay)))}]
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        buffer_loads $clock_skew_buffer [[lindex $phase_pins 0] getNet] $phase_pins $phase_location shift_phase_delay
+    }
+    incr phase_stages $stages
+    update_latencies
+    set stage_delay [expr {max(0.01, ([phase_latency $phase_pins] - $latency) / $stages)}]
+}
+puts [format "cts: %d shift phase registers on %d delay buffers at %.3f ns, core groups at %.3f ns" \
+    [llength $phase_pins] $phase_stages [phase_latency $phase_pins] $phase_target]
+
 # legalize the tree
 detailed_placement
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] halmahera_dmc setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/guides.tcl
+source $root/flow/corner_rc.tcl
 
 set corners {slow fast}
 set_thread_count 8
@@ -9,24 +10,26 @@ read_db $build/route/route.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set_estimates
+set_corner_estimates
 set output_dir $build/eco
 file mkdir $output_dir
 set block [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_diode sg13g2_antennanp
 
-# Parasitics of the routed wires, extracted in a session of their own. The
-# placement estimate comes after every database edit of this block and
-# before the SPEF, since the estimator refuses repair with edits pending
-# (EST-0104). Nets that repair changes are then estimated on Steiner trees of
-# their pins, and every other net keeps its extracted values. The global
+# Parasitics of the routed wires, extracted in a session of their own and
+# read once for each corner with its capacitance scaled as sign-off scales
+# it (flow/corner_rc.tcl). The placement estimate comes after every database
+# edit of this block and before the SPEF, since the estimator refuses repair
+# with edits pending (EST-0104). Nets that repair changes are then estimated
+# on Steiner trees of their pins, and every other net keeps its extracted
+# values. The global
 # router stays out of repair: the stored guides of many nets miss their pins
 # in a new session, and an incremental route stopped on the first net that
 # repair touched (GRT-0703, run eco-9b).
 remove_fillers
 estimate_parasitics -placement
-read_spef $output_dir/route.spef
+read_corner_spefs $output_dir/route.spef
 
 puts "eco: before the edits, extracted parasitics"
 report_worst_slack -max
@@ -146,9 +149,12 @@ global_connect
 write_db $output_dir/eco.odb
 write_def $output_dir/eco.def
 
-# extraction rewrites the wires, so it comes after the database is written
+# Extraction rewrites the wires, so it comes after the database is written.
+# Its parasitics reach the timer only once written and read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output_dir/eco.spef
+read_corner_spefs $output_dir/eco.spef
 puts "eco: after the edits, extracted parasitics"
 report_worst_slack -max
 report_tns -max

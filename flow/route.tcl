@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] halmahera_dmc setup.tcl]
 source $root/flow/lib/openroad.tcl
+source $root/flow/corner_rc.tcl
 
 set corners {slow fast}
 set_thread_count 8
@@ -8,7 +9,7 @@ read_db $build/cts/cts.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-set_estimates
+set_corner_estimates
 set output_dir $build/route
 file mkdir $output_dir
 

@@ -63,3 +63,7 @@ set hold_margin 0.03
 set route_clock_rounds 2
 set route_balance_rounds 3
 set route_trim_rounds 4
+
+# the shift phase registers' delay chain, up to the core groups' mean latency
+set phase_tolerance 0.06
+set phase_rounds 4
