@@ -6,6 +6,13 @@
 # slow corner than sign-off judges (run signoff-11).
 set corner_capacitance {slow 1.12 fast 0.88}
 
+# The kit's estimate gives Metal5 0.086 fF/um, and the route stage's
+# extraction reads 0.209 fF/um on it, so a long net that the global router
+# puts on Metal5 read a third of its routed capacitance at global route
+# (run route-11). Each routing layer takes the value fitted to the
+# extraction by scripts/fit_layer_capacitance.py, in pF/um.
+set layer_capacitance {Metal2 1.555e-4 Metal3 1.530e-4 Metal4 1.643e-4 Metal5 2.094e-4}
+
 proc corner_scale {corner} {
     global corner_capacitance
     if {![dict exists $corner_capacitance $corner]} {
@@ -15,13 +22,18 @@ proc corner_scale {corner} {
 }
 
 # The kit's layer and wire values, read again once for each corner with the
-# capacitance scaled. Only -capacitance is scaled; any other capacitance
+# fitted layer capacitance and every capacitance scaled. Only -capacitance is scaled; any other capacitance
 # option in the kit's script stops the stage rather than pass unscaled.
 proc scaled_rc {command corner scale args} {
+    global layer_capacitance
+    set layer [expr {$command eq "set_layer_rc" && [set at [lsearch -exact $args -layer]] >= 0 ? [lindex $args $at+1] : ""}]
     set words {}
     set scale_next 0
     foreach word $args {
         if {$scale_next} {
+            if {[dict exists $layer_capacitance $layer]} {
+                set word [dict get $layer_capacitance $layer]
+            }
             set word [expr {$word * $scale}]
             set scale_next 0
         } elseif {$word eq "-capacitance"} {
