@@ -48,7 +48,7 @@ $(BACKEND)/route/route.odb: $(BACKEND)/route/inputs.md5
 route: $(BACKEND)/route/route.odb
 
 # ECO round on the routed database: timing repair on extracted parasitics
-ECO_INPUTS := $(BACKEND)/route/route.odb flow/extract.tcl flow/eco.tcl flow/guides.tcl flow/corner_rc.tcl flow/halmahera_dmc/eco.tcl $(KIT_SETUP) $(FLOW_SDC)
+ECO_INPUTS := $(BACKEND)/route/route.odb flow/extract.tcl flow/eco.tcl flow/guides.tcl flow/corner_rc.tcl flow/halmahera_dmc/eco.tcl $(CLOCK_SCRIPTS) $(KIT_SETUP) $(FLOW_SDC)
 
 $(BACKEND)/eco/inputs.md5: $(ECO_INPUTS) FORCE
 	$(content_stamp)

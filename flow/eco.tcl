@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] halmahera_dmc setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/guides.tcl
 source $root/flow/corner_rc.tcl
+source $root/flow/halmahera_dmc/clock.tcl
+source $root/flow/clock_balance.tcl
 
 set corners {slow fast}
 set_thread_count 8
@@ -30,6 +32,70 @@ set antenna_diode sg13g2_antennanp
 remove_fillers
 estimate_parasitics -placement
 read_corner_spefs $output_dir/route.spef
+
+# shift phase registers trimmed at the fast corner
+# The tree stage balances their delay chain at slow on placement estimates,
+# and its buf_2 stages slow down more from fast to slow than the tree does.
+# At fast they were then clocked 0.105 ns ahead of the registers that the
+# shift ports feed, and shift input hold failed there (design review P23).
+# On the extracted routes, stages are added until they are no earlier than
+# the core groups' mean at fast, where the port hold checks are tightest.
+proc mean_clk_latency {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set at_pin [pin_latencies $pin $corner]
+        if {![dict exists $at_pin clk]} {
+            error "eco: clk does not reach $pin"
+        }
+        set sum [expr {$sum + [dict get $at_pin clk]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+sta::find_timing
+set dbu [$block getDbUnitsPerMicron]
+set core_pins {}
+foreach inst [$block getInsts] {
+    if {[group_gate $inst] && [group_clock [$inst getName]] eq "clk"} {
+        lappend core_pins {*}[lmap iterm [tree_sinks [[$inst findITerm $group_gate_output] getNet]] { pin_name $iterm }]
+    }
+}
+set phase_iterms {}
+foreach inst [$block getInsts] {
+    if {[string match clock_control.shift_phase* [$inst getName]]} {
+        lappend phase_iterms [$inst findITerm CLK]
+    }
+}
+if {[llength $core_pins] == 0 || [llength $phase_iterms] != 2 || "NULL" in $phase_iterms} {
+    error "eco: [llength $core_pins] core register clock pins and [llength $phase_iterms] shift phase clock pins"
+}
+set phase_pins [lmap iterm $phase_iterms { pin_name $iterm }]
+set last_stage [driver_of [lindex $phase_iterms 0]]
+if {![string match shift_phase_delay_* [$last_stage getName]]} {
+    error "eco: the shift phase registers are clocked by [$last_stage getName], not by the tree stage's delay chain"
+}
+set offsets {}
+foreach corner {slow fast} {
+    dict set offsets $corner [expr {[mean_clk_latency $phase_pins $corner] - [mean_clk_latency $core_pins $corner]}]
+}
+set stage_delay [expr {[mean_clk_latency $phase_pins fast] - [mean_clk_latency [list [pin_name [cell_input $last_stage]]] fast]}]
+set phase_stages [expr {[dict get $offsets fast] < 0 ? int(ceil(-[dict get $offsets fast] / $stage_delay)) : 0}]
+set points [lmap iterm $phase_iterms { pin_location $iterm }]
+set phase_location [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+for {set stage 0} {$stage < $phase_stages} {incr stage} {
+    buffer_loads $clock_skew_buffer [[lindex $phase_iterms 0] getNet] $phase_iterms $phase_location shift_phase_delay
+}
+puts [format "eco: shift phase registers %+.3f ns from the core groups at slow, %+.3f ns at fast; %d stages of %.3f ns at fast added" \
+    [dict get $offsets slow] [dict get $offsets fast] $phase_stages $stage_delay]
+if {$phase_stages > 0} {
+    estimate_parasitics -placement
+    read_corner_spefs $output_dir/route.spef
+    sta::find_timing
+    puts [format "eco: shift phase registers %+.3f ns from the core groups at slow, %+.3f ns at fast, new nets estimated" \
+        [expr {[mean_clk_latency $phase_pins slow] - [mean_clk_latency $core_pins slow]}] \
+        [expr {[mean_clk_latency $phase_pins fast] - [mean_clk_latency $core_pins fast]}]]
+}
 
 puts "eco: before the edits, extracted parasitics"
 report_worst_slack -max
