@@ -793,3 +793,176 @@ Not checked in this review:
 - The shift and capture modes and the typical corner.
 - The flow's clock skew and slew scripts, which open four-thread sessions.
 - Electromigration on the driver output nets, and clock power.
+
+Delay chain of the shift phase registers
+----------------------------------------
+
+Commit 210fa4c puts a chain of ``sg13g2_buf_2`` (``shift_phase_delay_*``)
+ahead of the clock pins of the two ``clock_control.shift_phase`` registers.
+These registers sit on the core clock mux output beside the four group
+gates. The chain is built at the slow corner until their ``clk`` latency is
+within 0.06 ns of the mean latency of the core groups' registers, because
+in shift they are the only registers that ``test_clk`` clocks directly and
+the test-port budgets count from them. The change was reviewed on the
+tree-stage database of that commit (cts-12 below) against the tree-stage
+database of cts-11, which has the same placement and differs only in
+``flow/cts.tcl`` and ``flow/halmahera_dmc/clock.tcl``. Read-only OpenROAD
+queries with four threads were used, one corner per session, with placement
+estimates (``set_estimates`` and ``estimate_parasitics -placement``). Each
+session read the mode's SDC files as the sign-off configuration lists them,
+after ``::clock_tree_built 1``, with every clock propagated. These queries
+are not part of the flow. Shift was timed at slow, typical and fast on
+both databases, capture and func at slow and fast on both and capture also
+at typical on cts-12, and the flow SDC at slow and fast on cts-12 and at
+slow on cts-11. A latency is the mean of
+early and late arrival at a register clock pin, as sign-off's port
+reference measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - P23
+     - Shift hold at the ports fails at fast and typical, because the chain
+       is balanced at slow only. The 25 ``buf_2`` stages take 2.779 ns at
+       slow, 1.747 ns at typical and 1.188 ns at fast, measured from the
+       mux output. The tree from the same point to the mean register takes
+       2.731, 1.817 and 1.293 ns, so it slows less from fast to slow
+       (2.11 times against 2.34 times). The reference ``shift_phase[0]/CLK`` is then
+       0.048 ns later than the mean of the shift-clock registers at slow,
+       0.070 ns earlier at typical and 0.105 ns earlier at fast (review
+       query, cts-12, shift). At fast, input hold reads -0.08 ns on 70
+       endpoints (-1.88 ns in all, 55 of them in group 2) and removal
+       -0.05 ns at ``core_reset.sync_first`` and ``sync_second``. At
+       typical, input hold reads -0.01 ns on 3 endpoints
+       (``slice0.u_front.w_data[52]`` the worst). The tree stage repairs
+       hold on the flow SDC. There the ``test_clk`` reference is a tree
+       register at the mean of all registers (``axi1_rvalid`` at fast), and
+       the same paths read +0.02 ns, so that repair cannot see the shift
+       reference's offset.
+     - high
+     - Balance the chain at the fast corner, where the hold checks are
+       tight, and let output hold at slow bound it from above. By the stage
+       delays above (0.111, 0.070 and 0.048 ns), 27 stages would put the
+       reference about 0.27, 0.07 and -0.01 ns from the mean. Input hold at
+       fast would then be about +0.02 ns and output hold at slow about
+       +0.12 ns (extrapolated, not run). A chain of stages that scale
+       between the corners as the tree does would leave more margin on
+       both sides. The stage should print the chain's offset at slow and
+       fast.
+     - Fixed in the flow (commit 870d33b): the ECO round measures the
+       chain on the extracted routes at slow and fast, prints both offsets
+       and adds ``buf_2`` stages until the registers are no earlier than
+       the core groups' mean at fast. The routed figures are in the run
+       records.
+   * - P24
+     - The new comment in the tree stage says that every shift port path
+       missed hold or removal by about 3 ns on signoff-11. The record gives
+       -2.232 ns hold and -1.889 ns removal at slow, and -0.996 and
+       -0.868 ns at fast. About 2.7 to 2.9 ns was the offset of the
+       reference, not the miss. On the cts-11 estimates shift output hold
+       (+2.96 ns) and input setup (+4.48 ns) pass, and the one output in
+       the record (``dfi_cs_n``) failed setup.
+     - low
+     - State the reference's offset (0.372 ns against about 3.1 ns) and the
+       misses as the signoff-11 record gives them.
+     - Open. The comment is corrected once the runs on this tree stage
+       have ended, since it is an input of the stage.
+
+Some concerns were checked and showed no fault:
+
+- The chain. The stage log reads 0.361, 2.547, 2.981 and 3.103 ns over
+  three rounds of 20, 4 and 1 stages, against a target of 3.066 ns. The 25
+  buffers form one chain from the core mux output to exactly the two
+  ``shift_phase`` clock pins. Their origins lie within 18 by 30 um
+  (x 1145.3 to 1163.5 um, y 1508.2 to 1538.5 um), beside the registers'
+  clock pins at (1154.4, 1525.0) and (1154.4, 1521.7) um. A round before
+  the last adds one stage even when the gap is under one stage, although
+  the comment says that those rounds round down, and round 2 went 0.037 ns
+  over the target. The result stays within the tolerance as long as one
+  stage (0.109 ns here) is less than twice the tolerance.
+- The reference. In shift ``at_mean_arrival test_clk`` picks
+  ``clock_control.shift_phase[0]/CLK`` at all three corners, and both pins
+  are equal. In capture it picks tree registers
+  (``slice0.u_write_buffer.slot_keep[35]`` at slow,
+  ``slice3.u_head.head_column[4]`` at typical and ``axi1_rvalid`` at fast).
+- Slew. The ``shift_phase`` clock pins read 0.041 ns at slow, 0.027 ns at
+  typical and 0.018 ns at fast, against 0.273, 0.184 and 0.130 ns on cts-11,
+  where the mux drove them. Chain inputs after the first stage read at most
+  0.045 ns at slow. The first stage's input sits on the mux output with the
+  gate clock pins (0.263 ns at slow).
+- Clock gating checks. In func and capture no path reaches the group gates'
+  ``GATE`` pins, because ``scan_en`` is held low and the enables are
+  constant. In shift the enable of ``register_gate`` settles 4.107 ns after
+  the edge at slow, which is 5.73 ns of setup (8.56 ns on cts-11) and still
+  ahead of the gate's falling clock edge at about 5.3 ns. Hold at fast is
+  +1.26 ns (+0.18 ns on cts-11). On the flow SDC, where ``scan_en`` is free,
+  setup at slow is +3.09 ns on ``clk`` and +2.79 ns on ``reg_clk`` (+5.93
+  and +5.62 ns on cts-11), and hold at fast is +1.26 ns.
+- Capture. Every port slack is within 0.01 ns of cts-11 at slow and fast
+  (input hold +0.10 and +0.02 ns, removal +0.39 and +0.05 ns, output hold
+  +0.39 and +0.10 ns). Two of 10,445 registers moved, so the mean hardly
+  changed.
+- Func. Worst setup at slow is -0.019 ns and worst hold at fast +0.023 ns on
+  both databases. In func the ``shift_phase`` pins are at 3.103 ns at slow
+  and 1.319 ns at fast, inside the range of the other ``clk`` registers
+  (2.937 to 3.189 ns and 1.318 to 1.579 ns). On cts-11 they set the
+  ``clk`` minimum at 0.361 ns.
+- Own clock checks. ``scripts/check_clock_skew.py`` takes its sinks only
+  below the group gates, so the ``shift_phase`` pins count in no group,
+  domain or insertion figure, and shift is not among its modes. The chain
+  therefore moves none of its figures, and nothing in the script measures
+  the chain. ``scripts/check_clock_slew.py`` walks from the clock ports through
+  buffers and muxes, so it would reach every chain pin. It reports N/A,
+  because no SDC sets a clock-path slew limit.
+- The ``test_clk`` balance between the domains is made before the chain is
+  added to the mux output. The register domain still reads 0.015 ns ahead
+  of the core domain at slow on both databases (review query, flow SDC).
+  The chain's first stage loads the mux output less than the two clock pins
+  did, so the core mux output is 0.006 ns earlier at slow.
+- Net types. The chain's nets are SIGNAL, a type that they inherit from
+  the mux output. After the chain is built the flow scripts select nets by
+  type only to leave out the supplies, and every chain net drives one or
+  two pins, so the fanout split does not need them.
+- Area and power. The 25 buffers take 226.8 um2. The stage added 857 hold
+  buffers against 860 on cts-11, and the design area is 2,061,606 um2
+  against 2,061,428 um2. At typical in func, with default activity, the
+  chain takes 53 uW against 19.1 mW of clock power and 110 mW in all. It
+  switches at 140 MHz in func, where the counter is held at zero.
+
+Port slacks in shift and the reference, in ns, from the review query
+(placement estimates). The endpoints counted are those that fail.
+
+======================================  =============  ===========  ==============  ==============  =============  ===========
+Figure                                  Slow cts-11    Slow cts-12  Typical cts-11  Typical cts-12  Fast cts-11    Fast cts-12
+======================================  =============  ===========  ==============  ==============  =============  ===========
+``test_clk`` at ``shift_phase[0]/CLK``  0.427          3.169        0.280           1.992           0.194          1.349
+mean of the shift-clock registers       3.132          3.121        2.069           2.062           1.459          1.454
+reference less mean                     -2.705         +0.048       -1.789          -0.070          -1.265         -0.105
+input hold                              -2.47 (1,616)  +0.14        -1.64 (1,616)   -0.01 (3)       -1.18 (1,616)  -0.08 (70)
+removal                                 -2.17 (1,118)  +0.43        -1.50 (1,199)   +0.13           -1.15 (1,373)  -0.05 (2)
+output hold                             +2.96          +0.34        +1.92           +0.29           +1.30          +0.20
+input setup                             +4.48          +1.59        +5.01           +3.20           +5.32          +4.10
+output setup                            +0.22          +3.11        +1.85           +3.65           +2.76          +3.98
+gating setup at slow, hold at fast      +8.56          +5.73                                        +0.18          +1.26
+======================================  =============  ===========  ==============  ==============  =============  ===========
+
+Not checked in this review:
+
+- No global-route, routed or extracted figure of cts-12. The chain's wires
+  are short, while routing lengthens the tree's, so the offsets can move.
+  Sign-off's scaled wire capacitance (``flow/corner_rc.tcl``) was not
+  applied to the estimates.
+- The rest of the commit: the route stage's and the ECO round's corner
+  capacitance, and buffering in the ECO round.
+- The 27-stage figures of P23, which are extrapolated from the stage delays.
+- Sign-off and the project's own checks were not run. The two clock scripts
+  were only read.
+- Capture at typical on cts-11, and the flow SDC at typical.
+- The Liberty views and view SDC in shift, electromigration on the chain,
+  and power with workload activity.
