@@ -188,29 +188,6 @@ set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -congestion_iterations 50
 
-# Repair again on the round's own global routes, as the route stage does.
-# The nets are routed afresh, so their routes differ from those that the
-# repair above saw: on route-11 the round's repair left no setup miss on its
-# estimates, and its own routes then read -0.82 ns extracted (run eco-12a).
-# With the fitted layer capacitance the global-route estimate of route-12
-# came within 0.16 ns of its extraction.
-estimate_parasitics -global_routing
-puts "eco: on the round's global routes"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-puts "eco: on the round's global routes after repair"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-
 # The route stage's diodes stay. Diodes on the new guides ahead of the
 # detailed route (749 of them) left the incremental global route of the
 # antenna repair in maze routing for over 45 minutes (run eco-10a), so the
