@@ -871,8 +871,9 @@ reference measures it.
      - low
      - State the reference's offset (0.372 ns against about 3.1 ns) and the
        misses as the signoff-11 record gives them.
-     - Open. The comment is corrected once the runs on this tree stage
-       have ended, since it is an input of the stage.
+     - Fixed after signoff-12 (comments only): the comment gives the
+       offset and the misses of signoff-11, and the rounding comment says
+       that a round adds at least one stage.
 
 Some concerns were checked and showed no fault:
 

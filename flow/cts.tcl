@@ -359,8 +359,8 @@ puts [format "cts: test_clk reaches the register domain %.3f ns after the core d
 # register is behind a gate on a shift clock. Sign-off's test-port budgets
 # count from the test_clk register nearest the mean arrival, so on the mux
 # output they counted from 0.372 ns while the registers that the ports feed
-# are clocked near 3.3 ns, and every shift port path missed hold or removal
-# by about 3 ns (run signoff-11). A chain of buffers ahead of their clock
+# are clocked near 3.1 ns, and shift hold missed by up to 2.232 ns and
+# removal by 1.889 ns (run signoff-11). A chain of buffers ahead of their clock
 # pins brings them to the mean latency of the core groups' registers at the
 # slow corner. Both sit below the same mux, so test_clk reaches them alike.
 proc phase_latency {pins} {
@@ -406,7 +406,7 @@ for {set round 0} {$round < $phase_rounds} {incr round} {
     if {$gap <= $phase_tolerance} {
         break
     }
-    # all but the last round round down, so that the chain does not overshoot
+    # all but the last round round down, though never below one stage
     if {$round < $phase_rounds - 1} {
         set stages [expr {max(1, int($gap / $stage_delay))}]
     } else {

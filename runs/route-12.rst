@@ -104,3 +104,116 @@ estimates at the nominal value. Its global route had no overflow.
        0.06 pF limit
      - ``slice3.u_write_buffer`` ``A_ADDR[2]`` 0.70 ns against 0.60; a
        register output at 0.31 pF against 0.30
+
+eco-12a: the new round on route-11
+-----------------------------------
+
+The ECO round of commit 210fa4c (corner capacitance, buffering allowed,
+slew and capacitance margins of 15% and a setup margin of 0.15 ns) ran on
+route-11 in a scratch build on seven threads, to judge the repair before
+route-12 reached the round. On the corner-scaled extraction route-11 read
+-2.06 ns (TNS -124.0 ns), against -1.30 ns on the nominal extraction of
+eco-11c.
+
+.. code-block:: text
+
+   eco: before the edits, extracted parasitics
+   worst slack max -2.06
+   tns max -123.97
+   worst slack min -0.06
+   [INFO RSZ-0038] Inserted 147 buffers in 310 nets.
+   [INFO RSZ-0094] Found 462 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 151 hold buffers.
+   [INFO RSZ-0098] No setup violations found
+   eco: 454 new or resized cells, 949 nets on them
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 148 net violations.
+   [INFO ANT-0002] Found 13 net violations.
+   [INFO ANT-0002] Found 0 net violations.
+   eco: after the edits, extracted parasitics
+   worst slack max -0.82
+   tns max -25.87
+   worst slack min 0.02
+
+Repair left no setup miss on its estimates, and the round's own routes then
+read -0.82 ns on the corner-scaled extraction (``slice2.entry[0]``, and
+``A_DIN[60]`` of the slice 1 write buffer at -0.80 ns). The round routes
+every net afresh, so nets that no repair saw take new routes. Commit
+367010d therefore repairs a second time on the round's own global routes,
+as the route stage does. This scratch build was not signed off.
+
+The detailed route of route-12 ended with no violation and 32 nets over
+the antenna ratio, and read -0.10 ns on its global-route estimates
+(55% utilization, 2,089,098 um2 of design area).
+
+eco-12b: the round on route-12
+------------------------------
+
+The ECO round of commit 870d33b ran on route-12. Its log was overwritten
+when a later ``make`` in the same worktree started the stage again before
+it was stopped (its makefile had been read before commit 870d33b added the
+clock scripts to the round's inputs). The stage's outputs date from before
+that and were kept, and the lines below are those the session printed while
+the round ran.
+
+.. code-block:: text
+
+   eco: shift phase registers +0.154 ns from the core groups at slow, +0.033 ns at fast; 0 stages of 0.046 ns at fast added
+   eco: before the edits, extracted parasitics
+   worst slack max -0.26
+   tns max -1.95
+   worst slack min 0.02
+   [INFO RSZ-0038] Inserted 57 buffers in 178 nets.
+   [INFO RSZ-0094] Found 102 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 70 hold buffers.
+   eco: 234 new or resized cells, 454 nets on them
+   eco: wires and guides of 54435 nets removed
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 145 net violations.
+   [INFO ANT-0002] Found 12 net violations.
+   eco: after the edits, extracted parasitics
+   worst slack max -0.69
+   tns max -4.28
+   worst slack min 0.06
+
+On the routed chain the shift phase registers were 0.033 ns later than the
+core groups' mean at fast and 0.154 ns later at slow, so the trim added no
+stage. The corner-scaled extraction of route-12 read -0.26 ns before the
+edits, where route-11 read -2.06 ns by the same measure, so the fitted
+layer capacitance brought the route stage's repair within 0.16 ns of the
+extraction. The round's own routes again moved the worst slack, to
+-0.69 ns (TNS -4.28 ns), on nets that its repair had not seen.
+
+eco-12d: repair on eco-12b with only the touched nets routed again
+------------------------------------------------------------------
+
+A scratch round on the eco-12b database (scratch script, not in the flow)
+repaired on that round's own corner-scaled extraction and removed the
+wires and guides of only the nets it touched, keeping every other net's
+wires and guides, before the global and detailed route:
+
+.. code-block:: text
+
+   inc: before
+   worst slack max -0.69
+   [INFO RSZ-0038] Inserted 20 buffers in 95 nets.
+   [INFO RSZ-0094] Found 19 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 15 hold buffers.
+   eco: 51 new or resized cells, 100 nets on them
+   inc: after the edits, estimated
+   worst slack max -0.29
+   inc: 0 nets off their guides:
+   [INFO DRT-0157] Number of guides:     486247
+   [INFO DRT-0199]   Number of violations = 2060.
+   [INFO DRT-0199]   Number of violations = 1181.
+   [INFO DRT-0199]   Number of violations = 1178.
+   [ERROR DRT-0206] checkConnectivity error.
+
+The global route gave the 100 nets guides that reach their pins, and the
+detailed route read every net's guides, worked over the whole block for
+about 20 minutes and stopped on six nets with a pin that no route reached
+(``net23059``, ``_16001_``, ``_16002_``, ``_03752_`` among them, all
+driven by a new or resized cell). Why the repair left -0.29 ns on its own
+estimates, against its 0.05 ns margin, was not traced. This is the way
+open for the last setup misses: a repair on the round's own routes that
+does not route every net afresh.

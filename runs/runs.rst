@@ -512,3 +512,73 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in 14 minutes 29 seconds
+   * - cts-12
+     - 210fa4c
+     - clock tree with the shift phase registers on a 25-stage ``buf_2``
+       chain, on place-10d
+     - -0.02 after repair
+     - -0.04
+     - +0.02
+     - 
+     - 
+     - 2,061,606 um2 design area
+   * - route-12
+     - e6343b3
+     - route stage with each layer's capacitance fitted to the extraction
+       and scaled per corner
+     - -0.10 at global route after repair (-4.00 before)
+     - -0.10
+     - +0.08
+     - 0
+     - 0 router violations; 32 antenna nets
+     - 2,089,098 um2 design area
+   * - eco-12a
+     - 210fa4c (scratch build, seven threads)
+     - ECO round on route-11 with corner capacitance and buffering
+     - -0.82 after the round's route (-2.06 before, extracted)
+     - -25.87
+     - +0.02
+     - 
+     - 0 router violations; antenna 148, 13 and 0 nets
+     - 454 new or resized cells; not signed off
+   * - eco-12b
+     - 870d33b
+     - ECO round on route-12, shift phase chain trimmed at fast (no stage
+       needed)
+     - -0.69 after the round's route (-0.26 before, extracted)
+     - -4.28
+     - +0.06
+     - 
+     - 0 router violations; antenna 145 and 12 nets in the first two
+       rounds (the rest of the log was lost), 0 in sign-off
+     - 234 new or resized cells
+   * - eco-12c
+     - 367010d
+     - ECO round on route-12 with a second repair on its own global
+       routes; stopped in the detailed route
+     - -0.74 on its global routes after the second repair (-0.91 before)
+     - -1.12
+     - +0.08
+     - 
+     - 
+     - not finished
+   * - eco-12d
+     - 870d33b (scratch script on eco-12b)
+     - repair on eco-12b's extraction, only the 100 touched nets routed
+       again; stopped in the detailed route (DRT-0206 on six nets)
+     - -0.29 estimated after the edits (-0.69 before, extracted)
+     - -1.29
+     - +0.04
+     - 
+     - 
+     - 51 new or resized cells; not finished
+   * - signoff-12
+     - 870d33b (flow equal to main from 2c8cac3)
+     - ``make finish views``, then ``signoff run --record`` and the own
+       checks side by side, on route-12 and eco-12b
+     - -0.690 (func slow)
+     - -3.03
+     - met in every mode and corner (+0.061 at worst, fast)
+     - 0
+     - routing, DRC and LVS clean; 0 antenna nets
+     - 1,146,109 um2; 106.5 mW; IR 0.412%

@@ -14,49 +14,48 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-11 (commit 05816bc, whose flow is that of dbfd4c2), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-12 (commit 870d33b, whose flow is that of main from 2c8cac3), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
 Figures come from the runs named, listed in `runs/runs.rst`. Sign-off
-figures are from run signoff-11: `make finish views` on commit 05816bc,
+figures are from run signoff-12: `make finish views` on commit 870d33b,
 then `signoff run --record` with its own extraction and the own checks, the
 steps of `make signoff`. The flow files of that commit are those of the
-main line from commit dbfd4c2 on.
+main line from commit 2c8cac3 on, apart from two comments in the tree
+stage.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | func -1.346 ns (216 endpoints, -56.5 ns), on nets routed again after the ECO round's repair; shift output `dfi_cs_n` -0.476 ns; met in capture and at typical and fast | signoff-11 |
-| hold 50 ps at slow and fast, every mode | met in func and capture at every corner (+0.028 ns at worst, fast); shift -2.232 ns hold and -1.889 ns removal at slow on port paths, whose budgets count from an unbalanced reference register | signoff-11 |
-| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-11 |
+| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | func -0.690 ns (9 endpoints, -3.03 ns), on nets routed again after the ECO round's repair; met in shift and capture and at typical and fast | signoff-12 |
+| hold 50 ps at slow and fast, every mode | hold, removal and output hold met in func, shift and capture at every corner (+0.061 ns at worst, fast) | signoff-12 |
+| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-12 |
 | grant path: 5.9 ns of logic and wire after clock-to-output | 5.86 ns (placed) | place-8r |
-| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-11 |
-| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-11 |
-| the same for reads | 4.000 cycles per burst | signoff-11 |
+| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-12 |
+| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-12 |
+| the same for reads | 4.000 cycles per burst | signoff-12 |
 | throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | `make bench-outstanding` on f666bdf |
 | about 31,000 cells, `OUTSTANDING` set nearest | 34,971 cells at 8 (42,318 at 16) | synth-8, synth-16 |
-| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 55% over the core after the tree, repair and routing | place-9, signoff-11 |
+| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 55% over the core after the tree, repair and routing | place-9, signoff-12 |
 | chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | place-9 |
-| static IR drop within 2% per rail at 1.25 times the larger load | 0.410% at the write workload's own power, 106.4 mW (sign-off); 0.479% (func, VSS) at 1.25 times (own check) | signoff-11 |
-| hold buffers under 8% of cell area | 1.73% | signoff-11 |
-| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-11 |
-| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-11 |
-| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst) | signoff-11 |
-| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-11 |
-| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow 0.095 to 0.367 ns per group (core 1 and core 2 over), 0.549 ns over `clk`, 3.183 ns insertion; SRAM offsets 0.798 to 0.905 ns; all inside at fast | signoff-11 |
+| static IR drop within 2% per rail at 1.25 times the larger load | 0.412% at the write workload's own power, 106.5 mW (sign-off); 0.479% (func, VSS) at 1.25 times (own check) | signoff-12 |
+| hold buffers under 8% of cell area | 1.65% | signoff-12 |
+| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-12 |
+| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-12 |
+| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst) | signoff-12 |
+| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-12 |
+| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow 0.102 to 0.329 ns per group (core 1 and core 2 over), 0.526 ns over `clk`, 3.165 ns insertion; SRAM offsets 0.784 to 0.915 ns; all inside at fast | signoff-12 |
 
 ## Status
 
-Not signed off. The last full run, signoff-11, ended SIGNOFF FAIL with 25
-checks passing: antenna and clocks failed only because their rows in
-`signoff/pending` had nothing left to cover, and both rows are now
-removed, so every failing item of that layout stands under the slack and
-electrical rows (runs/signoff-11.rst). Of the own checks, the four-state
-reset check, the scan shift through the 16 chains as the chain description
-gives them, IR drop in both modes, the floorplan and scan targets, the
-hold-buffer area, TopMetal2 spacing, the keep-out and the LEF, SDC and Liberty views
-pass; the clock check and the flow SDC check fail, each listed in
-`signoff/pending` (`doc/checks.rst`).
+Not signed off. The last full run, signoff-12, ended SIGNOFF OPEN with 27
+checks passing and every failing item under the slack and electrical rows
+of `signoff/pending` (runs/signoff-12.rst). Of the own checks, the
+four-state reset check, the scan shift through the 16 chains as the chain
+description gives them, IR drop in both modes, the floorplan and scan
+targets, the hold-buffer area, TopMetal2 spacing, the keep-out and the
+LEF, SDC and Liberty views pass; the clock check and the flow SDC check
+fail, each listed in `signoff/pending` (`doc/checks.rst`).
 
 RTL freeze is declared on the RTL of commit 6bd84fb (no file under `rtl/`
 has changed since), with the outline fixed from that netlist at
@@ -67,26 +66,25 @@ the ECO round, GDS and the hand-off views, then runs `signoff run` in full
 in func, shift and capture at slow, typical and fast, and the project's own
 checks.
 
-Closed since signoff-10: the antenna ratio (0 nets), the sign-off clocks
-check (port register skew and clock pin slew), hold and removal in func and
-capture at every corner, and a buffer on every port but `test_clk`. These
-come from a clock tree per group and strip with a driver beside each
-functional gate whose registers span strips (runs/route-11.rst), and from
-an ECO round that removes every wire and guide before it routes again,
-since the guides stored with the routed database had led one net into
-shorts (eco-11). Open, each with its figure and cause in `signoff/pending`:
+Closed since signoff-11: hold and removal in shift (the worst shift check
+was -2.232 ns), and with it every hold, removal and output hold check in
+every mode and corner. In shift `test_clk` clocks only the `shift_phase`
+registers, from which the tester budgets count, and the tree stage now
+puts them on a delay chain to the core groups' mean latency (design review
+P23, P24). The flow's wire estimates now match sign-off's extraction: the
+kit's estimate gave Metal5 0.086 fF/um where the extraction reads 0.209,
+and sign-off scales capacitance by 1.12 at slow and 0.88 at fast
+(runs/route-12.rst). The route stage's extraction then read -0.26 ns where
+route-11's read -2.06 ns by the same measure. Open, each with its figure
+and cause in `signoff/pending`:
 
-- Setup at slow in func misses by 1.35 ns on 216 endpoints, with 125 slew
-  and 111 capacitance misses. The ECO round repairs on the route stage's
-  extraction and then routes every net again, so a net whose new route is
-  longer is seen by no repair.
-- Hold and removal in shift miss by up to 2.2 ns on port paths. In shift
-  `test_clk` clocks only the `shift_phase` registers, which the tree leaves
-  unbalanced at 0.37 ns, and the tester budgets count from them.
-- The clock tree misses its own limits at slow: 0.315 and 0.367 ns in the
-  core 1 and core 2 groups, 0.549 ns over `clk` and 3.18 ns insertion,
-  against 0.56 ns, 1.0 ns and 4.5 ns on signoff-10 (`doc/design_review.rst`
-  P10 to P22).
+- Setup at slow in func misses by 0.69 ns on 9 endpoints, with 20 slew and
+  19 capacitance misses at slow. The ECO round repairs on the route stage's
+  extraction and then routes every net afresh, so nets whose new route is
+  longer are seen by no repair.
+- The clock tree misses its own limits at slow: 0.329 and 0.324 ns in the
+  core 1 and core 2 groups, 0.526 ns over `clk` and 3.165 ns insertion
+  (`doc/design_review.rst` P10 to P22).
 - The frozen RTL fails one reset case of the specification, a reset inside
   a direct command (`make bench-misses`, `doc/interface.rst`).
 - The flow SDC drops the recovery check at the reset synchronizers, on
