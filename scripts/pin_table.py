@@ -158,10 +158,14 @@ def outline_table(design):
     hard = [box for kind, _, box in design["blockages"] if kind == "placement"]
     if len(hard) != 1:
         fail(f"{len(hard)} hard placement blockages, not the one of the keep-out")
-    keepout = hard[0]
-    layers = [layer for kind, layer, box in design["blockages"] if kind == "layer" and box == keepout]
-    if not layers:
-        fail("no routing obstruction covers the keep-out")
+    boxes = {tuple(box) for kind, _, box in design["blockages"] if kind == "layer"}
+    if len(boxes) != 1:
+        fail(f"{len(boxes)} routing obstruction boxes, not the one of the keep-out")
+    keepout = list(boxes.pop())
+    layers = [layer for kind, layer, box in design["blockages"] if kind == "layer"]
+    guard = hard[0]
+    if not (guard[0] <= keepout[0] and guard[1] <= keepout[1] and guard[2] >= keepout[2] and guard[3] >= keepout[3]):
+        fail("the hard placement blockage does not cover the keep-out")
     rows = [
         ["die", f"{number(die[0])}, {number(die[1])}", f"{number(die[2])}, {number(die[3])}",
          f"{number(die[2] - die[0])} x {number(die[3] - die[1])}", "pins"],
@@ -169,7 +173,9 @@ def outline_table(design):
          f"{number(core[2] - core[0])} x {number(core[3] - core[1])}", "cells, macros and grid"],
         ["keep-out", f"{number(keepout[0])}, {number(keepout[1])}", f"{number(keepout[2])}, {number(keepout[3])}",
          f"{number(keepout[2] - keepout[0])} x {number(keepout[3] - keepout[1])}",
-         f"placement and {layers[0]} to {layers[-1]} blocked"],
+         f"{layers[0]} to {layers[-1]} blocked"],
+        ["placement blockage", f"{number(guard[0])}, {number(guard[1])}", f"{number(guard[2])}, {number(guard[3])}",
+         f"{number(guard[2] - guard[0])} x {number(guard[3] - guard[1])}", "the keep-out and its guard band"],
     ]
     return table(["Area", "Lower left (um)", "Upper right (um)", "Size (um)", "Contents"], rows,
                  "pin_table.py: outline and keep-out")
