@@ -217,3 +217,20 @@ driven by a new or resized cell). Why the repair left -0.29 ns on its own
 estimates, against its 0.05 ns margin, was not traced. This is the way
 open for the last setup misses: a repair on the round's own routes that
 does not route every net afresh.
+
+eco-12e: the same repair with an incremental global route
+---------------------------------------------------------
+
+The scratch round of eco-12d was run again with ``global_route
+-start_incremental`` ahead of the repair and ``-end_incremental`` after the
+touched nets' wires were removed, the order of a metal-only ECO. It stopped
+in the first repair, as eco-9b had on route-9d:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The eco-12b database's guides reach every net's pins (the guide check found
+none astray on the same database in eco-12d), so stale guides are not the
+cause here. Why the incremental router finds no segment at a pin in a new
+session was not traced.

@@ -572,6 +572,16 @@ figure.
      - 
      - 
      - 51 new or resized cells; not finished
+   * - eco-12e
+     - 870d33b (scratch script on eco-12b)
+     - as eco-12d with an incremental global route around the repair;
+       stopped in the first repair (GRT-0703)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not finished
    * - signoff-12
      - 870d33b (flow equal to main from 2c8cac3)
      - ``make finish views``, then ``signoff run --record`` and the own
