@@ -592,3 +592,21 @@ figure.
      - 0
      - routing, DRC and LVS clean; 0 antenna nets
      - 1,146,109 um2; 106.5 mW; IR 0.412%
+   * - ci-cb00233
+     - cb00233
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass
+   * - ci-fd7cb68
+     - fd7cb68
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass
