@@ -23,12 +23,10 @@ set antenna_diode sg13g2_antennanp
 # read once for each corner with its capacitance scaled as sign-off scales
 # it (flow/corner_rc.tcl). The placement estimate comes after every database
 # edit of this block and before the SPEF, since the estimator refuses repair
-# with edits pending (EST-0104). Nets that repair changes are then estimated
-# on Steiner trees of their pins, and every other net keeps its extracted
-# values. The global
-# router stays out of repair: the stored guides of many nets miss their pins
-# in a new session, and an incremental route stopped on the first net that
-# repair touched (GRT-0703, run eco-9b).
+# with edits pending (EST-0104). It serves the shift phase trim below, and
+# repair waits for the round's own global route: an incremental route on the
+# stored guides in a new session stopped on the first net that repair
+# touched (GRT-0703, runs eco-9b and eco-12e).
 remove_fillers
 estimate_parasitics -placement
 read_corner_spefs $output_dir/route.spef
@@ -114,63 +112,45 @@ if {!$eco_edit} {
     exit
 }
 
-# every cell as routed
+# every cell as routed, the pins of every net and the route stage's guides
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-
-eco_edits
-
-# Only new and resized cells move in legalization; the rest are held.
-set changed {}
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-    }
-}
-detailed_placement
-check_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-
-# nets on a new, resized or moved cell lose their wires and are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+proc signal_nets {block} {
+    lmap net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
         }
+        set net
     }
 }
-puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets on them"
+proc net_pins {net} {
+    lsort [concat [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
+        [lmap bterm [$net getBTerms] { $bterm getName }]]
+}
+set pins_before [dict create]
+set route_guides [dict create]
+foreach net [signal_nets $block] {
+    dict set pins_before [$net getName] [net_pins $net]
+    dict set route_guides [$net getName] [lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+    }]
+}
 
-# Every signal and clock wire and guide is removed, and the nets are routed
-# globally and then in detail from the edited placement. With only the nets
-# of changed cells cleared, and again with the nets of every cell within
-# 2 um of a changed cell, the router stopped in pin access on pins of
-# untouched cells (DRT-1231, run eco-9b). The global router leaves a net
-# that still has its wire on the guides stored with the database, so after
-# repair had buffered net17336 its two pins kept the guides of the three
-# far loads it drove before, and the detailed route followed them over a
-# macro into shorts with the macro's supply straps (run eco-11). With the
-# guides cleared and the wires kept, only 1,079 guides came back (eco-11b).
+# Every signal and clock wire and guide is removed and the nets are routed
+# globally from scratch, so that repair sees the global route of each net it
+# makes or changes. A new net between a stack's inner channel and the band
+# below it detours round the stack's end, and its placement estimate missed
+# that: the round of eco-12b inserted wire22879 on such a net, which then
+# read 0.258 pF at slow with its two pins 418 um apart.
+# Keeping the wires of the nets that repair does not change stopped the
+# detailed router in pin access (DRT-1231, run eco-9b) or in its
+# connectivity check (DRT-0206, run eco-12d), so every wire goes.
 set destroyed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-    }
+foreach net [signal_nets $block] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -187,6 +167,84 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 global_route -congestion_iterations 50
+
+# Nets keep their extracted values and repair estimates each net that it
+# changes on its global route.
+estimate_parasitics -global_routing
+read_corner_spefs $output_dir/route.spef
+puts "eco: extracted parasitics, global routes for changed nets"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+
+eco_edits
+
+# Only new and resized cells move in legalization; the rest are held.
+set changed {}
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+global_route -start_incremental
+detailed_placement
+check_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+puts "eco: after the edits, extracted parasitics, global routes for changed nets"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators > $output_dir/electrical_repaired.rpt
+
+# A net on a new, resized or moved cell, or one whose pins changed in
+# repair (pin swaps among them), keeps its new global route. Every other net
+# takes back the route stage's guides, so that its detailed route follows
+# the path that was extracted and timed. With every net routed afresh, 642
+# nets read more than 0.02 pF apart between the extractions of route-12 and
+# eco-12b, up to 0.23 pF. A net whose pins changed would follow guides to
+# loads that it no longer drives, into shorts over a macro (net17336, run
+# eco-11), so it keeps its new global route.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set restored 0
+foreach net [signal_nets $block] {
+    set name [$net getName]
+    if {[dict exists $touched $name]} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+        continue
+    }
+    $net clearGuides
+    foreach guide [dict get $route_guides $name] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+        set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1 $y1] $congested]
+        $new_guide setIsJumper $jumper
+        $new_guide setIsConnectedToTerm $to_term
+    }
+    incr restored
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets on new global routes, $restored nets on the route stage's guides"
 
 # The route stage's diodes stay. Diodes on the new guides ahead of the
 # detailed route (749 of them) left the incremental global route of the

@@ -1,13 +1,11 @@
 # Repair on the extracted database, each corner's wire capacitance scaled as
-# sign-off scales it. The round then routes every net again from scratch, so
-# a net's new route can be longer than the one that repair saw: the worst net
-# of signoff-11 had 0.12 pF on the route stage's extraction and 0.18 pF after
-# the round's own route. The slew, capacitance and setup margins leave room
-# for that. Buffering is allowed again: it had stopped an earlier round in
-# the incremental global router (GRT-0703, run eco-9b), and the round now
-# removes every wire and guide and routes globally from scratch.
+# sign-off scales it, with every net that repair makes or changes estimated on
+# its global route. Nets that repair leaves alone keep the route stage's
+# guides. On route-12 the global-route estimate read -0.10 ns where the
+# extraction read -0.26, and the setup margin covers that gap for the changed
+# nets. The slew and capacitance margins leave room for the same gap.
 set eco_edit 1
-set eco_setup_margin 0.15
+set eco_setup_margin 0.2
 set eco_hold_margin 0.08
 set eco_slew_margin 15
 set eco_cap_margin 15
