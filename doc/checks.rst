@@ -222,7 +222,7 @@ inside, of ['intruder']`` and ``check_keepout: FAIL``.
 Results
 -------
 
-The figures below are from run signoff-12 (commit 870d33b, the steps of
+The figures below are from run signoff-13 (commit a928cd8, the steps of
 ``make signoff``) on the final layout. The clock checks read the hand-off
 SPEF of each corner, extracted with the kit's nominal rules, one corner a
 session.
@@ -234,21 +234,21 @@ session.
      - Figure
      - Verdict
    * - hold buffers
-     - 1,155 ``sg13g2_dlygate4sd3_1``, 18,861 um2 of 1,146,109 um2, 1.65%
+     - 1,156 ``sg13g2_dlygate4sd3_1``, 18,877 um2 of 1,146,403 um2, 1.65%
      - PASS
    * - group skew
-     - 0.102 to 0.329 ns at slow (core 1 0.329 ns, core 2 0.324 ns) and
-       0.050 to 0.132 ns at fast, in func and capture
+     - 0.093 to 0.320 ns at slow (core 1 0.307 ns, core 2 0.320 ns) and
+       0.042 to 0.134 ns at fast, in func and capture
      - FAIL
    * - domain skew
-     - ``clk`` 0.526 ns at slow and 0.169 ns at fast, ``reg_clk`` 0.102
-       and 0.050 ns, ``test_clk`` in capture as ``clk``
+     - ``clk`` 0.505 ns at slow and 0.157 ns at fast, ``reg_clk`` 0.093
+       and 0.042 ns, ``test_clk`` in capture as ``clk``
      - FAIL
    * - insertion delay
-     - 3.165 ns on ``clk`` and 3.158 ns on ``reg_clk`` at slow in func
+     - 3.163 ns on ``clk`` and 3.145 ns on ``reg_clk`` at slow in func
      - FAIL
    * - SRAM clock offset
-     - 0.784 to 0.915 ns at slow and 0.350 to 0.417 ns at fast, inside
+     - 0.794 to 0.920 ns at slow and 0.356 to 0.407 ns at fast, inside
        both windows
      - PASS
    * - clock-path slew

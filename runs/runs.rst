@@ -610,3 +610,25 @@ figure.
      - 
      - 
      - 4 of 4 steps pass
+   * - eco-13
+     - a928cd8
+     - ECO round on route-12: global route first, repair with changed nets
+       on their global routes, every other net back on the route stage's
+       guides
+     - -0.35 after the round's route (+0.09 on repair's view, -0.26
+       before)
+     - -1.90
+     - +0.06
+     - 
+     - 0 router violations; antenna 47, 3 and 0 nets
+     - 294 new or resized cells; 669 nets on new global routes
+   * - signoff-13
+     - a928cd8
+     - ``make finish views``, then ``signoff run --record`` and the own
+       checks, on route-12 and eco-13
+     - -0.348 (func slow)
+     - -1.90
+     - met in every mode and corner (+0.060 at worst, fast)
+     - 0
+     - routing, DRC and LVS clean; 0 antenna nets
+     - 1,146,403 um2; 106.6 mW; IR 0.410%

@@ -14,43 +14,41 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-12 (commit 870d33b, whose flow is that of main from 2c8cac3), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-13 (commit a928cd8), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
 Figures come from the runs named, listed in `runs/runs.rst`. Sign-off
-figures are from run signoff-12: `make finish views` on commit 870d33b,
+figures are from run signoff-13: `make finish views` on commit a928cd8,
 then `signoff run --record` with its own extraction and the own checks, the
-steps of `make signoff`. The flow files of that commit are those of the
-main line from commit 2c8cac3 on, apart from two comments in the tree
-stage.
+steps of `make signoff`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | func -0.690 ns (9 endpoints, -3.03 ns), on nets routed again after the ECO round's repair; met in shift and capture and at typical and fast | signoff-12 |
-| hold 50 ps at slow and fast, every mode | hold, removal and output hold met in func, shift and capture at every corner (+0.061 ns at worst, fast) | signoff-12 |
-| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-12 |
+| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | func -0.348 ns (11 endpoints, -1.90 ns), all at the end of the one-cycle grant path; met in shift and capture and at typical and fast | signoff-13 |
+| hold 50 ps at slow and fast, every mode | hold, removal and output hold met in func, shift and capture at every corner (+0.060 ns at worst, fast) | signoff-13 |
+| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-13 |
 | grant path: 5.9 ns of logic and wire after clock-to-output | 5.86 ns (placed) | place-8r |
-| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-12 |
-| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-12 |
-| the same for reads | 4.000 cycles per burst | signoff-12 |
+| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-13 |
+| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-13 |
+| the same for reads | 4.000 cycles per burst | signoff-13 |
 | throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | `make bench-outstanding` on f666bdf |
 | about 31,000 cells, `OUTSTANDING` set nearest | 34,971 cells at 8 (42,318 at 16) | synth-8, synth-16 |
-| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 55% over the core after the tree, repair and routing | place-9, signoff-12 |
+| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 55% over the core after the tree, repair and routing | place-9, signoff-13 |
 | chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | place-9 |
-| static IR drop within 2% per rail at 1.25 times the larger load | 0.412% at the write workload's own power, 106.5 mW (sign-off); 0.479% (func, VSS) at 1.25 times (own check) | signoff-12 |
-| hold buffers under 8% of cell area | 1.65% | signoff-12 |
-| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-12 |
-| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-12 |
-| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst) | signoff-12 |
-| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-12 |
-| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow 0.102 to 0.329 ns per group (core 1 and core 2 over), 0.526 ns over `clk`, 3.165 ns insertion; SRAM offsets 0.784 to 0.915 ns; all inside at fast | signoff-12 |
+| static IR drop within 2% per rail at 1.25 times the larger load | 0.410% at the write workload's own power, 106.6 mW (sign-off); 0.479% (func, VSS) at 1.25 times (own check) | signoff-13 |
+| hold buffers under 8% of cell area | 1.65% | signoff-13 |
+| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-13 |
+| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-13 |
+| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst) | signoff-13 |
+| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-13 |
+| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow 0.093 to 0.320 ns per group (core 1 and core 2 over), 0.505 ns over `clk`, 3.163 ns insertion; SRAM offsets 0.794 to 0.920 ns; all inside at fast | signoff-13 |
 
 ## Status
 
-Not signed off. The last full run, signoff-12, ended SIGNOFF OPEN with 27
+Not signed off. The last full run, signoff-13, ended SIGNOFF OPEN with 27
 checks passing and every failing item under the slack and electrical rows
-of `signoff/pending` (runs/signoff-12.rst). Of the own checks, the
+of `signoff/pending` (runs/signoff-13.rst). Of the own checks, the
 four-state reset check, the scan shift through the 16 chains as the chain
 description gives them, IR drop in both modes, the floorplan and scan
 targets, the hold-buffer area, TopMetal2 spacing, the keep-out and the
@@ -66,24 +64,22 @@ the ECO round, GDS and the hand-off views, then runs `signoff run` in full
 in func, shift and capture at slow, typical and fast, and the project's own
 checks.
 
-Closed since signoff-11: hold and removal in shift (the worst shift check
-was -2.232 ns), and with it every hold, removal and output hold check in
-every mode and corner. In shift `test_clk` clocks only the `shift_phase`
-registers, from which the tester budgets count, and the tree stage now
-puts them on a delay chain to the core groups' mean latency (design review
-P23, P24). The flow's wire estimates now match sign-off's extraction: the
-kit's estimate gave Metal5 0.086 fF/um where the extraction reads 0.209,
-and sign-off scales capacitance by 1.12 at slow and 0.88 at fast
-(runs/route-12.rst). The route stage's extraction then read -0.26 ns where
-route-11's read -2.06 ns by the same measure. Open, each with its figure
-and cause in `signoff/pending`:
+Closed since signoff-12: 19 of the 20 slew misses and 12 of the 19
+capacitance misses at slow. The ECO round now routes globally before its
+repair, so repair sees the detour round a macro stack of every net it makes
+or changes, and every net it leaves alone is routed again on the route
+stage's guides, so it keeps the route that was extracted. Func setup at
+slow went from -0.690 to -0.348 ns. Open, each with its figure and cause in
+`signoff/pending`:
 
-- Setup at slow in func misses by 0.69 ns on 9 endpoints, with 20 slew and
-  19 capacitance misses at slow. The ECO round repairs on the route stage's
-  extraction and then routes every net afresh, so nets whose new route is
-  longer are seen by no repair.
-- The clock tree misses its own limits at slow: 0.329 and 0.324 ns in the
-  core 1 and core 2 groups, 0.526 ns over `clk` and 3.165 ns insertion
+- Setup at slow in func misses by 0.348 ns on 11 endpoints, all at the end
+  of the one-cycle grant path, where single-load stages driven by a
+  `nand4_1` and an `a21oi_2` take 2.4 ns. The ECO round's repair read
+  +0.09 ns on its own view and its routes -0.35 ns.
+- One slew and seven capacitance misses at slow, two of them on pins of the
+  core 3 write buffer's SRAM that every repair so far has left.
+- The clock tree misses its own limits at slow: 0.307 and 0.320 ns in the
+  core 1 and core 2 groups, 0.505 ns over `clk` and 3.163 ns insertion
   (`doc/design_review.rst` P10 to P22).
 - The frozen RTL fails one reset case of the specification, a reset inside
   a direct command (`make bench-misses`, `doc/interface.rst`).
