@@ -632,3 +632,13 @@ figure.
      - 0
      - routing, DRC and LVS clean; 0 antenna nets
      - 1,146,403 um2; 106.6 mW; IR 0.410%
+   * - eco-13b
+     - a928cd8 with a second round (scratch change)
+     - the round again on eco-13's database and extraction
+     - -0.36 after the round's route (-0.28 on repair's view, -0.35
+       before)
+     - -1.56
+     - +0.08
+     - 
+     - 0 router violations; antenna 14, 1 and 0 nets
+     - 115 new or resized cells; not signed off

@@ -132,6 +132,36 @@ Both misses were on route-12 as well and were left by every repair since.
 Why repair_design does not upsize the ``a21oi_1`` or move the buffer to
 the macro pin was not traced.
 
+eco-13b: a second round on the round's own extraction
+-----------------------------------------------------
+
+A scratch change to the flow (not committed) ran the round a second time,
+on the database and extraction of eco-13, with the same repair and guide
+handling, in a separate build on eight threads:
+
+.. code-block:: text
+
+   eco: before the edits, extracted parasitics
+   worst slack max -0.35
+   [INFO RSZ-0038] Inserted 29 buffers in 66 nets.
+   [INFO RSZ-0094] Found 41 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   eco: after the edits, extracted parasitics, global routes for changed nets
+   worst slack max -0.28
+   tns max -1.52
+   eco: 115 new or resized cells, 230 nets on new global routes, 54659 nets on the route stage's guides
+   [INFO ANT-0002] Found 14 net violations.
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO ANT-0002] Found 0 net violations.
+   eco: after the edits, extracted parasitics
+   worst slack max -0.36
+   tns max -1.56
+
+Repair moved the worst endpoint, ``dfi_address[3]``, from -0.348 ns only to
+-0.276 ns on its own view, and the round's routes read -0.36 ns again, so a
+second round does not reach the grant path and the change was not kept.
+This build was not signed off.
+
 Own checks
 ----------
 
