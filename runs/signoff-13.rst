@@ -125,6 +125,16 @@ route differs from route-12's on the same guides, and the rest of the
 0.44 ns between repair's view and the extraction from the nets on new
 global routes.
 
+None of the three drivers has a larger size in the kit, and repair left the
+single-load stages unbuffered. In a scratch session on the eco-13 database
+with placement estimates for every net, a ``buf_4`` beside each of the
+three drivers (``insert_buffer``, then legalization) moved the slack at
+``dfi_address[3]`` from +0.062 to +0.470 ns on those estimates, 0.41 ns
+against the 0.348 ns miss. Two scratch repairs on the same database in a
+new session, without a global route, stopped with signal 11 in the global
+router's ``addDirtyNet`` on the first pin swap, so how far repair_timing
+alone could go there was not measured.
+
 The slew miss is the SRAM address pin ``A_ADDR[2]`` of the core 3 write
 buffer, driven by an ``a21oi_1`` 72 um away. ``A_DOUT[63]`` of the same
 macro drives 73 fF to a buffer (``wire20967``) 237 um along the channel.
