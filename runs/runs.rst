@@ -642,3 +642,31 @@ figure.
      - 
      - 0 router violations; antenna 14, 1 and 0 nets
      - 115 new or resized cells; not signed off
+   * - ci-f9647f9
+     - f9647f9
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass
+   * - ci-ddfbf08
+     - ddfbf08
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass
+   * - pins-snap13, insertion-snap13
+     - ddfbf08
+     - ``scripts/pin_table.py`` and ``scripts/clock_insertion.tcl`` on the
+       final database of signoff-13 (``doc/integration.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pin tables unchanged; ``clk`` insertion 2.901 ns mean at slow
