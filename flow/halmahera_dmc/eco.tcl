@@ -32,12 +32,20 @@ set eco_plain_cells {^sg13g2_(buf|inv|dlygate|dly|clkbuf|clkinv)}
 # buffer's A_DOUT[63] read 72.7 fF against 64 into a buffer 237 um away and
 # its A_ADDR[2] 0.674 ns against 0.595 from an a21oi_1 72 um away, after
 # repair on the same view had read both over. The SRAM Liberty views give
-# every output 0.064 pF and every input 0.5952 ns at slow; a pin within
-# eco_macro_margin of either gets a buffer at the pin: an output for all its
-# loads, an input for itself alone.
+# every output 0.064 pF and every input 0.5952 ns at slow; an output from
+# eco_macro_cap_margin of that gets a buffer at the pin for all its loads,
+# an input from eco_macro_slew_margin a buffer at the pin for itself alone.
+# The last round's routes are the ones signed off. From eco-14's extraction
+# to that of eco2-15, the SRAM outputs that neither round changed grew by up
+# to 14.2 fF (A_DOUT[32] of the core 1 read buffer, 50.8 to 65.0 fF, over
+# its limit at signoff-15, and A_DOUT[28] beside it, 47.8 to 60.5 fF),
+# while their inputs grew by up to 0.057 ns. So the second round buffers
+# outputs from 70% of the limit (44.8 fF), 49 of them on eco-14's
+# extraction; the first round, which the second one follows, keeps 85%.
 set eco_macro_cap_limit 0.064
 set eco_macro_slew_limit 0.5952
-set eco_macro_margin 0.85
+set eco_macro_cap_margin [expr {$round == 1 ? 0.85 : 0.70}]
+set eco_macro_slew_margin 0.85
 set eco_macro_buffer sg13g2_buf_4
 # a driver still over its capacitance limit gets this buffer at its pin
 set eco_heavy_buffer sg13g2_buf_8
@@ -206,7 +214,7 @@ proc buffer_slow_stages {} {
 }
 
 proc buffer_electrical_misses {} {
-    global block eco_macro_cap_limit eco_macro_slew_limit eco_macro_margin eco_macro_buffer eco_heavy_buffer eco_stage_buffer
+    global block eco_macro_cap_limit eco_macro_slew_limit eco_macro_cap_margin eco_macro_slew_margin eco_macro_buffer eco_heavy_buffer eco_stage_buffer
     set scene [sta::find_scene slow]
     set buffered [dict create]
     foreach inst [$block getInsts] {
@@ -224,14 +232,14 @@ proc buffer_electrical_misses {} {
             }
             if {[$iterm isOutputSignal]} {
                 set load [[get_nets -of_objects [get_pins $name]] capacitance $scene max]
-                if {$load >= $eco_macro_margin * $eco_macro_cap_limit * 1e-12} {
+                if {$load >= $eco_macro_cap_margin * $eco_macro_cap_limit * 1e-12} {
                     puts [format "eco: %s drives %.1f fF, %s at the pin" $name [expr {$load * 1e15}] $eco_macro_buffer]
                     buffer_driver $name $eco_macro_buffer
                     dict set buffered $name 1
                 }
             } elseif {[$iterm isInputSignal]} {
                 set slew [get_property [get_pins $name] slew_max]
-                if {$slew >= $eco_macro_margin * $eco_macro_slew_limit} {
+                if {$slew >= $eco_macro_slew_margin * $eco_macro_slew_limit} {
                     puts [format "eco: %s slews in %.3f ns, %s at the pin" $name $slew $eco_macro_buffer]
                     buffer_load $name $eco_macro_buffer
                     dict set buffered $name 1
