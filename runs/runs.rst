@@ -771,3 +771,45 @@ figure.
      - routing, DRC and LVS clean; 0 antenna nets; 1 capacitance miss at
        slow (64.99 fF against 64)
      - 1,147,945 um2; 106.6 mW; IR 0.410%
+   * - ci-b1c898d
+     - b1c898d
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass
+   * - eco2-16
+     - 0f75b4d (second round), on eco-14
+     - second ECO round on the database and extraction of eco-14, SRAM
+       outputs buffered from 70% of their limit
+     - +0.14 after the round's route (+0.09 on repair's view, +0.02
+       before)
+     - 0.00
+     - +0.07
+     - 
+     - 0 router violations; antenna 24, 2 and 0 nets
+     - 76 new or resized cells; 150 nets on new global routes; 49 SRAM
+       pin buffers
+   * - signoff-16a
+     - 0f75b4d with the pending rows of signoff-15
+     - ``make finish views`` on eco2-16, then ``signoff run --record``
+     - +0.142 (func slow)
+     - 0.00
+     - met in every mode and corner
+     - 0
+     - SIGNOFF FAIL only because the electrical row of the pending list
+       had nothing left to fail
+     - 1,148,600 um2
+   * - signoff-16
+     - 0f75b4d with the electrical row taken out of the pending list, as
+       the next commit does
+     - ``signoff run --record`` on the same build, then the own checks
+     - +0.142 (func slow)
+     - 0.00
+     - met in every mode and corner (+0.058 at worst, capture fast)
+     - 0
+     - SIGNOFF PASS, 29 checks; routing, DRC, LVS and antenna clean;
+       no slew, capacitance or fanout miss
+     - 1,148,600 um2; 106.6 mW; IR 0.410%

@@ -14,48 +14,47 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-15 (commit e12d411), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-16 (flow of commit 0f75b4d), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
 Figures come from the runs named, listed in `runs/runs.rst`. Sign-off
-figures are from run signoff-15: the second ECO round and `make finish views` on commit e12d411,
-then `signoff run --record` with its own extraction and the own checks, the
-steps of `make signoff`.
+figures are from run signoff-16: the second ECO round and `make finish views`
+with the flow of commit 0f75b4d, then `signoff run --record` with its own
+extraction and the own checks, the steps of `make signoff`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | met in func, shift and capture at every corner; +0.123 ns at worst (func, slow) | signoff-15 |
-| hold 50 ps at slow and fast, every mode | hold, removal and output hold met in func, shift and capture at every corner (+0.063 ns at worst, capture, fast) | signoff-15 |
-| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-15 |
+| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | met in func, shift and capture at every corner; +0.142 ns at worst (func, slow) | signoff-16 |
+| hold 50 ps at slow and fast, every mode | hold, removal and output hold met in func, shift and capture at every corner (+0.058 ns at worst, capture, fast) | signoff-16 |
+| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-16 |
 | grant path: 5.9 ns of logic and wire after clock-to-output | 5.86 ns (placed) | place-8r |
-| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-15 |
-| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-15 |
-| the same for reads | 4.000 cycles per burst | signoff-15 |
+| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-16 |
+| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-16 |
+| the same for reads | 4.000 cycles per burst | signoff-16 |
 | throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | `make bench-outstanding` on f666bdf |
 | about 31,000 cells, `OUTSTANDING` set nearest | 34,971 cells at 8 (42,318 at 16) | synth-8, synth-16 |
-| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 55% over the core after the tree, repair and routing | place-9, signoff-15 |
+| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 55% over the core after the tree, repair and routing | place-9, signoff-16 |
 | chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | place-9 |
-| static IR drop within 2% per rail at 1.25 times the larger load | 0.410% at the write workload's own power, 106.6 mW (sign-off); 0.479% (func, VSS) at 1.25 times (own check) | signoff-15 |
-| hold buffers under 8% of cell area | 1.65% | signoff-15 |
-| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-15 |
-| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-15 |
-| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst) | signoff-15 |
-| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-15 |
-| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow 0.099 to 0.340 ns per group (core 1 and core 2 over), 0.509 ns over `clk`, 3.163 ns insertion; SRAM offsets 0.790 to 0.923 ns; all inside at fast | signoff-15 |
+| static IR drop within 2% per rail at 1.25 times the larger load | 0.410% at the write workload's own power, 106.6 mW (sign-off); 0.479% (func, VSS) at 1.25 times (own check) | signoff-16 |
+| hold buffers under 8% of cell area | 1.65% | signoff-16 |
+| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-16 |
+| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-16 |
+| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst) | signoff-16 |
+| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-16 |
+| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow 0.098 to 0.325 ns per group (core 1 and core 2 over), 0.511 ns over `clk`, 3.166 ns insertion; SRAM offsets 0.793 to 0.917 ns; all inside at fast | signoff-16 |
 
 ## Status
 
-Not signed off. The last full run, signoff-15, ended SIGNOFF OPEN with 28
-checks passing and one failing item, under the electrical row of
-`signoff/pending`: the SRAM data output `A_DOUT[32]` of the core 1 read
-buffer at 64.99 fF against its 64 fF limit at slow (runs/signoff-15.rst).
-Every timing check passes in func, shift and capture at slow, typical and
-fast. Of the own checks, the four-state reset check, the scan shift through the
-16 chains as the chain description gives them, IR drop in both modes, the
-floorplan and scan targets, the hold-buffer area, TopMetal2 spacing, the
-keep-out and the LEF, SDC and Liberty views pass; the clock check and the flow SDC
-check fail, each listed in `signoff/pending` (`doc/checks.rst`).
+Signed off by the sign-off command, not released. The last full run,
+signoff-16, ended SIGNOFF PASS with all 29 checks passing in func, shift
+and capture at slow, typical and fast (runs/signoff-16.rst). Of the own
+checks, the four-state reset check, the scan shift through the 16 chains
+as the chain description gives them, IR drop in both modes, the floorplan
+and scan targets, the hold-buffer area, TopMetal2 spacing, the keep-out
+and the LEF, SDC and Liberty views pass. The clock check and the flow SDC
+check fail, and both stay in `signoff/pending` with the reset case below
+(`doc/checks.rst`), so release 1.0 is not made.
 
 RTL freeze is declared on the RTL of commit 6bd84fb (no file under `rtl/`
 has changed since), with the outline fixed from that netlist at
@@ -64,24 +63,23 @@ a goal. `make signoff` builds it from a clean checkout through synthesis,
 scan, floorplan, grid, placement, clock tree, global and detailed routing,
 two ECO rounds, GDS and the hand-off views, then runs `signoff run` in full
 in func, shift and capture at slow, typical and fast, and the project's own
-checks. In signoff-15 the first ECO round is that of signoff-14 (eco-14),
-which the round switch of commit 2b5d77f leaves unchanged, and only the
-second round ran on that commit.
+checks. In signoff-16 the first ECO round is that of signoff-14 (eco-14),
+whose steps the later commits leave unchanged, and only the second round
+ran on commit 0f75b4d.
 
-Closed since signoff-13: setup, and every slew miss. The first ECO round
+Closed since signoff-13: setup, slew and capacitance. The first ECO round
 puts a buffer beside each gate that drives a long wire on a path under its
 setup margin (the grant path's `nand4_1` and `a21oi_2` stages among them),
 and at SRAM pins near their limits, and `test_clk` meets one buffer at its
 port. Func setup at slow went from -0.348 to +0.019 ns (signoff-14). The
-second round repairs on the first round's own extraction, which showed
-three slew and two capacitance misses that the first round's view had
-missed, and left +0.123 ns (signoff-15). Open, each with its figure and
-cause in `signoff/pending`:
+second round repairs on the first round's own extraction and buffers every
+SRAM output from 70% of its limit, since a net that a round leaves alone
+can gain about 14 fF from its neighbours' new routes. That closed the last
+capacitance miss and left +0.142 ns (signoff-16). Open, each with its
+figure and cause in `signoff/pending`:
 
-- One capacitance miss at slow, 0.99 fF over on an SRAM data output whose
-  net grew in the second round's routes.
-- The clock tree misses its own limits at slow: 0.340 and 0.317 ns in the
-  core 1 and core 2 groups, 0.509 ns over `clk` and 3.163 ns insertion
+- The clock tree misses its own limits at slow: 0.325 and 0.321 ns in the
+  core 1 and core 2 groups, 0.511 ns over `clk` and 3.166 ns insertion
   (`doc/design_review.rst` P10 to P22).
 - The frozen RTL fails one reset case of the specification, a reset inside
   a direct command (`make bench-misses`, `doc/interface.rst`).
