@@ -1224,3 +1224,244 @@ Not checked in this review:
 - Func at typical, and the data-path buffering of commit 531b14e beyond
   its interaction with the buffer.
 - Electromigration and antennas on the new nets.
+
+Fitted clock wire, split gate feeds and wider SRAM trunks
+---------------------------------------------------------
+
+The change to ``flow/cts.tcl``, ``flow/clock_balance.tcl`` and
+``flow/halmahera_dmc/clock.tcl`` balances the tree after the tree builder on
+a clock wire of 0.5 ohm/um with the kit's clock capacitance, splits each
+strip's gate feed root by position when it is built (``gate_feeds``, at most
+8 gate clock pins per root), builds the SRAM trunks from ``sg13g2_buf_16``
+every 400 um instead of ``sg13g2_buf_8`` every 250 um, and takes the last
+``buf_4`` out of a group that ends more than half a stage over its balance
+target. It was reviewed on the tree and route stages of its trial (cts-16
+and route-16, on the placement of signoff-15) against the signoff-15 build.
+The route-16 database was extracted again for this review as
+``flow/extract.tcl`` does (``rcx_patterns.rules``, one model, nominal), and
+a copy of that SPEF had every capacitance scaled by 1.12, as sign-off reads
+the slow corner. Read-only OpenROAD queries with two threads and one corner
+per session were used. These queries are not part of the flow. A copy of the
+clock-tree walk of ``scripts/clock_tree.tcl``, set to two threads, ran in
+func on route-16 at slow, typical and fast, at slow on the scaled copy and
+in capture at slow, on cts-16 at slow and fast with the 0.5 ohm/um clock
+wire and at slow with the kit's wire, and on the signoff-15 final layout
+with the views' extraction at typical. Timing sessions read the mode SDC
+after ``::clock_tree_built 1``: func at fast (hold), func at slow on the
+scaled copy (setup), each with every input-port path, and shift at fast.
+Routed lengths, layers and vias came from a DEF written from route-16 and
+from the signoff-15 ``final.def``, and hold buffers from the instance lists
+of cts-15, route-15, cts-16 and route-16. A latency is the mean of early and
+late arrival at a register clock pin, as in the flow's skew check. The new
+extraction gives exactly the routed figures of the change's study: group
+skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
+0.330 ns over ``clk``, insertion 2.856 ns on ``clk`` and 2.684 ns on
+``reg_clk``, and SRAM offsets 0.872 to 0.965 ns at slow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - P28
+     - The gate feed split puts a clock pin over sign-off's clock-pin slew
+       limit of 150 ps at typical. On route-16 at typical,
+       ``slice2.u_front.read_entries[1].load_gate.latch_gate/CLK`` reads
+       0.154 ns (0.192 ns at slow). On the signoff-15 final layout the same
+       pin reads 0.048 ns and no clock pin is over 0.133 ns. ``gate_feeds``
+       cuts the gates of a strip into equal chunks by rank in x, before the
+       tree builder runs. The 20 gates of strip 0 under core 2 became chunks
+       of 7, 7 and 6, and the read-entry gate, then at x = 175 um, went with
+       six write-entry gates at x = 835 to 876 um. Its root
+       ``clock_strip_root_gates_41`` was placed at their centroid, (767.5,
+       128.5) um. The tree builder then moved the functional gates to their
+       registers, 57 of the 124 by more than 100 um (those six by 252 to 357
+       um), so the root now sits 663 um from the read-entry gate at x = 104
+       um (820 um of route) and 150 to 252 um from the others. The fanout
+       split that the change replaces ran after the tree builder, on the
+       gates' final positions. Six feed nets now reach a gate more than 400
+       um from their root, the farthest 663 um, against three split buffers
+       on signoff-15, the farthest 441 um. The roots inside the strips also
+       lengthen the spine tap nets to 15,664 um in all, the longest 1,242 um
+       (``clock_spine_tap_net_68``, against 9,805 um and 707 um), whose root
+       ``clock_strip_root_gates_62`` reads 0.134 ns at its input. The spine
+       tap inputs behind ``clock_balance_2350`` (a ``buf_4`` driving three
+       taps over 473 um) read 0.143 to 0.144 ns, against at most 0.099 ns on
+       signoff-15. The comment says that one root stays at the strip end,
+       but the code places every root of a split strip at its chunk.
+     - high
+     - Split the gate feeds after the tree builder, on the gates' final
+       positions, with roots rather than buffers behind one root, or hold
+       the functional gates while the tree builder runs. Cluster by position
+       with a bound on the distance from root to gate
+       (``clock_buffer_distance``), so that a gap in x splits a chunk. Give
+       a tap net that runs into a strip repeaters as the spine has, and make
+       the last stage at each group root a strong buffer. Have the tree
+       stage read every clock pin's slew at typical and stop above 0.15 ns.
+       Correct the comment.
+     - Open. The change is not in the flow
+       (runs/cts-16.rst).
+   * - P29
+     - The SRAM offset window is nearly used up. Routing moved the offsets
+       of cts-16 by -0.027 to +0.041 ns (``slice3.u_read_buffer`` 0.914 to
+       0.955 ns), and ``slice2.u_write_buffer`` reads 0.965 ns on route-16,
+       0.035 ns inside the 1.00 ns limit. The stage trims only above 0.95
+       ns, so a macro left just under 0.95 ns can end within 0.01 ns of the
+       limit. With the capacitance that sign-off uses at slow the same
+       macros read 0.994 and 0.980 ns, and two of the three worst setup
+       endpoints of route-16 are macro inputs, -0.12 ns at
+       ``slice3.u_queue`` ``A_MEN`` (offset 0.944 ns) and at
+       ``slice1.u_write_buffer`` ``A_DIN[58]`` (0.962 ns), TNS -0.49 ns.
+     - medium
+     - Set ``sram_offset_tolerance`` to 0.05 ns, so that one ``buf_2`` trim
+       stage brings a macro from above 0.90 ns to about 0.80 ns, well above
+       the 0.70 ns floor. Report the offsets in the ECO round on its own
+       extraction at slow, scaled as for sign-off.
+     - Open. The change is not in the flow
+       (runs/cts-16.rst).
+   * - P30
+     - The trim of the group balance never ran. The 15 ``clock_balance``
+       buffers of cts-16 are numbered 2340 to 2354 without a gap, and the
+       next buffer made is ``sram_clock_trim_2355``, so no buffer was taken
+       out. Core 0 ended 0.040 ns under the target through rounding, and
+       core 1 ended 0.046 ns over it, above the 0.04 ns tolerance (P21). The
+       code that removes a stage has therefore never been executed. When it
+       runs on a group with macros, it also lowers their offsets by a whole
+       stage (0.12 to 0.16 ns) after the target was set from them, and the
+       SRAM trim only lowers offsets, so nothing restores an offset that
+       falls under 0.70 ns.
+     - low
+     - Print each trimmed group. Run the trim once on a database where it
+       fires, for example a tree stage with the tolerance at 0.01 ns, and
+       keep that case. Measure the offsets of a trimmed group again and take
+       trim stages off a macro whose offset falls under 0.75 ns.
+     - Open. The change is not in the flow
+       (runs/cts-16.rst).
+   * - P31
+     - The route stage repairs hold against a clock that it reads later than
+       the routed one. It added 647 hold buffers (228 on signoff-15): 357 on
+       163 AXI and AXI4-Lite input-port paths (37), 72 at SRAM ``A_DIN``
+       pins (117) and 218 on other paths (74). In the global-route estimate
+       of cts-16 from the change's study, the AXI input registers behind
+       these buffers reach 0.158 ns over the mean ``clk`` latency, against
+       0.049 ns on route-16's extraction, and the stage repairs with a
+       margin of 0.08 ns. On the extraction those paths keep at least +0.23
+       ns of hold at fast (nominal capacitance), so at least 0.15 ns of the
+       added delay serves no check. Hold buffers are 1.98% of cell area on
+       route-16 (1.55% on route-15), against the 8% limit, and the same
+       input paths keep at least +1.92 ns of setup at slow with the scaled
+       capacitance, so neither the target nor the ECO rounds are at risk.
+     - low
+     - Leave the hold repair to the ECO round, which works on the
+       extraction, or give the route stage's global-route estimate the
+       fitted clock wire before it repairs hold. Record the cause in the run
+       record of the change.
+     - Open. The change is not in the flow
+       (runs/cts-16.rst).
+   * - P32
+     - The new comments cite run signoff-15 for figures that no run record
+       holds: the fit within 0.012 ns, the feed split stage of 0.16 to 0.23
+       ns, the 1.04 ns trunk in eight ``buf_8`` stages and the target of
+       2.83 ns or more. They come from a scratch study, as P22 found for run
+       clk-11.
+     - low
+     - Add the study and the trial to ``runs/`` with their tables, and cite
+       that record.
+     - Open. The change is not in the flow
+       (runs/cts-16.rst).
+   * - P33
+     - The project's skew check on a tree database still uses the kit's
+       clock wire, and now fails a tree that passes once routed. On cts-16
+       it reads 0.316 ns in core 2, 0.474 ns over ``clk`` and 3.059 ns of
+       insertion (review query, kit estimates), while route-16 passes with
+       0.173, 0.330 and 2.856 ns. On cts-15 its skew figures passed, and the
+       routed tree failed them.
+     - low
+     - Let the check's placement-estimate mode apply the tree stage's clock
+       wire from ``flow/halmahera_dmc/clock.tcl``, or state in its output
+       that the estimate is not the tree stage's.
+     - Open. The change is not in the flow
+       (runs/cts-16.rst).
+
+Some concerns were checked and showed no fault:
+
+- The clock wire is physical, not only fitted. On the route-16 extraction,
+  the 1,465 clock nets over 100 um (291,562 um of route) fit 0.439 ohm/um of
+  wire plus 20.1 ohm per via, and the tech LEF gives 0.103 ohm per square on
+  Metal2 to Metal5 at 0.21 um, which is 0.49 ohm/um, with 20 ohm per cut.
+  The kit's 2.49 ohm/um is close to the total resistance over length (1.97
+  ohm/um), most of it in vias (about 78% on these nets). Most vias sit in the
+  stacks at the pins and carry only a pin's capacitance, so on a long net
+  they add little delay, while the kit's figure spreads them along the whole
+  wire. The extracted clock wire has
+  0.167 fF/um against the 0.145 fF/um used, so part of the fit rests on the
+  kit's lower capacitance.
+- Layers. The clock is routed 34.7% on Metal2, 54.8% on Metal3, 6.1% on
+  Metal4 and 4.4% on Metal5 (384,883 um), and the route stage holds clock
+  nets to Metal2 to Metal5, which share one sheet resistance. A move between
+  them changes only the capacitance (Metal5 0.209 fF/um against 0.153 to
+  0.164 fF/um in ``flow/corner_rc.tcl``). Metal1 and the top metals are not
+  available to the clock, and no wide-wire rule is used.
+- Fast corner. With the fitted wire, cts-16 predicts the routed group means
+  within 0.004 to 0.020 ns at slow and 0.006 to 0.031 ns at fast (routed
+  later at fast). route-16 reads 0.038 to 0.143 ns of group skew at fast,
+  0.169 ns over ``clk``, and SRAM offsets of 0.354 to 0.418 ns, inside every
+  limit. Per register the estimate is off by up to 0.157 ns at slow
+  (``slice3.u_write_buffer.beats[2]``, behind the gate whose net goes round
+  the column end, P17), and 357 of 10,443 registers by more than 0.1 ns. The
+  routed group skews of cores 1 to 3 are 0.056 to 0.065 ns above the stage's
+  estimate.
+- Margins at sign-off's slow capacitance (route-16, scaled by 1.12):
+  insertion 2.939 ns on ``clk`` and 2.725 ns on ``reg_clk``, group skews
+  0.051, 0.196, 0.276, 0.174 and 0.271 ns, 0.349 ns over ``clk``. All are
+  within their limits, with 0.061 ns left on insertion.
+- Fanout. None of the 4,815 nets of the clock network drives more than 8
+  pins. The three nets still split after the tree builder are strip root
+  nets of the tree builder (``clock_strip_root_net_38``, ``_79`` and
+  ``_80``), and no gate feed is split.
+- SRAM trunks. The 31 ``buf_16`` stages read at most 0.099 ns at their
+  inputs at slow (0.079 ns at typical), and ``A_CLK`` at most 0.053 ns
+  against the macro's 0.595 ns. The longest trunk net is 496 um. A trunk
+  shorter than 400 um gets one stage at its end, as before.
+- Code of ``gate_feeds``. A chunk never exceeds 8 pins, a strip with 8 gates
+  or fewer keeps one root at its end, a strip without gates makes no feed
+  root, every feed root is held FIRM while the tree builder runs, and the
+  root balance finds the new roots by their ``clock_strip_root_`` prefix.
+- Code of the trim, by reading. The loads of the removed stage move to its
+  input net, and the SRAM trunks stay on the group root, since the chain
+  never takes them.
+- Hold and setup on route-16's extraction. Func at fast reads -0.01 ns at
+  ``slice3.u_write_buffer.beats[1].beat[55]`` ``SCD``, and shift at fast the
+  same, within what the ECO round repairs. The worst input hold at fast is
+  +0.15 ns.
+- Port registers. Registers reached from the port buffers (through at most
+  six buffers) are within -0.122 to +0.131 ns of the ``clk`` mean and -0.035
+  to +0.013 ns of the ``reg_clk`` mean at slow, scaled or not, and within
+  0.077 ns at fast, inside sign-off's 300 ps.
+- Architecture. Every feed root hangs on its own group gate's net, so each
+  functional gate and its registers keep their scan group. The register
+  group's mean (2.669 ns at slow, 1.144 ns at fast) stays among the core
+  groups' means (2.599 to 2.711 ns and 1.132 to 1.189 ns). In capture at
+  slow ``test_clk`` spans 0.330 ns over its 10,443 group registers. The
+  stage log shows ``test_clk`` 0.015 ns apart between the domains with no
+  balance round, and 21 shift phase stages at 2.660 ns against the core
+  groups' 2.665 ns. Shift at fast has no failing port check.
+
+Not checked in this review:
+
+- The ECO rounds, finish, views and sign-off of the trial. Every routed
+  figure is of the route stage, and the rounds may reroute clock nets that
+  they touch.
+- The global-route view of the route stage. The latency of the input
+  registers on global routes comes from the change's study, not from a
+  session of this review.
+- The fit on the signoff-15 tree (0.012 ns), which was not repeated.
+- Shift at slow and typical, capture at fast and typical, and func timing at
+  typical.
+- The fixes proposed above, electromigration on the ``buf_16`` trunks and
+  clock power.
+

@@ -813,3 +813,31 @@ figure.
      - SIGNOFF PASS, 29 checks; routing, DRC, LVS and antenna clean;
        no slew, capacitance or fanout miss
      - 1,148,600 um2; 106.6 mW; IR 0.410%
+   * - ci-dcde1da
+     - dcde1da
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass
+   * - cts-16
+     - trial tree stage on dcde1da's placement, not in the flow
+     - tree stage balanced on a 0.5 ohm/um clock wire (runs/cts-16.rst)
+     - -0.02
+     - -0.04
+     - +0.02
+     - 
+     - 
+     - balance target 2.662 ns (3.048 before); 739 hold buffers
+   * - route-16
+     - the same trial
+     - global and detailed route, then extraction and the own clock check
+     - +0.03 on its own extraction (-0.46 on global routes)
+     - 
+     - -0.01 at fast on its own extraction
+     - 
+     - 0 router violations
+     - own clock check PASS (0.330 ns over ``clk``, 2.856 ns insertion);
+       one clock pin at 0.154 ns slew at typical

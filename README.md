@@ -80,7 +80,10 @@ figure and cause in `signoff/pending`:
 
 - The clock tree misses its own limits at slow: 0.325 and 0.321 ns in the
   core 1 and core 2 groups, 0.511 ns over `clk` and 3.166 ns insertion
-  (`doc/design_review.rst` P10 to P22).
+  (`doc/design_review.rst` P10 to P22). A trial tree stage that balances
+  on the routed clock wire met every clock limit at the route stage but
+  broke the clock-pin slew limit on one pin, and is not in the flow
+  (`runs/cts-16.rst`, review items P28 to P33).
 - The frozen RTL fails one reset case of the specification, a reset inside
   a direct command (`make bench-misses`, `doc/interface.rst`).
 - The flow SDC drops the recovery check at the reset synchronizers, on
