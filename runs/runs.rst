@@ -823,7 +823,7 @@ figure.
      - 
      - 4 of 4 steps pass
    * - cts-16
-     - trial tree stage on dcde1da's placement, not in the flow
+     - b1c898d with the trial change, which is not in the flow
      - tree stage balanced on a 0.5 ohm/um clock wire (runs/cts-16.rst)
      - -0.02
      - -0.04
