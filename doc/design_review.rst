@@ -1303,8 +1303,10 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
        the last stage at each group root a strong buffer. Have the tree
        stage read every clock pin's slew at typical and stop above 0.15 ns.
        Correct the comment.
-     - Open. The change is not in the flow
-       (runs/cts-16.rst).
+     - Open. A second trial (route-16b) split the feeds after the tree
+       builder, and no gate is more than 192 um from its root, but nine
+       pins on four long spine tap nets reach up to 0.203 ns
+       (runs/cts-16.rst). Not in the flow.
    * - P29
      - The SRAM offset window is nearly used up. Routing moved the offsets
        of cts-16 by -0.027 to +0.041 ns (``slice3.u_read_buffer`` 0.914 to
@@ -1321,8 +1323,9 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
        stage brings a macro from above 0.90 ns to about 0.80 ns, well above
        the 0.70 ns floor. Report the offsets in the ECO round on its own
        extraction at slow, scaled as for sign-off.
-     - Open. The change is not in the flow
-       (runs/cts-16.rst).
+     - Open. The second trial trims above 0.90 ns, but routing moved one
+       offset by 0.088 ns, to 1.005 ns with sign-off's capacitance
+       (runs/cts-16.rst). Not in the flow.
    * - P30
      - The trim of the group balance never ran. The 15 ``clock_balance``
        buffers of cts-16 are numbered 2340 to 2354 without a gap, and the
@@ -1339,8 +1342,9 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
        fires, for example a tree stage with the tolerance at 0.01 ns, and
        keep that case. Measure the offsets of a trimmed group again and take
        trim stages off a macro whose offset falls under 0.75 ns.
-     - Open. The change is not in the flow
-       (runs/cts-16.rst).
+     - Open. The second trial prints each group's trim decision and
+       guards a 0.75 ns SRAM floor, but the trim did not fire. Not in the
+       flow.
    * - P31
      - The route stage repairs hold against a clock that it reads later than
        the routed one. It added 647 hold buffers (228 on signoff-15): 357 on
@@ -1360,8 +1364,8 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
        extraction, or give the route stage's global-route estimate the
        fitted clock wire before it repairs hold. Record the cause in the run
        record of the change.
-     - Open. The change is not in the flow
-       (runs/cts-16.rst).
+     - Open. The second trial added 462 hold buffers at the route stage.
+       Not in the flow.
    * - P32
      - The new comments cite run signoff-15 for figures that no run record
        holds: the fit within 0.012 ns, the feed split stage of 0.16 to 0.23
@@ -1371,8 +1375,8 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
      - low
      - Add the study and the trial to ``runs/`` with their tables, and cite
        that record.
-     - Open. The change is not in the flow
-       (runs/cts-16.rst).
+     - Open. The second trial cites its own runs; runs/cts-16.rst holds
+       the study. Not in the flow.
    * - P33
      - The project's skew check on a tree database still uses the kit's
        clock wire, and now fails a tree that passes once routed. On cts-16

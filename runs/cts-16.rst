@@ -138,9 +138,65 @@ The design review found the change not ready (items P28 to P33):
 - P31 (low). The route stage added 647 hold buffers, 357 of them on input
   port paths that its global-route view reads late.
 
+Second trial on the review findings
+-----------------------------------
+
+A second change on top of the first (cts-16b, route-16b) kept the
+0.5 ohm/um wire, the ``buf_16`` trunks and the trim, and answered P28 to
+P30. Each strip again gets one feed root at its end before the tree
+builder. After it, a root with more than 8 gates, or with a gate more than
+200 um away, is split by the gates' final positions into clusters of at
+most 8 gates within 100 um, each with a root of its own on the spine tap
+net. SRAM macros are trimmed above 0.90 ns, and the trim keeps a group's
+stage when a macro of that group would fall under 0.75 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage, extracted
+     - route-16
+     - route-16b
+   * - own clock check, func and capture, slow and fast
+     - PASS
+     - PASS
+   * - worst group skew / over ``clk`` at slow
+     - 0.251 / 0.330 ns
+     - 0.290 / 0.329 ns
+   * - insertion ``clk`` / ``reg_clk`` at slow
+     - 2.856 / 2.684 ns
+     - 2.782 / 2.591 ns
+   * - SRAM offsets at slow, nominal / capacitance times 1.12
+     - 0.872 to 0.965 / up to 0.994 ns
+     - 0.808 to 0.965 / up to 1.005 ns
+   * - worst clock-network pin slew at typical (limit 0.150 ns)
+     - 0.154 ns
+     - 0.203 ns (``clock_strip_root_gates_17/A``)
+   * - clock pins over 0.150 / 0.140 ns at typical
+     - 1 / 4
+     - 9 / 15
+   * - route stage hold buffers
+     - 647
+     - 462
+   * - func setup slow / hold slow / hold fast, own extraction
+     - +0.03 / +0.06 / -0.01 ns
+     - +0.15 / +0.11 / +0.04 ns
+
+No functional gate is now more than 192 um from its feed root, but every
+pin over the slew limit is on one of four spine tap nets of about 1,100 um
+(half-perimeter) that now reach roots moved in among their gates: the
+roots' inputs, the first root-delay ``buf_2`` after them and an antenna
+diode. The tap nets need a repeater where they enter a strip, as the spine
+has one every 400 um, or the moved roots a bound on their distance from
+the strip end. Routing moved the SRAM offsets by up to +0.088 ns, twice as
+far as in the first trial, which puts one macro over 1.00 ns with sign-off's
+capacitance at slow. The cause was not analysed. The trim did not fire, so
+its SRAM floor was not exercised. Neither trial is in the flow.
+
 Not run or not checked
 ----------------------
 
-- The ECO rounds, finish, views and sign-off on the trial. Every routed
+- The ECO rounds, finish, views and sign-off on either trial. Every routed
   figure above is the route stage's.
-- Shift at slow and typical, and the typical corner in func.
+- Shift at slow and typical, and the typical corner in func. In the second
+  trial, slew was read at typical only, and the tap nets' routed lengths
+  were not measured.

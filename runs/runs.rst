@@ -841,3 +841,23 @@ figure.
      - 0 router violations
      - own clock check PASS (0.330 ns over ``clk``, 2.856 ns insertion);
        one clock pin at 0.154 ns slew at typical
+   * - cts-16b
+     - the first trial with the review's findings answered, not in the flow
+     - tree stage, feed roots split on the gates' final positions
+       (runs/cts-16.rst)
+     - -0.03
+     - -0.07
+     - +0.02
+     - 
+     - 
+     - balance target 2.566 ns; 741 hold buffers
+   * - route-16b
+     - the same trial
+     - global and detailed route, then extraction and the own clock check
+     - +0.15 on its own extraction (-0.17 on global routes)
+     - 
+     - +0.04 at fast on its own extraction
+     - 
+     - 0 router violations
+     - own clock check PASS (0.329 ns over ``clk``, 2.782 ns insertion);
+       9 clock pins over 0.150 ns slew at typical, worst 0.203 ns

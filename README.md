@@ -82,8 +82,9 @@ figure and cause in `signoff/pending`:
   core 1 and core 2 groups, 0.511 ns over `clk` and 3.166 ns insertion
   (`doc/design_review.rst` P10 to P22). A trial tree stage that balances
   on the routed clock wire met every clock limit at the route stage but
-  broke the clock-pin slew limit on one pin, and is not in the flow
-  (`runs/cts-16.rst`, review items P28 to P33).
+  broke the clock-pin slew limit on one pin. A second trial on the review's
+  findings left nine pins over it on long spine tap nets. Neither is in
+  the flow (`runs/cts-16.rst`, review items P28 to P33).
 - The frozen RTL fails one reset case of the specification, a reset inside
   a direct command (`make bench-misses`, `doc/interface.rst`).
 - The flow SDC drops the recovery check at the reset synchronizers, on
