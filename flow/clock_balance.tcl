@@ -421,6 +421,27 @@ proc strip_roots {strips output keep_own} {
     return [list $roots $outside $nets]
 }
 
+# gate clock pins in clusters of at most clock_fanout_limit, each within half
+# of clock_buffer_distance of its leftmost pin
+proc gate_clusters {loads} {
+    global clock_fanout_limit clock_buffer_distance
+    set pending [lsort -real -index 1 [lmap iterm $loads { list $iterm {*}[pin_location $iterm] }]]
+    set clusters {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] - seed_x seed_y
+        set near [lsort -real -index 0 [lmap entry $pending {
+            lassign $entry - x y
+            set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+            if {$distance > $clock_buffer_distance / 2.0} { continue }
+            list $distance $entry
+        }]]
+        set members [lmap entry [lrange $near 0 [expr {$clock_fanout_limit - 1}]] { lindex $entry 1 }]
+        lappend clusters [lmap entry $members { lindex $entry 0 }]
+        set pending [lmap entry $pending { if {$entry in $members} { continue } else { set entry } }]
+    }
+    return $clusters
+}
+
 # the point at a distance along a path of points, in microns
 proc path_point {points distance} {
     set previous [lindex $points 0]

@@ -3,6 +3,7 @@ source $root/flow/lib/openroad.tcl
 source $root/flow/halmahera_dmc/clock.tcl
 source $root/flow/clock_balance.tcl
 source $root/flow/macro_strips.tcl
+source $root/flow/corner_rc.tcl
 
 # repair sees both ends of the corner range together
 set corners {slow fast}
@@ -77,6 +78,55 @@ foreach inst $strip_tree_cells {
     $inst setPlacementStatus PLACED
 }
 
+# The tree builder moves each functional gate to its registers, so the gate
+# feeds are split only now, on the gates' final positions. A feed root whose
+# gates are too many or too far apart stays at its strip end and drives a
+# root for each cluster of them, placed among the gates in the nearest strip,
+# so that every gate of the feed is one stage later and the spine tap net
+# keeps to the strip end. Cluster roots hung on the tap net itself spanned up
+# to 1,100 um and put nine clock pins at 0.15 to 0.20 ns at typical (trial
+# route-16b).
+set strips [macro_strips $block]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set feed_roots [lmap inst [$block getInsts] { if {[string match clock_strip_root_gates_* [$inst getName]]} { set inst } else { continue } }]
+set split 0
+set added 0
+foreach root $feed_roots {
+    set output [[$root findITerm X] getNet]
+    set loads [input_iterms $output]
+    if {![llength $loads]} {
+        continue
+    }
+    lassign [pin_location [$root findITerm X]] root_x root_y
+    set reach [tcl::mathfunc::max {*}[lmap iterm $loads {
+        lassign [pin_location $iterm] x y
+        expr {abs($x - $root_x) + abs($y - $root_y)}
+    }]]
+    if {[llength $loads] <= $clock_fanout_limit && $reach <= $clock_buffer_distance} {
+        continue
+    }
+    foreach cluster [gate_clusters $loads] {
+        set points [lmap iterm $cluster { pin_location $iterm }]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        lassign [lmap value [lindex $strips [clock_strip $strips $x $y]] { microns $value }] x0 y0 x1 y1
+        set x [expr {min(max($x, $x0 + $clock_strip_inset), $x1 - $clock_strip_inset)}]
+        set y [expr {min(max($y, $y0 + 2 * $row_height), $y1 - 3 * $row_height)}]
+        buffer_loads $clock_strip_buffer $output $cluster [list $x $y] clock_strip_root_gates
+        incr added
+    }
+    $root swapMaster [[ord::get_db] findMaster $clock_spine_buffer]
+    incr split
+}
+puts "cts: $split of [llength $feed_roots] gate feed roots split, $added cluster roots behind them"
+
+# clock wire fitted to the routed tree, scaled at each corner as sign-off
+# scales the extracted capacitance
+foreach corner $corners {
+    set_wire_rc -clock -corner $corner -resistance $clock_wire_resistance \
+        -capacitance [expr {$clock_wire_capacitance * [corner_scale $corner]}]
+}
+
 # The tree builder can leave a buffer above the kit's fanout limit on a small
 # gated tree. Its loads are split by position among new leaf buffers.
 set split 0
@@ -130,7 +180,6 @@ foreach inst [$block getInsts] {
 # P9).
 set sram_leaf [dict create]
 set sram_trunk [dict create]
-set strips [macro_strips $block]
 dict for {gate_name group_srams} $sram_groups {
     set root_net [dict get $group_root $gate_name]
     lassign [pin_location [[$block findInst $gate_name] findITerm $group_gate_output]] gate_x gate_y
@@ -240,6 +289,7 @@ dict for {gate_name group_srams} $sram_groups {
 puts [format "cts: register trees balanced to %.3f ns at the slow corner" $target]
 
 set tree_feed $group_root
+set balance_chain [dict create]
 set stage_delay [dict map {gate_name latency} $group_latency { expr {0.0} }]
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     set changes 0
@@ -256,6 +306,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
             set feed [dict get $tree_feed $gate_name]
             set buffer [buffer_loads $clock_balance_buffer $feed [input_iterms $feed $except] $location clock_balance]
             dict set tree_feed $gate_name [[$buffer findITerm X] getNet]
+            dict lappend balance_chain $gate_name $buffer
         }
         dict set stage_count $gate_name $stages
         incr changes
@@ -271,8 +322,62 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     }
     set stage_count [dict create]
 }
+
+# Whole stages can leave a group up to half a stage past the target, and a
+# late group sets the insertion delay. A group more than half its stage delay
+# over loses its last stage. That stage is on the registers alone, so it also
+# lowers the offset of every macro on the group, which the macro trim below
+# cannot raise again. A group whose lowest offset would fall under the floor
+# keeps its stage.
+set trimmed 0
 dict for {gate_name latency} $group_latency {
-    puts [format "cts: %-52s %.3f ns" $gate_name $latency]
+    set excess [expr {$latency - $target}]
+    if {$excess <= $clock_balance_tolerance || ![dict exists $balance_chain $gate_name]} {
+        continue
+    }
+    set delay [dict get $stage_delay $gate_name]
+    if {$delay <= 0} {
+        set delay $clock_skew_stage
+    }
+    if {$excess < $delay / 2} {
+        puts [format "cts: %s %.3f ns over the target, under half of its %.3f ns stage, not trimmed" $gate_name $excess $delay]
+        continue
+    }
+    if {[dict exists $sram_groups $gate_name]} {
+        if {![info exists offsets_before_trim]} {
+            set offsets_before_trim [sram_offsets]
+        }
+        set lowest [tcl::mathfunc::min {*}[lmap inst [dict get $sram_groups $gate_name] {
+            lindex [dict get $offsets_before_trim [$inst getName]] 0
+        }]]
+        if {$lowest - $delay < $sram_offset_floor} {
+            puts [format "cts: %s %.3f ns over the target, not trimmed, since its lowest macro offset %.3f ns would fall under %.2f ns" \
+                $gate_name $excess $lowest $sram_offset_floor]
+            continue
+        }
+    }
+    set last [lindex [dict get $balance_chain $gate_name] end]
+    set input [[cell_input $last] getNet]
+    set output [[$last findITerm X] getNet]
+    foreach iterm [input_iterms $output] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    dict set tree_feed $gate_name $input
+    dict set balance_chain $gate_name [lrange [dict get $balance_chain $gate_name] 0 end-1]
+    puts [format "cts: %s %.3f ns over the target, last balance stage of %.3f ns taken out" $gate_name $excess $delay]
+    incr trimmed
+}
+if {$trimmed} {
+    update_latencies
+    dict for {gate_name latency} $group_latency {
+        dict set group_latency $gate_name [mean_latency $gate_name [dict get $group_sinks $gate_name]]
+    }
+}
+dict for {gate_name latency} $group_latency {
+    puts [format "cts: %-52s %.3f ns, %+.3f ns from the target" $gate_name $latency [expr {$latency - $target}]]
 }
 
 # trim the macro offsets at the slow corner with buffers ahead of the leaves

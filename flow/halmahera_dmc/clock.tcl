@@ -18,6 +18,15 @@ set clock_spine_spacing 400
 set clock_strip_inset 15
 set clock_root_rounds 3
 
+# clock wire on placement estimates after the tree builder
+# The kit's clock wire (2.49 ohm/um) makes long clock nets slower than they
+# route, so groups balanced on it part once routed (signoff-15: 0.509 ns over
+# clk). This resistance with the kit's capacitance put every group's mean
+# latency of the cts-16 trial within 0.02 ns of its value on the extracted
+# route-16 trial.
+set clock_wire_resistance 0.5e-3
+set clock_wire_capacitance 1.45e-4
+
 # balancing within groups, at the leaf nets
 set clock_skew_buffer sg13g2_buf_2
 set clock_leaf_buffer sg13g2_buf_8
@@ -36,15 +45,22 @@ set group_gate_output GCLK
 set group_clocks {*core_gate* clk *register_gate* reg_clk}
 
 # sram clock branch
-# The macros' clock pins are driven about 0.85 ns ahead of their neighbouring
+# The macros' clock pins are driven about 0.82 ns ahead of their neighbouring
 # registers at the slow corner, because DIN, BM and ADDR hold (0.8 to 1.05 ns)
 # would otherwise need a delay cell on every macro input.
 set sram_clock_pin A_CLK
-set sram_offset 0.85
-set sram_offset_tolerance 0.10
+# Routing moved the offsets by -0.03 to +0.09 ns from the tree stage (cts-16
+# and cts-16b trials to their routes), so the aim is 0.82 ns and a macro is
+# trimmed above 0.87 ns, against the 0.70 to 1.00 ns window. The group
+# balance keeps every offset above the floor.
+set sram_offset 0.82
+set sram_offset_tolerance 0.05
+set sram_offset_floor 0.75
 set sram_neighbours 32
-set sram_trunk_buffer sg13g2_buf_8
-set sram_trunk_spacing 250
+# Stages of buf_16 far apart keep the longest trunk, to the core 2 queue
+# macro, from setting the balance target through the offset.
+set sram_trunk_buffer sg13g2_buf_16
+set sram_trunk_spacing 400
 set sram_leaf_buffer sg13g2_buf_4
 set sram_leaf_clearance 6
 set sram_trim_buffer sg13g2_buf_2
