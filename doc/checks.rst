@@ -111,6 +111,20 @@ network from the clock ports through buffers, inverters, delay cells, muxes
 and clock gates. Below each group gate it records every register clock pin
 and macro clock pin with its early and late arrival.
 
+A SPEF is read as sign-off reads the corner. The extraction uses the kit's
+nominal rules, and sign-off scales every capacitance by 1.12 at slow and by
+0.88 at fast (``flow/corner_rc.tcl``), so the session reads a copy whose
+``*C_UNIT`` line carries that factor and names it in its ``PARASITICS``
+line. Typical is read as extracted. A SPEF without exactly one ``*C_UNIT 1
+PF`` line stops the session. The bad input is
+``tests/cases/spef_without_unit``::
+
+    make check-clock-skew CHECK_DB=build/halmahera_dmc/place/place.odb \
+      CHECK_SPEF_DIR=tests/cases/spef_without_unit
+
+It prints ``check_clock_skew: FAIL: func slow: openroad ended with 1``, and
+the session log names the SPEF without the line.
+
 Hold-buffer area
 ----------------
 

@@ -55,7 +55,7 @@ def run(db, mode, sdcs, corner, spef, log_dir, timeout, task):
             if words[0] == "SDC":
                 data["sdc"].append(os.path.relpath(words[1], ROOT) if words[1].startswith(ROOT + os.sep) else words[1])
             elif words[0] == "PARASITICS":
-                data["parasitics"] = words[1]
+                data["parasitics"] = " ".join(words[1:])
             elif words[0] == "LIMIT":
                 data["limits"].append((float(words[1]), words[2:]))
             elif words[0] == "PIN":
