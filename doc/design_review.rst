@@ -1469,3 +1469,119 @@ Not checked in this review:
 - The fixes proposed above, electromigration on the ``buf_16`` trunks and
   clock power.
 
+
+Gate feeds behind their strip root and a clock wire scaled per corner
+---------------------------------------------------------------------
+
+The third trial (cts-17, runs/cts-17.rst) keeps each split gate feed root
+at its strip end as a ``sg13g2_buf_16`` driving one root per cluster of
+gates, sets the fitted clock wire for each corner with sign-off's
+capacitance scale, and aims the SRAM offsets at 0.82 ns. It was reviewed on
+the tree stage and route stage of the trial (cts-17, route-17) against the
+second trial (route-16b). The review made its own nominal extraction of
+route-17 and read it with the own clock check of commit 2bcf651, slow at
+1.12 and fast at 0.88 times the capacitance, and ran read-only OpenROAD
+queries and timing sessions: func at slow (nominal and scaled) and at fast,
+shift and capture at fast, and clock-pin slew at typical and at slow.
+
+On route-17 the own check passes in func and capture at slow and fast:
+group skews 0.078 to 0.227 ns, 0.240 ns over ``clk``, insertion 2.849 ns on
+``clk`` and 2.743 ns on ``reg_clk``, SRAM offsets 0.773 to 0.889 ns at slow
+and 0.308 to 0.363 ns at fast. No clock pin is over 0.140 ns at typical
+(worst 0.132 ns at the group gates' clock pins). The tree stage's group
+means are within 0.004 to 0.012 ns of the routed ones, and routing moved the
+SRAM offsets by -0.027 to +0.041 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - P34
+     - A feed root whose gates form one cluster, or a cluster of a single
+       gate, is still split. ``clock_strip_root_gates_46`` drives one gate
+       (``datapath.staging[3].shift_gate``, 241 um away) and became a
+       ``buf_16`` driving a ``buf_8`` (``_200``) placed 6 um from that gate.
+       The net is still 241 um long, so a stage was added and no wire was
+       saved. ``_185``, ``_190`` and ``_195`` also drive one gate each.
+     - low
+     - Leave a feed root unsplit when ``gate_clusters`` returns one
+       cluster, and hang a single-gate cluster within
+       ``clock_buffer_distance`` on the feed root itself.
+     - Open. A change of the tree stage reruns every stage after it, so it
+       waits for the next tree-stage run.
+   * - P35
+     - The route log reports 247 hold buffers, but 684 new
+       ``sg13g2_dlygate4sd3_1`` cells (``hold22744`` to ``hold23428``)
+       appear between cts.odb and route.odb. On route-16b the log and the
+       database agree (462). In all, 1,586 hold cells take 25,899 um2, 2.27%
+       of cell area (1.73% on route-16b, limit 8%). The tree stage added
+       902, 172 of them at SRAM ``A_DIN``, the cost of the 0.82 ns aim. 343
+       of the route stage's cells are on port paths, P31's cause.
+     - low
+     - Count hold cells from the database in the run record. P31's fix
+       stays open.
+     - Open. The own hold-buffer check counts from the final database.
+   * - P36
+     - Setup at slow with sign-off's capacitance is -0.26 ns on route-17
+       (-0.12 ns on route-16). The worst endpoint is
+       ``slice1.u_write_buffer.u_sram.u_macro/A_DIN[57]``, where ``_40320_``
+       (``a22oi_1``) drives 0.203 pF with a 2.598 ns slew, then
+       ``arbiter.cas_column[2]`` and ``dfi_address[5]`` at -0.24 ns. None
+       comes from the clock: the macro's offset is 0.878 ns.
+     - low
+     - The ECO rounds on their own extraction must reach at least 0 before
+       the change is merged.
+     - See runs/cts-17.rst for the ECO rounds.
+   * - P37
+     - The clock-wire comment in ``flow/halmahera_dmc/clock.tcl`` still
+       describes the fit at nominal capacitance (cts-16 against route-16,
+       within 0.02 ns), while the stage now scales the capacitance.
+     - low
+     - Restate the comment with the scaled fit (within 0.012 ns, cts-17
+       against route-17), and add the cts-17 record to ``runs/``.
+     - Open for the comment, since the file is an input of the tree, route
+       and ECO stages; the record is runs/cts-17.rst.
+
+Against the earlier items: P28 is answered at the route stage. No feed net
+or tap net is longer than 930 um routed (the longest spine tap net 690 um,
+``clock_spine_tap_11``), and the worst load on a feed net reads 0.097 ns at
+typical. P29 is answered (the table above). P30 stays open, since the trim
+did not fire (``scan_group[3]`` ended 0.046 ns over the target, under half
+of its 0.265 ns stage). P32 is answered for the new comments. P33 stays
+open, since commit 2bcf651 changes only how the check reads a SPEF.
+
+Some concerns were checked and showed no fault:
+
+- Nested strip roots. ``strip_root_of`` walks from a gate to its cluster
+  root, then to the feed root and the spine tap. ``balance_strip_roots``
+  handles roots in depth order, and a feed root's delay is the least of its
+  clusters' gaps. The root rounds settled at 127, 27 and 1 buffers.
+- ``swapMaster`` and legalization. The feed roots were placed when swapped,
+  the largest move in the first legalization was 42.2 um, and every cluster
+  root lies in its feed root's strip, with no gate across a macro from its
+  root (``_184`` ended 30 um east of strip 5, in the channel).
+- Net types and fanout. Every new net is a clock net, and no clock net
+  drives more than 8 pins. The fanout split still touches only three tree
+  builder nets.
+- Scan and test clocks. The new cells sit below the group gates, so shift
+  and capture clocks are unaffected, and ``test_clk`` reaches the two
+  domains 0.015 ns apart.
+- The route and ECO stages look up no cell by these names.
+- The scaled clock wire matches the corners that sign-off and the own check
+  read. The tree stage does not use typical.
+
+At slow with the scaled capacitance, 40 pins read 0.155 to 0.160 ns, all
+``clkbuf`` inputs on ``clknet_0_clock_strip_root_net_63`` and ``_64``
+behind the fanout split, a structure the change does not touch. No SDC sets
+a clock-path slew limit, and sign-off's limit is at typical. The tree stage
+still estimates signal wires at nominal capacitance at every corner, while
+the route stage scales them; no failing case was found from it.
+
+Not checked in this review: the ECO rounds, finish, sign-off, DRC and LVS;
+shift at slow and typical; timing at typical; capture at slow (skew only);
+electromigration.

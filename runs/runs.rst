@@ -861,3 +861,47 @@ figure.
      - 0 router violations
      - own clock check PASS (0.329 ns over ``clk``, 2.782 ns insertion);
        9 clock pins over 0.150 ns slew at typical, worst 0.203 ns
+   * - ci-e58e774
+     - e58e774
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 13 minutes 59 seconds
+   * - checks-16s
+     - 2bcf651
+     - own clock check on the signoff-16 final layout, each corner's SPEF
+       read with sign-off's capacitance scale
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL: at slow 0.097 to 0.341 ns within a group (core 1 0.341, core 2
+       0.322), 0.530 ns over ``clk``, insertion 3.244 ns on ``clk`` and
+       3.191 ns on ``reg_clk``; SRAM offsets 0.795 to 0.948 ns
+   * - cts-17
+     - 98c7161, the third clock trial (runs/cts-17.rst)
+     - tree stage on the placement of signoff-16
+     - -0.01
+     - -0.02
+     - +0.03
+     - 
+     - 
+     - balance target 2.695 ns; 902 hold buffers; SRAM offsets 0.775 to
+       0.868 ns
+   * - route-17
+     - the same trial
+     - global and detailed route, then extraction and the own clock check of
+       2bcf651
+     - -0.26 at slow on its own extraction with sign-off's capacitance
+       (-0.14 on global routes)
+     - -1.99
+     - +0.05 at fast on its own extraction
+     - 
+     - 0 router violations, 38 antenna nets
+     - own clock check PASS (0.227 ns worst group, 0.240 ns over ``clk``,
+       2.849 ns insertion, SRAM 0.773 to 0.889 ns); worst clock pin slew
+       0.132 ns at typical
