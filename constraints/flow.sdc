@@ -20,8 +20,17 @@ source [file join [file dirname [info script]] test_ports.sdc]
 # reach the group clock gates at the root of the tree.
 set_false_path -from [get_ports scan_en] -to [get_pins clock_control.*gate.latch_gate/GATE]
 
-# The tester's input delay on the resets would also count into the one-period
-# functional bound at the synchronizers, which holds in func only and is timed
-# there at sign-off. The removal check stays, so that repair meets it for the
-# test modes.
-set_false_path -setup -from [get_ports {rst_n reg_rst_n}] -to [concat $core_synchronizer $register_synchronizer]
+# reset synchronizers
+# The functional bound on the reset ports would also cover the tester's launch
+# and count its 4.0 ns input delay, a path that no mode times. It is taken off
+# the ports and set again on a zero-delay launch from each reset's own clock,
+# as func times it, while the tester's launch keeps its recovery and removal
+# checks on test_clk. Through the test-mode bypass the functional launch also
+# reaches every flop of its domain, with at least 1.24 ns more slack there
+# than the tester's launch (run sdc-17), so it never leads repair.
+unset_path_exceptions -from [get_ports rst_n] -to $core_synchronizer
+unset_path_exceptions -from [get_ports reg_rst_n] -to $register_synchronizer
+set_input_delay 0 -max -clock clk -add_delay [get_ports rst_n]
+set_input_delay 0 -max -clock reg_clk -add_delay [get_ports reg_rst_n]
+set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -through [get_ports rst_n] -to $core_synchronizer
+set_max_delay 14.28 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports reg_rst_n] -to $register_synchronizer

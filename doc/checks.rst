@@ -383,10 +383,37 @@ files of commit cd3312c.
 
 The removal lines of commit 0e91f1e are the removal failures of run signoff-8
 (-0.456 ns at the first synchronizer stages in shift and capture). The
-recovery lines remain because the flow SDC takes the one-period bound on the
-resets out for setup, which func times at sign-off and the test modes time
-against ``test_clk``. No endpoint had a hold slack in a mode more than 20 ps
-below the flow's, since with ideal clocks both compare the same data paths.
+recovery lines of commit cd3312c came from taking the one-period bound on
+the resets out for setup, which func times at sign-off and the test modes
+time against ``test_clk``. The flow SDC now sets that bound again on a
+zero-delay launch from each reset's own clock, so the tester's input delay
+does not count into it, and the synchronizers keep the func recovery bound
+and the test modes' recovery and removal checks against ``test_clk``. No
+endpoint had a hold slack in a mode more than 20 ps below the flow's, since
+with ideal clocks both compare the same data paths.
+
+Run sdc-17 checked the placed database of signoff-16 with the flow SDC before
+and after this change: before, it fails with the same 12 recovery lines;
+after, it passes. On that layout's final database both fail with the same
+3,181 shift hold lines at fast, the gap on routed databases described
+below. Four of them are removal at the synchronizers, 0.259 to 0.343 ns in
+shift against 0.374 to 0.459 ns under the flow SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Recovery at the synchronizers, placed database of signoff-16
+     - Core (``rst_n``)
+     - Register (``reg_rst_n``)
+   * - func, slow / fast
+     - 6.226 / 6.779 ns
+     - 13.406 / 13.938 ns
+   * - shift and capture, slow / fast
+     - 4.786 / 5.339 ns
+     - 4.826 / 5.358 ns
+   * - flow SDC, slow (tester's launch)
+     - 4.786 ns
+     - 4.826 ns
 
 On the clock-tree database of the signoff-8 build, with the SDC files of
 commit cd3312c, the check fails with the same 12 recovery lines and 6,899

@@ -905,3 +905,14 @@ figure.
      - own clock check PASS (0.227 ns worst group, 0.240 ns over ``clk``,
        2.849 ns insertion, SRAM 0.773 to 0.889 ns); worst clock pin slew
        0.132 ns at typical
+   * - sdc-17
+     - the flow SDC of this change and of e58e774
+     - ``make check-sdc-modes`` on the placed and final databases of
+       signoff-16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - placed: PASS (12 recovery lines with the earlier flow SDC); final:
+       FAIL with 3,181 shift hold lines at fast under either flow SDC

@@ -87,8 +87,10 @@ figure and cause in `signoff/pending`:
   the flow (`runs/cts-16.rst`, review items P28 to P33).
 - The frozen RTL fails one reset case of the specification, a reset inside
   a direct command (`make bench-misses`, `doc/interface.rst`).
-- The flow SDC drops the recovery check at the reset synchronizers, on
-  purpose (`make check-sdc-modes`).
+- The flow SDC now keeps the recovery check at the reset synchronizers
+  (`make check-sdc-modes` passes on the placed database, run sdc-17), but
+  the signed-off layout was repaired with the earlier flow SDC, which left
+  it unchecked. Sign-off times recovery in every mode and passes it.
 
 The design is flat, one level, so there is no hierarchy to time flat.
 
