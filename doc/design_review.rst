@@ -1544,8 +1544,8 @@ SRAM offsets by -0.027 to +0.041 ns.
      - low
      - Restate the comment with the scaled fit (within 0.012 ns, cts-17
        against route-17), and add the cts-17 record to ``runs/``.
-     - Open for the comment, since the file is an input of the tree, route
-       and ECO stages; the record is runs/cts-17.rst.
+     - Answered. The comment names the scaled fit of cts-17 against
+       route-17, and the record is runs/cts-17.rst.
 
 Against the earlier items: P28 is answered at the route stage. No feed net
 or tap net is longer than 930 um routed (the longest spine tap net 690 um,

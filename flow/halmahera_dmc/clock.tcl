@@ -21,9 +21,9 @@ set clock_root_rounds 3
 # clock wire on placement estimates after the tree builder
 # The kit's clock wire (2.49 ohm/um) makes long clock nets slower than they
 # route, so groups balanced on it part once routed (signoff-15: 0.509 ns over
-# clk). This resistance with the kit's capacitance put every group's mean
-# latency of the cts-16 trial within 0.02 ns of its value on the extracted
-# route-16 trial.
+# clk). This resistance with the kit's capacitance, scaled per corner as
+# sign-off scales it, put every group's mean latency of the cts-17 trial
+# within 0.012 ns of its value on the extracted route-17 trial.
 set clock_wire_resistance 0.5e-3
 set clock_wire_capacitance 1.45e-4
 
