@@ -98,8 +98,9 @@ set phase_stages [expr {[dict get $offsets fast] < 0 ? int(ceil(-[dict get $offs
 set points [lmap iterm $phase_iterms { pin_location $iterm }]
 set phase_location [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
     [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+set phase_cells {}
 for {set stage 0} {$stage < $phase_stages} {incr stage} {
-    buffer_loads $clock_skew_buffer [[lindex $phase_iterms 0] getNet] $phase_iterms $phase_location shift_phase_delay
+    lappend phase_cells [buffer_loads $clock_skew_buffer [[lindex $phase_iterms 0] getNet] $phase_iterms $phase_location shift_phase_delay]
 }
 puts [format "eco: shift phase registers %+.3f ns from the core groups at slow, %+.3f ns at fast; %d stages of %.3f ns at fast added" \
     [dict get $offsets slow] [dict get $offsets fast] $phase_stages $stage_delay]
@@ -121,7 +122,7 @@ report_tns -min
 source $root/flow/halmahera_dmc/eco.tcl
 report_checks -path_delay max -format end -group_path_count 5 > $output_dir/setup_before.rpt
 report_checks -path_delay min -format end -group_path_count 5 > $output_dir/hold_before.rpt
-if {!$eco_edit} {
+if {!$eco_edit && !$phase_stages} {
     puts "eco: no edits in round $round, its database is passed on"
     file copy -force $input_db $output_dir/eco.odb
     # the copy keeps the input database's date, older than this stage's stamp
@@ -133,6 +134,12 @@ if {!$eco_edit} {
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+# The shift phase stages count as new cells, so that they are legalized and
+# their nets routed. Held where they were put, the stage of run eco-17
+# overlapped the phase register it drives (DPL-0033).
+foreach cell $phase_cells {
+    dict unset before [$cell getName]
 }
 proc signal_nets {block} {
     lmap net [$block getNets] {
