@@ -2,6 +2,7 @@ module dmc_config_shadow (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        boundary_rst_n,
+    input  wire        reg_boundary_rst_n,
     // the reserved bits of these registers are not copied
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] reg_timing0,
@@ -66,6 +67,7 @@ module dmc_config_shadow (
     reg       direct_seen;
     reg       start_pending;
     reg [1:0] settle;
+    reg       register_ready;
 
     wire start_change = start_toggle != start_seen;
     wire stop_change = stop_toggle != stop_seen;
@@ -129,8 +131,11 @@ module dmc_config_shadow (
     assign held_bank = direct_bank;
     assign held_address = direct_address;
 
+    // a register reset drops the DCMD write without a response, so its command is dropped too
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
+            direct_valid <= 1'b0;
+        else if (!register_ready)
             direct_valid <= 1'b0;
         else if (direct_change & stopped)
             direct_valid <= 1'b1;
@@ -143,11 +148,21 @@ module dmc_config_shadow (
         if (!boundary_rst_n) begin
             running <= 1'b0;
             core_ready <= 1'b0;
-            direct_ack_toggle <= 1'b0;
         end else begin
             running <= state_next != STOPPED;
             core_ready <= 1'b1;
-            direct_ack_toggle <= direct_ack_toggle ^ (direct_done | direct_refused);
+        end
+    end
+
+    // the acknowledge is reset with the register domain, so that a command issued just before a core reset is still answered OKAY
+    // an issue counts only while core_ready is high, since the DFI command register was then out of reset
+    always @(posedge clk or negedge reg_boundary_rst_n) begin
+        if (!reg_boundary_rst_n) begin
+            register_ready <= 1'b0;
+            direct_ack_toggle <= 1'b0;
+        end else begin
+            register_ready <= 1'b1;
+            direct_ack_toggle <= direct_ack_toggle ^ (core_ready & (direct_done | direct_refused));
         end
     end
 

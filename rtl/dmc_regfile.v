@@ -128,6 +128,7 @@ module dmc_regfile (
     reg hit_previous;
     reg ack_sampled;
     reg ack_previous;
+    reg ready_sampled;
 
     always @(posedge clk) begin
         corrected_sampled <= ecc_corrected_toggle;
@@ -138,6 +139,7 @@ module dmc_regfile (
         hit_previous <= hit_sampled;
         ack_sampled <= direct_ack_toggle;
         ack_previous <= ack_sampled;
+        ready_sampled <= core_ready;
     end
 
     // a core reset returns the toggles to zero, which must not count as an event
@@ -173,7 +175,8 @@ module dmc_regfile (
     wire [19:0] command_word = {command_top, command_middle, command_bottom};
     wire command_refused = ~core_ready | status_running | (command_word[2:0] > 3'd4);
     wire command_issue = write_dcmd & ~command_refused;
-    wire command_done = (state == COMMAND_WAIT) & (command_ack | ~core_ready);
+    // core_ready is taken beside the acknowledge, so that an acknowledge sent before a core reset is seen first
+    wire command_done = (state == COMMAND_WAIT) & (command_ack | ~ready_sampled);
     wire write_respond = (write_execute & ~command_issue) | command_done;
 
     always @(*) begin
@@ -240,7 +243,7 @@ module dmc_regfile (
 
             if (write_execute)
                 axil_bresp <= (write_mapped & ~(write_dcmd & command_refused)) ? OKAY : SLVERR;
-            else if (command_done & ~core_ready)
+            else if (command_done & ~command_ack)
                 axil_bresp <= SLVERR;
 
             if (axil_rvalid & axil_rready)

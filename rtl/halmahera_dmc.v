@@ -614,6 +614,7 @@ module halmahera_dmc #(
         .clk               (clk_group[1]),
         .rst_n             (core_rst_n),
         .boundary_rst_n    (core_boundary_rst_n),
+        .reg_boundary_rst_n (reg_boundary_rst_n),
         .reg_timing0       (reg_timing0),
         .reg_timing1       (reg_timing1),
         .reg_timing2       (reg_timing2),
