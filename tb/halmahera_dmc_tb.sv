@@ -16,6 +16,8 @@ module halmahera_dmc_tb;
   localparam int NEVER = -1000000;
   localparam real TEST_PERIOD_NS = 10.0;
   localparam int SPACING_SLACK = 0;
+  localparam int DELAY_REFRESH_CYCLES = 34;
+  localparam int CKE_WAIT_LIMIT = 400;
 
   typedef enum logic [1:0] {STOPPED, STARTING, RUNNING, STOPPING} run_state_t;
 
@@ -390,9 +392,18 @@ module halmahera_dmc_tb;
   int reg_edges_low = 0;
   realtime reset_start = 0;
   int unsigned crossing_tag = 0;
-  string crossing_names [4] = '{"start", "stop", "direct command", "ECC error report"};
+  string crossing_names [5] = '{"start", "stop", "direct command", "ECC error report", "delayed direct command"};
   string reset_names [4] = '{"rst_n", "reg_rst_n", "both resets", "no reset"};
   logic [63:0] start_pattern;
+
+  // direct commands held back by the tRFC of a direct REF
+  int direct_issue_cycle = NEVER;
+  logic direct_issue_phase = 0;
+  int delay_refresh_cycles = 18;
+  logic delay_settled = 0;
+  logic shadow_reload = 1;
+  logic dfi_quiet = 0;
+  int start_issue_cycle = NEVER;
 
   // column commands in issue order, for counting who went ahead of whom
   int column_log_cycle [$];
@@ -993,6 +1004,8 @@ module halmahera_dmc_tb;
     if ((command == CMD_MRS || command == CMD_PRE) && d.bank != dfi_bank) return 0;
     if (command == CMD_MRS && d.address != dfi_address) return 0;
     void'(direct_expect.pop_front());
+    direct_issue_cycle = cycle;
+    direct_issue_phase = reg_clk;
     return 1;
   endfunction
 
@@ -1112,6 +1125,9 @@ module halmahera_dmc_tb;
       end
     end
 
+    if (checking && dfi_quiet && command != CMD_NONE)
+      fail($sformatf("command %0d bank %0d address %h where none may be issued", command, dfi_bank, dfi_address));
+
     if (checking && command != CMD_NONE && command != CMD_ILLEGAL) begin
       owner = bank_owner(dfi_bank);
       case (command)
@@ -1145,8 +1161,10 @@ module halmahera_dmc_tb;
           end
         end
         CMD_PREA: begin
-          if (run_state == STARTING) run_state = RUNNING;
-          else if (active) refresh_between = 1;
+          if (run_state == STARTING) begin
+            run_state = RUNNING;
+            start_issue_cycle = cycle;
+          end else if (active) refresh_between = 1;
           else if (!direct_match(command)) fail("PREA while stopped with no direct command");
         end
         CMD_REF: begin
@@ -1201,6 +1219,7 @@ module halmahera_dmc_tb;
     wdata_queue.delete();
     refresh_due = NEVER;
     run_state = STOPPED;
+    shadow_reload = 1;
   endtask
 
   always @(posedge clk) begin
@@ -2696,7 +2715,8 @@ module halmahera_dmc_tb;
     reset_watch = 0;
   endtask
 
-  // transfers between the clocks: 0 start, 1 stop, 2 direct command and its acknowledge, 3 ECC error report
+  // transfers between the clocks: 0 start, 1 stop, 2 direct command and its acknowledge, 3 ECC error report,
+  // 4 direct command held back by tRFC
   task automatic prepare_crossing(input int crossing);
     case (crossing)
       0: if (run_state != STOPPED) stop_controller();
@@ -2705,7 +2725,22 @@ module halmahera_dmc_tb;
         if (run_state != STOPPED) stop_controller();
         if (!reg_model[REG_CTRL >> 2][1]) reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT);
       end
-      default: begin
+      4: begin
+        if (run_state != STOPPED) stop_controller();
+        if (reg_model[REG_TIMING1 >> 2][24:17] != 8'(delay_refresh_cycles))
+          reg_write(REG_TIMING1, {TIMING1_DEFAULT[31:25], 8'(delay_refresh_cycles), TIMING1_DEFAULT[16:0]});
+        if (!reg_model[REG_CTRL >> 2][1]) reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT);
+
+        // the shadow copy takes the register's tRFC at a start, so both hold the same value whichever one is used
+        if (shadow_reload) begin
+          start_controller();
+          stop_controller();
+          shadow_reload = 0;
+        end
+        direct(2);
+        if (delay_settled) tick(delay_refresh_cycles + 20);
+      end
+      3: begin
         if (run_state != RUNNING) start_controller();
         write_block(0, address_of(0, 24, 3));
         wait_idle();
@@ -2722,7 +2757,7 @@ module halmahera_dmc_tb;
     direct_t d;
 
     // launched while the register file offers AW, so that its handshake falls in the same cycle of every pass
-    if (crossing < 3) while (!(reg_clk && axil_awready)) tick();
+    if (crossing != 3) while (!(reg_clk && axil_awready)) tick();
     case (crossing)
       0: begin
         shadow_timing = timing_of(reg_model[REG_TIMING0 >> 2], reg_model[REG_TIMING1 >> 2], reg_model[REG_TIMING2 >> 2]);
@@ -2734,7 +2769,7 @@ module halmahera_dmc_tb;
         run_state = STOPPING;
         reg_launch(1, REG_CTRL, CTRL_CKE | CTRL_ODT | CTRL_IRQ_EN);
       end
-      2: begin
+      2, 4: begin
         d.command = CMD_PREA;
         d.bank = 0;
         d.address = 0;
@@ -2743,7 +2778,7 @@ module halmahera_dmc_tb;
       end
       default: crossing_tag = traffic::add(0, 0, address_of(0, 24, 3));
     endcase
-    if (crossing < 3) while (lite_state == LITE_IDLE) tick();
+    if (crossing != 3) while (lite_state == LITE_IDLE) tick();
   endtask
 
   // last event of a crossing seen at the pins
@@ -2751,7 +2786,7 @@ module halmahera_dmc_tb;
     case (crossing)
       0: return run_state == RUNNING && lite_finished == lite_issued && arready[0];
       1: return lite_finished == lite_issued && !arready[0];
-      2: return lite_finished == lite_issued;
+      2, 4: return lite_finished == lite_issued;
       default: return r_cycle.exists(crossing_tag);
     endcase
   endfunction
@@ -2768,7 +2803,10 @@ module halmahera_dmc_tb;
     name = $sformatf("%s with %s in cycle %0d", crossing_names[crossing], reset_names[which], offset);
     resp = RESP_OKAY;
     aborted = 0;
-    if (crossing < 3) reg_collect(resp, value, aborted);
+    if (crossing != 3) reg_collect(resp, value, aborted);
+
+    // a write that a register reset dropped is no longer outstanding once the reset has ended
+    if (crossing == 4 && aborted) direct_expect.delete();
     tick(24);
     if (aborted && (which == 0 || which == 3)) fail({name, ": AXI4-Lite transfer dropped"});
     if (!aborted && crossing < 2 && resp != RESP_OKAY) fail($sformatf("%s: CTRL write answered %0d", name, resp));
@@ -2784,7 +2822,7 @@ module halmahera_dmc_tb;
           run_state = value[0] ? RUNNING : STOPPED;
         end
       end
-      2: begin
+      2, 4: begin
         if (which == 3 && (resp != RESP_OKAY || direct_expect.size() != 0)) fail({name, ": DCMD not answered and issued"});
         if (which == 1 && !aborted && resp != RESP_OKAY) fail($sformatf("%s: DCMD answered %0d", name, resp));
         if (!aborted && resp == RESP_SLVERR && direct_expect.size() == 0) fail({name, ": DCMD answered SLVERR but was issued"});
@@ -2817,7 +2855,7 @@ module halmahera_dmc_tb;
     if (which == 0 || which == 2) restore_stopped();
   endtask
 
-  // the direct command's crossing runs apart, as its own test, since the RTL fails it
+  // the direct command's crossing runs as a test of its own
   task automatic run_reset_crossings(input bit direct_command);
     int anchor;
     int window;
@@ -2848,6 +2886,144 @@ module halmahera_dmc_tb;
     end
     reset_watch = 0;
     if (run_state != RUNNING) start_controller();
+  endtask
+
+  // a direct command after a stop that the tRFC of a direct REF holds back by an even and by an odd count of cycles,
+  // so that it is granted in either phase of reg_clk
+  task automatic run_reset_direct_delayed();
+    int anchor;
+    int window;
+    int latency;
+    int delay [2];
+    logic phase [2];
+    initialize();
+    reset_watch = 1;
+
+    // the command's own latency, launched once tRFC has passed
+    delay_refresh_cycles = DELAY_REFRESH_CYCLES;
+    shadow_reload = 1;
+    delay_settled = 1;
+    prepare_crossing(4);
+    launch_crossing(4);
+    anchor = cycle;
+    while (!crossing_done(4) && cycle < anchor + 2000) tick();
+    latency = direct_issue_cycle - anchor;
+    settle_crossing(4, 3, 0);
+    delay_settled = 0;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      delay_refresh_cycles = DELAY_REFRESH_CYCLES + variant;
+      shadow_reload = 1;
+      prepare_crossing(4);
+      launch_crossing(4);
+      anchor = cycle;
+      while (!crossing_done(4) && cycle < anchor + 2000) tick();
+      window = cycle - anchor + 4;
+      delay[variant] = direct_issue_cycle - anchor - latency;
+      phase[variant] = direct_issue_phase;
+      settle_crossing(4, 3, 0);
+      note($sformatf("with tRFC %0d the direct command waits %0d cycles beyond its latency of %0d, is issued with reg_clk %b and spans %0d clk cycles",
+                     delay_refresh_cycles, delay[variant], latency, phase[variant], window));
+      for (int which = 0; which < 3; which++)
+        for (int offset = 0; offset <= window; offset++) begin
+          prepare_crossing(4);
+          launch_crossing(4);
+          tick(offset);
+          pulse_resets(which != 1, which != 0);
+          settle_crossing(4, which, offset);
+        end
+    end
+    if (delay[0] <= 0 || delay[1] <= 0) fail($sformatf("tRFC held the direct command back by %0d and %0d cycles", delay[0], delay[1]));
+    if (phase[0] == phase[1]) fail("both delays put the direct command in the same reg_clk phase");
+
+    reset_watch = 0;
+    reg_write(REG_TIMING1, TIMING1_DEFAULT);
+    start_controller();
+  endtask
+
+  // a DCMD written in each cycle from the B response of the CTRL write that starts the controller until its PREA
+  task automatic refuse_during_start(input logic held);
+    int finished;
+    int span;
+    span = 1;
+    for (int offset = 0; offset <= span; offset++) begin
+      if (held) direct(2);
+      shadow_timing = timing_of(reg_model[REG_TIMING0 >> 2], reg_model[REG_TIMING1 >> 2], reg_model[REG_TIMING2 >> 2]);
+      shadow_map = reg_model[REG_BANK_MAP >> 2];
+      run_state = STARTING;
+      reg_write(REG_CTRL, CTRL_RUN | CTRL_CKE | CTRL_ODT | CTRL_IRQ_EN);
+      finished = cycle;
+      tick(offset);
+      direct((offset % 3 == 0) ? 0 : (offset % 3 == 1) ? 3 : 4, 2 + offset % 2, 14'h0400 + offset, RESP_SLVERR);
+      wait_status(0, 1);
+      if (run_state != RUNNING) fail("controller running without a PREA at start");
+      run_state = RUNNING;
+      if (offset == 0) begin
+        span = start_issue_cycle - finished + 2;
+        note($sformatf("the start's precharge-all follows its B response by %0d cycles", start_issue_cycle - finished));
+      end
+      stop_controller();
+    end
+  endtask
+
+  // DCMD writes are refused while the controller runs, from the CTRL write that starts it
+  task automatic run_direct_refused();
+    initialize();
+
+    // every op while running, with no command on the DFI
+    avoid_refresh(400);
+    dfi_quiet = 1;
+    for (int code = 0; code < 8; code++) direct(code, code, 14'h0400 + code, RESP_SLVERR);
+    tick(20);
+    dfi_quiet = 0;
+    quick_check();
+    stop_controller();
+
+    // a start at once, and a start whose PREA waits out the tRFC of a direct REF
+    refuse_during_start(0);
+    reg_write(REG_TIMING1, {TIMING1_DEFAULT[31:25], 8'd40, TIMING1_DEFAULT[16:0]});
+    start_controller();
+    stop_controller();
+    refuse_during_start(1);
+    reg_write(REG_TIMING1, TIMING1_DEFAULT);
+    start_controller();
+    quick_check();
+  endtask
+
+  // a non-NOP DCMD waits for CTRL.CKE, while a CTRL write cannot pass the DCMD on the AXI4-Lite port
+  task automatic run_direct_without_cke();
+    direct_t d;
+    int limit;
+    check_register(REG_CTRL);
+    wait_status(2, 1);
+    d.command = CMD_PREA;
+    d.bank = 0;
+    d.address = 0;
+    direct_expect.push_back(d);
+    reg_launch(1, REG_DCMD, 32'h1, 4'hF, RESP_OKAY, 1, 0, 1);
+    reg_launch(1, REG_CTRL, CTRL_CKE | CTRL_ODT, 4'hF, RESP_OKAY, 1);
+
+    // the longest wait a set CKE would leave is tRFC at its largest, 255 cycles, and the crossings
+    limit = cycle + CKE_WAIT_LIMIT;
+    while (lite_finished < lite_issued && cycle < limit) tick();
+    if (lite_finished < lite_issued) begin
+      fail($sformatf("AXI4-Lite port hung: a DCMD precharge-all written with CTRL.CKE clear is unanswered after %0d cycles, and the CTRL write that sets CKE waits behind it",
+                     CKE_WAIT_LIMIT));
+
+      // only a reset frees the port, and the dropped command must not follow once CKE is set
+      lite_issued -= lite_ops.size();
+      lite_ops.delete();
+      pulse_resets(0, 1);
+      while (lite_finished < lite_issued) tick();
+      direct_expect.delete();
+      reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT);
+      tick(60);
+    end else if (direct_expect.size() != 0) begin
+      fail("the DCMD precharge-all written with CTRL.CKE clear was never issued");
+      direct_expect.delete();
+    end
+    initialize();
+    quick_check();
   endtask
 
   task automatic run_random();
@@ -2914,6 +3090,9 @@ module halmahera_dmc_tb;
       "reset_first_access": run_reset_first_access();
       "reset_crossings": run_reset_crossings(0);
       "reset_direct_command": run_reset_crossings(1);
+      "reset_direct_delayed": run_reset_direct_delayed();
+      "direct_refused": run_direct_refused();
+      "direct_without_cke": run_direct_without_cke();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
