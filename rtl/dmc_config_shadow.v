@@ -31,6 +31,7 @@ module dmc_config_shadow (
     output wire [13:0] held_address,
     input  wire        direct_done,
     output reg         direct_ack_toggle,
+    output reg         direct_rejected,
     output reg  [3:0]  t_rcd,
     output reg  [3:0]  t_rp,
     output reg  [3:0]  t_rpa,
@@ -156,13 +157,19 @@ module dmc_config_shadow (
 
     // the acknowledge is reset with the register domain, so that a command issued just before a core reset is still answered OKAY
     // an issue counts only while core_ready is high, since the DFI command register was then out of reset
+    // the outcome changes only with the toggle, so it is stable whenever the register domain samples the two together
+    wire direct_answered = core_ready & (direct_done | direct_refused);
+
     always @(posedge clk or negedge reg_boundary_rst_n) begin
         if (!reg_boundary_rst_n) begin
             register_ready <= 1'b0;
             direct_ack_toggle <= 1'b0;
+            direct_rejected <= 1'b0;
         end else begin
             register_ready <= 1'b1;
-            direct_ack_toggle <= direct_ack_toggle ^ (core_ready & (direct_done | direct_refused));
+            direct_ack_toggle <= direct_ack_toggle ^ direct_answered;
+            if (direct_answered)
+                direct_rejected <= direct_refused;
         end
     end
 

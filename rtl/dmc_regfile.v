@@ -33,6 +33,7 @@ module dmc_regfile (
     output reg  [2:0]  direct_bank,
     output reg  [13:0] direct_address,
     input  wire        direct_ack_toggle,
+    input  wire        direct_rejected,
     input  wire        status_running,
     input  wire        status_idle,
     input  wire        status_init_done,
@@ -128,6 +129,7 @@ module dmc_regfile (
     reg hit_previous;
     reg ack_sampled;
     reg ack_previous;
+    reg rejected_sampled;
     reg ready_sampled;
 
     always @(posedge clk) begin
@@ -139,6 +141,7 @@ module dmc_regfile (
         hit_previous <= hit_sampled;
         ack_sampled <= direct_ack_toggle;
         ack_previous <= ack_sampled;
+        rejected_sampled <= direct_rejected;
         ready_sampled <= core_ready;
     end
 
@@ -152,7 +155,6 @@ module dmc_regfile (
     reg [3:0] state;
     reg [3:0] state_next;
     reg [11:0] held_address;
-    reg command_sent;
 
     wire write_mapped = (held_address[1:0] == 2'b00) & (held_address[11:2] < 10'd12);
     wire read_mapped = (read_address_in[1:0] == 2'b00) & (read_address_in[11:2] < 10'd12);
@@ -214,10 +216,8 @@ module dmc_regfile (
         if (!rst_n) begin
             state <= ADDRESS_OFFER;
             held_address <= 12'd0;
-            command_sent <= 1'b0;
         end else begin
             state <= state_next;
-            command_sent <= command_issue;
             if ((state == ADDRESS_WAIT) & aw_seen)
                 held_address <= write_address_in;
         end
@@ -244,11 +244,10 @@ module dmc_regfile (
             else if (write_respond)
                 axil_bvalid <= 1'b1;
 
-            // a command that meets the first cycle of a start is acknowledged but not issued
-            // running is then high one cycle after the issue, and it stays low until the acknowledge of a command that was taken
+            // a command that meets the first cycle of a start is acknowledged but not issued, and the acknowledge carries that outcome
             if (write_execute)
                 axil_bresp <= (write_mapped & ~(write_dcmd & command_refused)) ? OKAY : SLVERR;
-            else if ((command_sent & status_running) | (command_done & ~command_ack))
+            else if (command_done & (~command_ack | rejected_sampled))
                 axil_bresp <= SLVERR;
 
             if (axil_rvalid & axil_rready)

@@ -569,6 +569,7 @@ module halmahera_dmc #(
     wire [13:0]  held_address;
     wire         direct_done;
     wire         direct_ack_toggle;
+    wire         direct_rejected;
     wire [31:0]  reg_timing0;
     wire [31:0]  reg_timing1;
     wire [31:0]  reg_timing2;
@@ -640,6 +641,7 @@ module halmahera_dmc #(
         .held_address      (held_address),
         .direct_done       (direct_done),
         .direct_ack_toggle (direct_ack_toggle),
+        .direct_rejected   (direct_rejected),
         .t_rcd             (t_rcd),
         .t_rp              (t_rp),
         .t_rpa             (t_rpa),
@@ -743,6 +745,7 @@ module halmahera_dmc #(
         .direct_bank            (direct_bank),
         .direct_address         (direct_address),
         .direct_ack_toggle      (direct_ack_toggle),
+        .direct_rejected        (direct_rejected),
         .status_running         (running),
         .status_idle            (traffic_idle),
         .status_init_done       (init_done),
