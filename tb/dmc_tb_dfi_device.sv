@@ -10,6 +10,7 @@ module dmc_tb_dfi_device
   input logic cke_allowed,
   input logic odt_expected,
   input logic odt_check,
+  input logic init_hold,
 
   input logic [13:0] dfi_address,
   input logic [2:0] dfi_bank,
@@ -118,6 +119,7 @@ module dmc_tb_dfi_device
   int complete_cycles = 0;
   int init_counter = 0;
   logic complete_state = 0;
+  logic complete_held = 0;
   logic cke_previous = 0;
   logic running_previous = 0;
   int refresh_mark = NEVER;
@@ -196,6 +198,7 @@ module dmc_tb_dfi_device
       if (init_counter == 0) complete_state = 1;
     end
     init_start_seen = dfi_init_start;
+    complete_held = init_hold;
 
     if (trace && (command != CMD_NONE || dfi_wrdata_en || dfi_rddata_en || dfi_rddata_valid))
       $display("trace %0d: command %0d bank %0d address %h wrdata_en %b rddata_en %b rddata_valid %b rddata %h",
@@ -342,7 +345,7 @@ module dmc_tb_dfi_device
   end
 
   always @(negedge clk) begin
-    dfi_init_complete <= complete_state;
+    dfi_init_complete <= complete_state && !complete_held;
     if (return_due.size() != 0 && return_due[0] == cycle + 1) begin
       dfi_rddata <= return_data.pop_front();
       dfi_rddata_valid <= 1;

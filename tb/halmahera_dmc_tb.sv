@@ -405,6 +405,11 @@ module halmahera_dmc_tb;
   logic dfi_quiet = 0;
   int start_issue_cycle = NEVER;
 
+  // a DCMD dropped by reg_rst_n, and a PHY held back from completing
+  int reg_fall_cycle = NEVER;
+  int dropped_issue_latest = NEVER;
+  logic init_hold = 0;
+
   // column commands in issue order, for counting who went ahead of whom
   int column_log_cycle [$];
   int column_log_core [$];
@@ -496,6 +501,7 @@ module halmahera_dmc_tb;
     .cke_allowed(cke_allowed),
     .odt_expected(odt_expected),
     .odt_check(odt_settle == 0 && rst_n && odt_known),
+    .init_hold(init_hold),
     .dfi_address(dfi_address),
     .dfi_bank(dfi_bank),
     .dfi_ras_n(dfi_ras_n),
@@ -1688,6 +1694,7 @@ module halmahera_dmc_tb;
     if (core) rst_n = 0;
     if (registers) begin
       reg_rst_n = 0;
+      reg_fall_cycle = cycle;
       reset_register_model();
     end
     if (core && registers) cke_allowed = 0;
@@ -2804,9 +2811,7 @@ module halmahera_dmc_tb;
     resp = RESP_OKAY;
     aborted = 0;
     if (crossing != 3) reg_collect(resp, value, aborted);
-
-    // a write that a register reset dropped is no longer outstanding once the reset has ended
-    if (crossing == 4 && aborted) direct_expect.delete();
+    if ((crossing == 2 || crossing == 4) && aborted) check_dropped_direct(name);
     tick(24);
     if (aborted && (which == 0 || which == 3)) fail({name, ": AXI4-Lite transfer dropped"});
     if (!aborted && crossing < 2 && resp != RESP_OKAY) fail($sformatf("%s: CTRL write answered %0d", name, resp));
@@ -2855,6 +2860,27 @@ module halmahera_dmc_tb;
     if (which == 0 || which == 2) restore_stopped();
   endtask
 
+  // the command of a DCMD write that reg_rst_n dropped is issued while the reset is low or never. A command sampled
+  // at edge n was launched at edge n - 1, and edges 1 to CORE_RESET_CYCLES after the fall are inside the reset.
+  task automatic check_dropped_direct(input string name);
+    int launch_edge;
+    if (direct_expect.size() == 0) begin
+      launch_edge = direct_issue_cycle - 1 - reg_fall_cycle;
+      if (launch_edge > CORE_RESET_CYCLES)
+        fail($sformatf("%s: the DCMD that reg_rst_n dropped was issued at clk edge %0d after the reset fell, once it had ended",
+                       name, launch_edge));
+      if (launch_edge > dropped_issue_latest) dropped_issue_latest = launch_edge;
+    end
+    direct_expect.delete();
+  endtask
+
+  task automatic report_dropped_direct();
+    if (dropped_issue_latest == NEVER) note("no DCMD that reg_rst_n dropped was issued");
+    else note($sformatf("a DCMD that reg_rst_n dropped was issued at most %0d clk edges after the reset fell",
+                        dropped_issue_latest));
+    dropped_issue_latest = NEVER;
+  endtask
+
   // the direct command's crossing runs as a test of its own
   task automatic run_reset_crossings(input bit direct_command);
     int anchor;
@@ -2884,6 +2910,7 @@ module halmahera_dmc_tb;
           settle_crossing(crossing, which, offset);
         end
     end
+    if (direct_command) report_dropped_direct();
     reset_watch = 0;
     if (run_state != RUNNING) start_controller();
   endtask
@@ -2935,6 +2962,7 @@ module halmahera_dmc_tb;
     end
     if (delay[0] <= 0 || delay[1] <= 0) fail($sformatf("tRFC held the direct command back by %0d and %0d cycles", delay[0], delay[1]));
     if (phase[0] == phase[1]) fail("both delays put the direct command in the same reg_clk phase");
+    report_dropped_direct();
 
     reset_watch = 0;
     reg_write(REG_TIMING1, TIMING1_DEFAULT);
@@ -2964,6 +2992,149 @@ module halmahera_dmc_tb;
       end
       stop_controller();
     end
+  endtask
+
+  // a start written while the PHY is held back, so that it waits for dfi_init_complete
+  task automatic hold_start();
+    init_hold = 1;
+    pulse_resets(1, 0);
+    tick(4);
+    shadow_timing = timing_of(reg_model[REG_TIMING0 >> 2], reg_model[REG_TIMING1 >> 2], reg_model[REG_TIMING2 >> 2]);
+    shadow_map = reg_model[REG_BANK_MAP >> 2];
+    run_state = STARTING;
+    start_issue_cycle = NEVER;
+    reg_write(REG_CTRL, CTRL_RUN | CTRL_CKE | CTRL_ODT | CTRL_IRQ_EN);
+
+    // the PHY has seen dfi_init_start and would now complete
+    while (!(u_device.init_start_seen && u_device.complete_state)) tick();
+    if (dfi_init_complete) fail("dfi_init_complete high while the PHY is held back");
+  endtask
+
+  // a DCMD MRS, with dfi_init_complete released and a reset pulsed at given cycles from its AW and W offer
+  task automatic meet_start(input int release_offset, input int which, input int reset_offset,
+                            output int anchor, output int span, output logic [1:0] resp, output logic aborted);
+    logic [31:0] value;
+    while (!(reg_clk && axil_awready)) tick();
+    direct_expect.push_back('{CMD_MRS, 3'd0, 14'h0632});
+    direct_issue_cycle = NEVER;
+    reg_launch(1, REG_DCMD, {12'b0, 14'h0632, 3'd0, 3'd3}, 4'hF, RESP_OKAY, 0, 0, 1);
+    while (lite_state == LITE_IDLE) tick();
+    anchor = cycle;
+    span = NEVER;
+    fork
+      begin
+        tick(release_offset);
+        init_hold = 0;
+      end
+      if (which < 3) begin
+        tick(reset_offset);
+        pulse_resets(which != 1, which != 0);
+      end
+      begin
+        while (lite_finished < lite_issued) tick();
+        span = cycle - anchor;
+      end
+    join
+    reg_collect(resp, value, aborted);
+  endtask
+
+  // OKAY only with the command issued before the start's precharge-all, SLVERR or a dropped write otherwise
+  task automatic settle_meeting(input string name, input int which, input logic [1:0] resp, input logic aborted);
+    logic [31:0] value;
+    if (aborted && which != 1) fail({name, ": DCMD write dropped"});
+    if (aborted) check_dropped_direct(name);
+    if (!aborted && resp == RESP_OKAY && direct_issue_cycle == NEVER) fail({name, ": DCMD answered OKAY but not issued"});
+    tick(24);
+    if (!aborted && resp == RESP_SLVERR && direct_expect.size() == 0) fail({name, ": DCMD answered SLVERR but was issued"});
+    if (!aborted && resp != RESP_OKAY && resp != RESP_SLVERR) fail($sformatf("%s: DCMD answered %0d", name, resp));
+    if (direct_issue_cycle != NEVER && start_issue_cycle != NEVER && direct_issue_cycle > start_issue_cycle)
+      fail($sformatf("%s: DCMD issued %0d cycles after the start's precharge-all", name,
+                     direct_issue_cycle - start_issue_cycle));
+    direct_expect.delete();
+
+    reg_read(REG_STATUS, value);
+    case (which)
+      0: if (value[0] || value[4]) fail($sformatf("%s: STATUS %b", name, value[4:0]));
+      1: begin
+        if (value[0] && run_state != RUNNING) fail({name, ": running without a PREA at start"});
+        if (!value[0] && run_state == RUNNING) fail({name, ": a register reset stopped a started controller"});
+        run_state = value[0] ? RUNNING : STOPPED;
+      end
+      default: if (!value[0] || run_state != RUNNING) fail($sformatf("%s: STATUS %b, start not completed", name, value[4:0]));
+    endcase
+  endtask
+
+  // a DCMD written while a start waits for the PHY meets the start's first cycle when dfi_init_complete rises as
+  // the DCMD arrives in the core domain. Either may go first, but the DCMD answers OKAY only if it was issued.
+  task automatic run_direct_meets_start();
+    int anchor;
+    int span;
+    int latency;
+    int start_latency;
+    int released;
+    int limit;
+    string outcomes;
+    int meeting [2];
+    int spans [int];
+    logic [1:0] resp;
+    logic aborted;
+    initialize();
+    stop_controller();
+    reset_watch = 1;
+
+    // the DCMD's own latency with the PHY ready, and the start's from dfi_init_complete
+    meet_start(0, 3, 0, anchor, span, resp, aborted);
+    latency = direct_issue_cycle - anchor;
+    if (resp != RESP_OKAY || direct_expect.size() != 0) fail("DCMD MRS not answered and issued while stopped");
+    direct_expect.delete();
+    tick(8);
+    hold_start();
+    released = cycle;
+    init_hold = 0;
+    limit = cycle + 200;
+    while (run_state != RUNNING && cycle < limit) tick();
+    start_latency = start_issue_cycle - released;
+    if (run_state != RUNNING) fail("a start held for dfi_init_complete never issued its precharge-all");
+    note($sformatf("DCMD latency %0d clk cycles from its AW and W offer, start latency %0d from dfi_init_complete",
+                   latency, start_latency));
+
+    // dfi_init_complete in each cycle from the DCMD's launch to past its issue
+    outcomes = "";
+    for (int offset = 0; offset <= latency + 2; offset++) begin
+      hold_start();
+      meet_start(offset, 3, 0, anchor, span, resp, aborted);
+      spans[offset] = span;
+      outcomes = {outcomes, (direct_expect.size() == 0) ? "I" : "R"};
+      settle_meeting($sformatf("DCMD with dfi_init_complete in cycle %0d", offset), 3, resp, aborted);
+    end
+    meeting[1] = NEVER;
+    for (int offset = 1; offset < outcomes.len(); offset++)
+      if (meeting[1] == NEVER && outcomes[offset] != outcomes[offset - 1]) meeting[1] = offset;
+    note($sformatf("DCMD issued (I) or refused (R) with dfi_init_complete in cycles 0 to %0d: %s", latency + 2, outcomes));
+    if (meeting[1] == NEVER) begin
+      fail("dfi_init_complete never changed the DCMD's outcome, so the start was never met");
+      meeting[1] = (latency - start_latency < 1) ? 1 : latency - start_latency;
+    end
+    meeting[0] = meeting[1] - 1;
+
+    // each reset in each cycle of the transfer, on both sides of the meeting
+    for (int which = 0; which < 2; which++)
+      foreach (meeting[m])
+        for (int offset = 0; offset <= spans[meeting[m]] + 4; offset++) begin
+          hold_start();
+          meet_start(meeting[m], which, offset, anchor, span, resp, aborted);
+          settle_meeting($sformatf("DCMD with dfi_init_complete in cycle %0d and %s in cycle %0d", meeting[m],
+                                   reset_names[which], offset), which, resp, aborted);
+        end
+    report_dropped_direct();
+
+    reset_watch = 0;
+    init_hold = 0;
+    pulse_resets(1, 0);
+    tick(4);
+    restore_stopped();
+    start_controller();
+    quick_check();
   endtask
 
   // DCMD writes are refused while the controller runs, from the CTRL write that starts it
@@ -3092,6 +3263,7 @@ module halmahera_dmc_tb;
       "reset_direct_command": run_reset_crossings(1);
       "reset_direct_delayed": run_reset_direct_delayed();
       "direct_refused": run_direct_refused();
+      "direct_meets_start": run_direct_meets_start();
       "direct_without_cke": run_direct_without_cke();
       default: fail($sformatf("unknown test %s", name));
     endcase
