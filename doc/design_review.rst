@@ -1585,3 +1585,115 @@ the route stage scales them; no failing case was found from it.
 Not checked in this review: the ECO rounds, finish, sign-off, DRC and LVS;
 shift at slow and typical; timing at typical; capture at slow (skew only);
 electromigration.
+
+Direct command across resets and starts
+---------------------------------------
+
+The RTL change answers a ``DCMD`` write by what happened on the DFI when a
+reset or a start meets the command. ``dmc_config_shadow`` resets its
+acknowledge toggle with the register domain's boundary reset and counts an
+issue or a refusal only while ``core_ready`` is high, a new flop
+``register_ready`` clears a waiting command while the register domain is in
+reset, and a refusal (a command that meets the first cycle of a start)
+travels with the acknowledge as a held flag, ``direct_rejected``. The
+register file samples ``core_ready`` and the flag on the same ``reg_clk``
+edge as the acknowledge. It was reviewed on its first form (commits
+61053a0 and eb3d5e2) against the specification and the interface
+description. The review ran the bench runs, ``make bench-misses`` with
+seeds 1 to 10 and the x-check, and its own Icarus testbench: the start
+race over 15 ``clk`` offsets of ``dfi_init_complete``, the same with
+``rst_n`` at 31 offsets and four points in the cycle, and ``reg_rst_n`` in
+each of 31 cycles of a direct command at two points in the cycle. Every
+cycle of the two reset cases was also worked by hand. It did not run the
+sign-off bench, coverage, mutants, timing, the crossing check or netlist
+simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - R1
+     - A start race combined with ``rst_n`` is answered OKAY although
+       nothing is issued. At ``reg_clk`` edge W the register file issues
+       the command and ``begin_start`` fires, so ``running`` rises. With
+       ``core_boundary_rst_n`` falling at the next ``clk`` edge, the
+       refusal still toggles the acknowledge while ``core_ready`` is high,
+       and ``running`` is reset before the register file reads it, so the
+       one-shot check of the first form misses it and the write is answered
+       OKAY with no command on the DFI.
+     - medium
+     - Send the outcome with the acknowledge: a flag beside the toggle,
+       loaded with the refusal on the edge where the toggle counts, sampled
+       beside it, and SLVERR on ``command_done & (~command_ack |
+       rejected_sampled)``. Remove the one-shot flop.
+     - Fixed in commit 97f369e. A directed simulation over 4,451 trials
+       (``dfi_init_complete`` from -4 to +24 ``clk`` cycles around the
+       write, each reset in every cycle at two points) passes, and fails on
+       the first form with the two R1 cases. A second review of the fix
+       alone found no fault in the flag's crossing (loaded only on the edge
+       where the toggle flips, flop to flop into the register file, the
+       same reset), and its own testbench of 5,771 trials, 135 of them
+       start races, gave no OKAY without an issue and no SLVERR after one
+       (the first form fails twice, at R1).
+   * - R2
+     - Neither the start race nor R1 has a bench test. The bench never
+       places ``begin_start`` on the edge where the command is issued, so
+       coverage and mutants say nothing about that term.
+     - medium
+     - A directed test that writes ``CTRL`` with ``RUN`` and ``CKE`` before
+       ``INIT_DONE`` and sweeps ``dfi_init_complete`` across the ``DCMD``,
+       with each reset in each cycle, checking that OKAY means issued.
+     - ``direct_meets_start`` sweeps ``dfi_init_complete`` over 21
+       cycles of the write and pulses each reset in each cycle where the
+       start meets it. On the first form it fails with ``rst_n`` in cycle
+       13, the R1 case.
+   * - R3
+     - A ``DCMD`` write dropped by ``reg_rst_n`` 3 to 0 ``clk`` cycles
+       before its command reaches the DFI is still issued (62 runs), and
+       never later. The interface description did not say so, and
+       ``reset_direct_command`` accepted an issue at any time before
+       ``CKE`` was written again.
+     - low
+     - State the bound in the Resets table (no later than the third
+       ``clk`` cycle after ``reg_rst_n`` falls, or not at all) and check it
+       in the test.
+     - The Resets table now says that the command is issued before
+       ``reg_rst_n`` ends or never, which the interface's reset lengths
+       support, and ``reset_direct_command`` and ``reset_direct_delayed``
+       check it. The latest issue seen in those tests was the third ``clk``
+       edge after the fall. The three-cycle bound itself is not checked.
+   * - R4
+     - ``register_ready``, ``direct_ack_toggle`` and now
+       ``direct_rejected`` are clocked by ``clk_group[1]`` and reset by
+       ``reg_boundary_rst_n``, launched on the register domain's clock.
+       This works because ``reg_clk`` edges fall on ``clk`` edges, but
+       departs from the rule that such registers assert and release reset
+       on their own clock edge. Recovery and removal on these pins, the
+       arc from their reset to ``direct_valid`` and the path into
+       ``axil_bresp`` are one-cycle paths between the related clocks.
+     - low
+     - Keep the design, and time these pins at slow and fast in func.
+     - Open until the next layout is signed off, since sign-off times
+       recovery and removal between the related clocks in every mode.
+   * - R5
+     - The change touched ``rtl/`` only, and the interface description,
+       ``signoff/pending``, the bench list and ``tb/tb.mk`` still described
+       the failing test.
+     - low
+     - Update them with the change, and move ``reset_direct_command`` into
+       the sign-off bench.
+     - Done. The test runs in the sign-off bench, and
+       ``direct_without_cke`` is the one test left in ``make
+       bench-misses``.
+
+The review found no fault in the four-state behaviour (after both resets
+the new flops are 0, and the unreset ``ready_sampled`` is read only while a
+command waits) or in scan (the new flops take their reset from
+synchronizer outputs that are bypassed to the reset port in ``test_mode``,
+and they are plain scan flops), nor in the register map, refresh, ECC
+reporting or start and stop.

@@ -413,6 +413,12 @@ Resets
      - As after power-up.
    * - direct command written while ``rst_n`` is low
      - SLVERR, and no command is issued.
+   * - ``rst_n`` low while a direct command waits
+     - OKAY if the command reached the DFI before the reset, SLVERR
+       otherwise.
+   * - ``reg_rst_n`` low while a direct command waits
+     - The write is dropped without a response. Its command is issued
+       before ``reg_rst_n`` ends, or not at all.
 
 A transfer offered in the first cycle after a reset has ended is accepted
 or refused as the table above says, and never half taken.
@@ -549,7 +555,10 @@ The command is issued once ``dfi_init_complete`` is high, ``CKE`` is set
 (NOP aside) and every timing constraint above is met. The B response of the
 ``DCMD`` write is sent when the command has been issued. A ``DCMD`` write
 returns SLVERR, and nothing is issued, while ``rst_n`` holds the core domain
-in reset, while the controller is running, or for ``OP`` values 5 to 7.
+in reset, while the controller is running or a start has begun, or for
+``OP`` values 5 to 7. The port takes one transfer at a time, so a command
+other than NOP written while ``CTRL.CKE`` is clear holds the port until
+``reg_rst_n``, since ``CKE`` can only be set by a later write.
 
 Test modes
 ----------
@@ -706,10 +715,12 @@ minimum length. ``power_up`` must come first, in a run that starts from
 random register and memory contents (``+verilator+rand+reset+2``), and it
 fails if the run starts from zeros.
 
-The results are those of the sign-off bench run of 2026-12-25 10:35 UTC on
-the working tree (``signoff run signoff/halmahera_dmc.toml --only
-lock,design,bench``). The cycle counts of the transfers come from the same
-run.
+The results are those of run function-17b, the sign-off bench with
+coverage and mutants on commit f673e2d (``signoff run
+signoff/halmahera_dmc.toml --only lock,design,bench,coverage,mutants``),
+and of ``make bench-misses`` on the same commit. The cycle counts of the
+transfers come from the sign-off bench run of 2026-12-25 10:35 UTC and were
+not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -758,24 +769,38 @@ run.
    * - Each reset in each cycle of a direct command (28 cycles)
      - ``reset_direct_command``, and ``resets`` for ``rst_n`` and
        ``reg_rst_n`` in the first 12 cycles
-     - fail for ``rst_n`` in cycles 17 to 19 and ``reg_rst_n`` in cycles 9
-       to 13
+     - pass
+   * - Each reset in each cycle of a direct command held back by tRFC, at
+       both ``reg_clk`` phases (31 cycles each)
+     - ``reset_direct_delayed``
+     - pass
+   * - A direct command while running, or in each cycle of a start
+     - ``direct_refused``
+     - pass
+   * - A direct command that meets the first cycle of a start, with each
+       reset in each cycle of it
+     - ``direct_meets_start``
+     - pass
+   * - A direct command other than NOP with ``CTRL.CKE`` clear, and a
+       ``CTRL`` write behind it
+     - ``direct_without_cke`` (``make bench-misses``)
+     - fail: the port waits until ``reg_rst_n``
    * - Each reset in each cycle of an ECC error report (33 cycles)
      - ``reset_crossings``
      - pass
 
-``rst_n`` in cycles 17 to 19 of a direct command falls after the
-precharge-all has been issued on the DFI and before its acknowledge reaches
-the register file. The ``DCMD`` write is then answered SLVERR, although the
-command was issued. ``reg_rst_n`` in cycles 9 to 13 falls after the command
-has reached the core domain and before it is issued. The write is dropped
-without a response, but the reset also clears ``CTRL.CKE``, so the command
-waits and is issued when software next sets ``CKE``, with no ``DCMD`` write
-outstanding. Both failures are in the RTL, and the bench keeps both cases
-in ``reset_direct_command``. That test runs apart from the sign-off bench,
-through ``make bench-misses``, because a failing run stops the coverage and
-mutant checks of every other run, and it stands in ``signoff/pending``.
-Because each reset falls at a random point of its cycle, the failing cycles
-move a little with the seed. Local runs of the same three tests with
-``+seed=2`` and ``+seed=3`` failed for ``rst_n`` in cycles 17 to 19 and for
-``reg_rst_n`` in cycles 9 to 12 and 10 to 12.
+A direct command is answered by what reached the DFI. The acknowledge
+from the core domain is reset with the register domain and counts only
+while the core domain is out of reset, and a refusal travels with it as a
+held flag, so an OKAY means that the command was issued, whichever reset or
+start meets it. A register reset drops a waiting command as it drops the
+write. A reset falls at a random point of its cycle, so the cycles of a
+sweep move a little with the seed.
+
+``direct_without_cke`` writes a precharge-all with ``CTRL.CKE`` clear and
+queues a ``CTRL`` write that sets ``CKE`` behind it. The register file takes
+one transfer at a time and answers the ``DCMD`` write only once the command
+is issued, so the port waits until ``reg_rst_n`` and the test fails. It
+runs apart from the sign-off bench, through ``make bench-misses``, because
+a failing run stops the coverage and mutant checks of every other run, and
+it stands in ``signoff/pending``.

@@ -583,10 +583,14 @@ each side of the outline by about 2%. The outline is therefore recomputed from
 each synthesized netlist, with its scan flops, until RTL freeze, and is then
 fixed.
 
-RTL freeze is declared on the RTL of commit 6bd84fb (``OUTSTANDING`` 8),
-and no file under ``rtl/`` has changed since. The outline computed from that
-netlist at 52% is now fixed in ``FLOORPLAN_OUTLINE``. From freeze on, an RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze is declared on the RTL of commit 6bd84fb (``OUTSTANDING`` 8).
+The outline computed from that netlist at 52% is now fixed in
+``FLOORPLAN_OUTLINE``. From freeze on, an RTL change needs a reason from a
+report, a review or a failing test. The one change since answers a direct
+command correctly when a reset or a start meets it (failing bench test
+``reset_direct_command``, *Halmahera-DMC design review*, Direct command
+across resets and starts). It adds four flops and 95 cells (35,066 at
+``OUTSTANDING`` 8, run synth-17f), and the outline stays.
 
 .. list-table::
    :header-rows: 1

@@ -328,11 +328,20 @@ state (stopped, starting, running, stopping).
    * - ``direct_valid`` and payload, ``direct_done``
      - out, in
      - 
-     - to and from ``dmc_refresh``
-   * - ``direct_ack_toggle``
-     - out
+     - to and from ``dmc_refresh``; a waiting command is dropped while the
+       register domain is in reset
+   * - ``reg_boundary_rst_n``
+     - in
      - 1
-     - boundary register, flips when ``direct_done`` arrives
+     - the register domain's boundary reset, for the registers that answer
+       a direct command
+   * - ``direct_ack_toggle``, ``direct_rejected``
+     - out
+     - 1, 1
+     - flips when ``direct_done`` or a refusal arrives while ``core_ready``
+       is high; the flag is set for a refusal and held until the next flip.
+       Both are reset with the register domain, so an acknowledge sent just
+       before a core reset still reaches the register file
    * - timing fields, bank map fields
      - out
      - 
@@ -442,10 +451,12 @@ synchronizer is used, and toggles carry events in both directions.
      - out
      - 1, 3, 3, 14
      - flips once for each accepted ``DCMD`` write; payload held
-   * - ``direct_ack_toggle``
+   * - ``direct_ack_toggle``, ``direct_rejected``
      - in
-     - 1
-     - flips in the core domain when the command has been issued
+     - 1, 1
+     - flips in the core domain when the command has been issued or
+       refused; the flag marks a refusal. Sampled with ``core_ready`` on one
+       edge, and the write is answered SLVERR on a refusal or a core reset
    * - ``status_running``, ``status_idle``, ``status_init_done``,
        ``core_ready``
      - in
