@@ -1303,10 +1303,10 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
        the last stage at each group root a strong buffer. Have the tree
        stage read every clock pin's slew at typical and stop above 0.15 ns.
        Correct the comment.
-     - Open. A second trial (route-16b) split the feeds after the tree
-       builder, and no gate is more than 192 um from its root, but nine
-       pins on four long spine tap nets reach up to 0.203 ns
-       (runs/cts-16.rst). Not in the flow.
+     - Answered by the third trial, now the flow's tree stage: no clock
+       pin over 0.140 ns at typical on route-17 and eco-17b
+       (runs/cts-17.rst). A second trial (route-16b) had left nine pins on
+       four long spine tap nets at up to 0.203 ns.
    * - P29
      - The SRAM offset window is nearly used up. Routing moved the offsets
        of cts-16 by -0.027 to +0.041 ns (``slice3.u_read_buffer`` 0.914 to
@@ -1323,9 +1323,9 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
        stage brings a macro from above 0.90 ns to about 0.80 ns, well above
        the 0.70 ns floor. Report the offsets in the ECO round on its own
        extraction at slow, scaled as for sign-off.
-     - Open. The second trial trims above 0.90 ns, but routing moved one
-       offset by 0.088 ns, to 1.005 ns with sign-off's capacitance
-       (runs/cts-16.rst). Not in the flow.
+     - Answered by the third trial, which aims at 0.82 ns: 0.767 to 0.888
+       ns on eco-17b with sign-off's capacitance (runs/cts-17.rst). The
+       second trial had read 1.005 ns.
    * - P30
      - The trim of the group balance never ran. The 15 ``clock_balance``
        buffers of cts-16 are numbered 2340 to 2354 without a gap, and the
@@ -1342,9 +1342,9 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
        fires, for example a tree stage with the tolerance at 0.01 ns, and
        keep that case. Measure the offsets of a trimmed group again and take
        trim stages off a macro whose offset falls under 0.75 ns.
-     - Open. The second trial prints each group's trim decision and
-       guards a 0.75 ns SRAM floor, but the trim did not fire. Not in the
-       flow.
+     - Open. The tree stage prints each group's trim decision and guards
+       a 0.75 ns SRAM floor, but the trim has fired in no run (cts-16b,
+       cts-17).
    * - P31
      - The route stage repairs hold against a clock that it reads later than
        the routed one. It added 647 hold buffers (228 on signoff-15): 357 on
@@ -1364,8 +1364,8 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
        extraction, or give the route stage's global-route estimate the
        fitted clock wire before it repairs hold. Record the cause in the run
        record of the change.
-     - Open. The second trial added 462 hold buffers at the route stage.
-       Not in the flow.
+     - Open. The route stage of the third trial added 684 hold cells
+       (P35).
    * - P32
      - The new comments cite run signoff-15 for figures that no run record
        holds: the fit within 0.012 ns, the feed split stage of 0.16 to 0.23
@@ -1375,8 +1375,8 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
      - low
      - Add the study and the trial to ``runs/`` with their tables, and cite
        that record.
-     - Open. The second trial cites its own runs; runs/cts-16.rst holds
-       the study. Not in the flow.
+     - Answered. The comments cite runs/cts-16.rst and runs/cts-17.rst,
+       which hold the study and the trials.
    * - P33
      - The project's skew check on a tree database still uses the kit's
        clock wire, and now fails a tree that passes once routed. On cts-16
@@ -1388,8 +1388,8 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
      - Let the check's placement-estimate mode apply the tree stage's clock
        wire from ``flow/halmahera_dmc/clock.tcl``, or state in its output
        that the estimate is not the tree stage's.
-     - Open. The change is not in the flow
-       (runs/cts-16.rst).
+     - Open. The check's placement-estimate mode still uses the kit's
+       clock wire.
 
 Some concerns were checked and showed no fault:
 
@@ -1536,7 +1536,8 @@ SRAM offsets by -0.027 to +0.041 ns.
      - low
      - The ECO rounds on their own extraction must reach at least 0 before
        the change is merged.
-     - See runs/cts-17.rst for the ECO rounds.
+     - Met by the first ECO round: +0.10 ns at slow on its own extraction
+       with sign-off's capacitance (eco-17b, runs/cts-17.rst).
    * - P37
      - The clock-wire comment in ``flow/halmahera_dmc/clock.tcl`` still
        describes the fit at nominal capacitance (cts-16 against route-16,

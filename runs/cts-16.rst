@@ -6,7 +6,8 @@ core 1 group, 0.511 ns over ``clk``, 3.166 ns insertion). This record holds
 a study of where those figures come from, a trial of a changed tree stage
 run to the route stage on the placement of signoff-15, and the design
 review of that change (*Halmahera-DMC design review*, Fitted clock wire,
-split gate feeds and wider SRAM trunks). The change is not in the flow.
+split gate feeds and wider SRAM trunks). The third trial, which builds on
+it, is now the flow's tree stage (runs/cts-17.rst).
 
 Every latency here is the mean of early and late rising-edge arrival at a
 register clock pin in func mode, as the own clock check measures it.
@@ -190,7 +191,8 @@ has one every 400 um, or the moved roots a bound on their distance from
 the strip end. Routing moved the SRAM offsets by up to +0.088 ns, twice as
 far as in the first trial, which puts one macro over 1.00 ns with sign-off's
 capacitance at slow. The cause was not analysed. The trim did not fire, so
-its SRAM floor was not exercised. Neither trial is in the flow.
+its SRAM floor was not exercised. Neither trial went into the flow as it
+stood.
 
 Not run or not checked
 ----------------------

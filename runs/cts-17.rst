@@ -7,7 +7,7 @@ spine tap nets reached 0.203 ns at typical, above sign-off's 0.150 ns, and
 one SRAM offset read 1.005 ns with the capacitance that sign-off uses at
 slow. This third trial changes the tree stage in three places, on the
 placement of signoff-15 (the same placement as signoff-16), and runs it
-through the route stage and on into the ECO rounds.
+through the route stage and the first ECO round.
 
 Cause
 -----
@@ -99,6 +99,57 @@ of -0.26 ns (TNS -1.99 ns) is at ``slice1.u_write_buffer`` ``A_DIN[57]``,
 a macro input whose clock now comes 0.03 ns earlier than on route-16b. The
 route stage's detailed route ended with 0 violations and 38 antenna nets,
 which the ECO stage repairs.
+
+First ECO round
+---------------
+
+The first attempt (eco-17a) stopped in legalization with DPL-0033. The
+round trims the shift phase registers' delay chain at fast, and here it
+added one ``buf_2`` stage for the first time in any run. The stage was made
+before the round took its list of cells as routed, so it was held in place
+during legalization and overlapped ``clock_control.shift_phase[0]``, the
+register it drives. Commit a848be4 counts those stages as new cells, so
+they are legalized and their nets routed, and a round whose only edit is
+such a stage is no longer passed over. The second attempt (eco-17b) ran
+through.
+
+eco-17b put buffers beside 5 slow stages and at 48 pins near or over
+their limits, and its repair added 135 buffers and 5 sizes for slew and
+capacitance, 30 buffers for setup and 24 hold buffers, 278 new or resized
+cells in all. It routed 588 nets afresh and kept the route stage's guides for 53,809.
+It ended with 0 router violations and 0 antenna nets after two diode
+rounds. On its own extraction, read with sign-off's capacitance, the func
+setup went from -0.26 ns to +0.10 ns at slow and hold is +0.06 ns at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own clock check, sign-off's capacitance
+     - route-17
+     - eco-17b
+   * - group skew at slow, register / core 0 / 1 / 2 / 3
+     - 0.078 / 0.183 / 0.227 / 0.197 / 0.199 ns
+     - 0.078 / 0.180 / 0.229 / 0.205 / 0.188 ns
+   * - skew over ``clk`` at slow
+     - 0.240 ns
+     - 0.243 ns
+   * - insertion ``clk`` / ``reg_clk`` at slow
+     - 2.849 / 2.743 ns
+     - 2.841 / 2.746 ns
+   * - SRAM offsets at slow
+     - 0.773 to 0.889 ns
+     - 0.767 to 0.888 ns
+   * - worst clock-network pin slew at typical
+     - 0.132 ns
+     - 0.133 ns
+   * - func setup at slow / hold at fast, own extraction
+     - -0.26 / +0.05 ns
+     - +0.10 / +0.06 ns
+
+The check passes in func and capture at slow and fast. The second ECO
+round, finish, views and sign-off were not run on this trial, since the
+flow's RTL and SDC changed at the same time and the next layout is built
+from synthesis.
 
 Review
 ------

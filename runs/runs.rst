@@ -916,3 +916,76 @@ figure.
      - 
      - placed: PASS (12 recovery lines with the earlier flow SDC); final:
        FAIL with 3,181 shift hold lines at fast under either flow SDC
+   * - eco-17a
+     - 98c7161 with 2bcf651, the third clock trial
+     - first ECO round on route-17
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped in legalization (DPL-0033): the shift phase stage that the
+       round added was held in place and overlapped the phase register it
+       drives; fixed in a848be4
+   * - function-17
+     - b6477e1, the direct command change in its first form
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5 of 5 pass: bench 17 of 17, 100% lines and branches, mutants 90%
+       and 95% (the four survivors of function-8)
+   * - function-17b
+     - f673e2d, with the refusal flag and the start-race test
+     - ``signoff run --only lock,design,bench,coverage,mutants``, then
+       ``make bench-misses``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5 of 5 pass: bench 17 of 17, 100% lines and branches, mutants 90%
+       and 95% (the same four survivors); ``direct_without_cke`` fails in
+       ``make bench-misses``
+   * - synth-17f
+     - 97f369e
+     - synthesis, ``OUTSTANDING`` 8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35,066 cells, 10,449 flops
+   * - place-17f
+     - 97f369e, flow SDC of 176d014, tree stage of a848be4
+     - detailed placement
+     - -0.09 (placement estimates)
+     - -15.9
+     - 
+     - 
+     - 
+     - grant path 6.040 ns after clock-to-output (6.111 ns on the placement
+       of signoff-16)
+   * - eco-17b
+     - a848be4, the third clock trial
+     - first ECO round on route-17
+     - +0.10 at slow on its own extraction with sign-off's capacitance
+     - 0.00
+     - +0.06 at fast
+     - 
+     - 0 router violations, 0 antenna nets
+     - own clock check PASS (0.229 ns worst group, 0.243 ns over ``clk``,
+       2.841 ns insertion, SRAM 0.767 to 0.888 ns); worst clock pin slew
+       0.133 ns at typical; 278 new or resized cells
+   * - ci-4980bf6
+     - 4980bf6
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the flow's
+       runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in about 46 minutes
