@@ -275,6 +275,12 @@ session.
      - no shape on Metal1 to TopMetal1 and no cell inside
      - PASS
 
+Read with sign-off's capacitance, as the check now reads a SPEF, the
+signoff-16 final layout has 0.097 to 0.341 ns of group skew at slow (core 1
+0.341 ns, core 2 0.322 ns), 0.530 ns over ``clk``, 3.244 ns of insertion on
+``clk`` and 3.191 ns on ``reg_clk``, and SRAM offsets of 0.795 to 0.948 ns
+(run checks-16s).
+
 The tree has one root for each group and strip between macros, and a
 driver beside each functional gate whose registers span strips
 (runs/route-11.rst). Its balance is made on placement estimates. The

@@ -76,10 +76,11 @@ Changed since signoff-16, each reviewed in `doc/design_review.rst`:
 - The tree stage is the third trial's (`runs/cts-17.rst`): a split gate
   feed keeps its root at the strip end, the fitted clock wire is scaled
   per corner as sign-off scales capacitance, and the SRAM offsets aim at
-  0.82 ns. On its route stage (route-17, on the placement of signoff-16)
-  the clock check passes: 0.227 ns worst group, 0.240 ns over `clk`, 2.849
-  ns insertion, SRAM offsets 0.773 to 0.889 ns, and the worst clock pin
-  reads 0.132 ns at typical (review items P34 to P37).
+  0.82 ns. On its route stage and first ECO round (route-17 and eco-17b,
+  on the placement of signoff-16) the clock check passes: after the ECO
+  round 0.229 ns worst group, 0.243 ns over `clk`, 2.841 ns insertion,
+  SRAM offsets 0.767 to 0.888 ns, the worst clock pin 0.133 ns at typical,
+  and setup +0.10 ns at slow (review items P34 to P37).
 - The ECO stage legalizes and routes the shift phase stages that it adds,
   which overlapped their register in the trial's first round (eco-17a).
 - The flow SDC keeps the recovery check at the reset synchronizers, and
