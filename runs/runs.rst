@@ -989,3 +989,43 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in about 46 minutes
+   * - sdc-17f
+     - 97f369e
+     - ``make check-sdc-modes`` on place-17f
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS: 25,009, 24,008 and 25,009 endpoints with a setup or recovery
+       check in func, shift and capture
+   * - outstanding-17f
+     - f673e2d
+     - ``make bench-outstanding``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.0 cycles per burst, writes and reads, at ``OUTSTANDING`` 8 and 24
+   * - cts-17f
+     - 97f369e, the full run from synthesis
+     - tree stage on place-17f
+     - -0.25
+     - -3.49
+     - +0.03
+     - 
+     - 
+     - balance target 2.635 ns; 891 hold buffers; SRAM offsets 0.776 to
+       0.849 ns
+   * - route-17f
+     - the same run
+     - global and detailed route
+     - -1.98 on global routes (-4.81 before repair)
+     - -14.24
+     - +0.08
+     - 
+     - 0 router violations, 29 antenna nets
+     - the worst path ends at ``slice2.u_write_buffer`` ``A_DIN[34]``,
+       behind an ``a22oi_1`` driving 0.405 pF with a 5.18 ns slew; the
+       ECO rounds were not run

@@ -35,7 +35,7 @@ off yet.
 | row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-16 |
 | one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-16 |
 | the same for reads | 4.000 cycles per burst | signoff-16 |
-| throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | `make bench-outstanding` on f666bdf |
+| throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | outstanding-17f |
 | about 31,000 cells, `OUTSTANDING` set nearest | 35,066 cells at 8 (34,971 before the direct command change; 42,318 at 16) | synth-17f, synth-8, synth-16 |
 | 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 51.9%, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes); 55% over the core after the tree, repair and routing | place-9, signoff-16 |
 | chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | place-9 |
@@ -89,6 +89,12 @@ Changed since signoff-16, each reviewed in `doc/design_review.rst`:
   a start meets it (review items R1 to R5). The bench covers every cycle
   of it, and bench, coverage and mutants pass (function-17b). The change
   adds four flops (35,066 cells, synth-17f).
+
+A run of the current commit from synthesis has reached the detailed
+route (synth-17f to route-17f): 0 router violations, and setup on global
+routes at -1.98 ns at one SRAM input behind a 0.405 pF net and -0.4 to
+-0.5 ns on the ECC address paths. The ECO rounds, which repair such nets on
+their own extraction, and sign-off were not run on it.
 
 Open, each with its figure and cause in `signoff/pending`:
 
