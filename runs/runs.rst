@@ -1020,12 +1020,15 @@ figure.
        0.849 ns
    * - route-17f
      - the same run
-     - global and detailed route
-     - -1.98 on global routes (-4.81 before repair)
-     - -14.24
-     - +0.08
+     - global and detailed route, then extraction and the own clock check
+     - -1.90 at slow on its own extraction with sign-off's capacitance
+       (-1.98 on global routes, -4.81 before repair)
+     - -6.36
+     - +0.04 at fast on its own extraction
      - 
      - 0 router violations, 29 antenna nets
-     - the worst path ends at ``slice2.u_write_buffer`` ``A_DIN[34]``,
-       behind an ``a22oi_1`` driving 0.405 pF with a 5.18 ns slew; the
-       ECO rounds were not run
+     - own clock check PASS (0.255 ns worst group, 0.363 ns over ``clk``,
+       2.855 ns insertion, SRAM 0.785 to 0.859 ns); worst clock pin slew
+       0.134 ns at typical; the worst path ends at ``slice2.u_write_buffer``
+       ``A_DIN[34]``, behind an ``a22oi_1`` driving 0.405 pF with a 5.18 ns
+       slew; the ECO rounds were not run

@@ -91,10 +91,13 @@ Changed since signoff-16, each reviewed in `doc/design_review.rst`:
   adds four flops (35,066 cells, synth-17f).
 
 A run of the current commit from synthesis has reached the detailed
-route (synth-17f to route-17f): 0 router violations, and setup on global
-routes at -1.98 ns at one SRAM input behind a 0.405 pF net and -0.4 to
--0.5 ns on the ECC address paths. The ECO rounds, which repair such nets on
-their own extraction, and sign-off were not run on it.
+route (synth-17f to route-17f) with 0 router violations. On its own
+extraction with sign-off's capacitance the clock check passes (0.255 ns
+worst group, 0.363 ns over `clk`, 2.855 ns insertion, SRAM offsets 0.785
+to 0.859 ns, worst clock pin 0.134 ns at typical), and setup is -1.90 ns at
+slow at one SRAM input behind a 0.405 pF net, with the ECC address paths
+next. The ECO rounds, which repair such nets on their own extraction, and
+sign-off were not run on it.
 
 Open, each with its figure and cause in `signoff/pending`:
 
