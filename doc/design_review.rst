@@ -1745,7 +1745,8 @@ the findings of the plan. R6 to R12 come from the later review of the
        and of the PREA of a start.
      - Fixed in commit 954050b by the request gate of R10.
        ``stop_clears_cke`` runs the sweep and no longer reports a command
-       without ``dfi_cke``, but it fails in ``make bench-runs`` on R12.
+       without ``dfi_cke``. It passes in the sign-off bench since R12 was
+       resolved (run function-19).
    * - R9
      - The interface says that unstrobed ``DCMD`` bytes keep the value of
        the last waiting ``DCMD`` write, and 0 after ``rst_n``, while the
@@ -1792,23 +1793,27 @@ the findings of the plan. R6 to R12 come from the later review of the
        ``STATUS.RUNNING`` reads 1 during the wait, before the start's PREA.
        The interface says that it reads 1 after that PREA.
      - medium
-     - Raise ``STATUS.RUNNING`` from the start's PREA, or state that it
-       reads 1 from the start's beginning. The first keeps the direct
-       command and ``dfi_cke`` rules as they are.
-     - Open. ``stop_clears_cke`` fails at the launch 18 cycles before the
-       refresh, where the REF is at cycle 10192, ``STATUS.RUNNING`` reads
-       1 at cycle 10197 and the start's PREA follows at cycle 10210.
-       The test runs in ``make bench-misses``, outside the sign-off bench,
-       and the fault stands in ``signoff/pending``. The AXI4 ports open only
-       after the start's PREA, so no transfer meets the early status.
-       A trial form that raised ``STATUS.RUNNING`` from the start's PREA
-       alone, keeping ``running`` for the refusal, passed ``stop_clears_cke``
-       but failed ``registers`` (``STATUS bit 0 did not become 1``). A stop
-       that meets a start still waiting for its PREA then reads as finished
-       before it is, and the ``RUN`` written next lands in the start and is
-       dropped, because a start request is taken only while stopped. The fix must
-       therefore also keep that ``RUN`` or show the starting state, and it
-       was not committed.
+     - State in the interface description that ``STATUS.RUNNING`` reads 1
+       from the cycle a start is taken until a stop completes, that the
+       start's PREA follows once tRPA, and tRFC of a refresh that it meets,
+       allow, and that the AXI4 ports open only after that PREA. The RTL is
+       unchanged. A trial form that raised ``STATUS.RUNNING`` from the
+       start's PREA alone failed ``registers``, because a ``RUN`` written
+       after a stop that meets a start still waiting for its PREA was
+       dropped.
+     - Fixed in the interface description (Operating state and the AXI4
+       port rules). As with R6, the expectation of ``stop_clears_cke``
+       changed with it, and its scenario and other checks are kept. It now
+       expects ``STATUS.RUNNING`` to read 1 once the start is taken, and
+       ``awready``, ``arready`` and ``wready`` of a new write low on every
+       core from the start's ``CTRL`` write to its PREA. The test runs in
+       the sign-off bench, with ``refresh``, and ``make bench-misses`` lists
+       no test. Run function-19 passes with 12 bench runs, 100% of lines
+       and branches, 27 of 30 mutants caught (19 of 20 control) and the same
+       four survivors. With ``tests/cases/start_ports_open_before_prea.patch``
+       applied to a copy of the RTL, which opens the ports when the start is
+       taken, the test fails from the first start on (``core 0 accepts
+       requests before the PREA of the start``).
 
 The review found no fault in the four-state behaviour (after both resets
 the new flops are 0, and the unreset ``ready_sampled`` is read only while a

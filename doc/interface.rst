@@ -225,8 +225,10 @@ could overflow. ``wready`` stays low until the AW of the write it belongs to
 has been accepted, so a write's ordering cycle is always that of its last W
 handshake. The ports
 accept no transfer while the controller is not running (``STATUS.RUNNING``
-low): ``awready``, ``wready`` and ``arready`` are low then, except that
-``wready`` stays high for the W beats of writes accepted before a stop.
+low), nor during a start until the start's PREA has been issued, although
+``STATUS.RUNNING`` already reads 1 then. ``awready``, ``wready`` and
+``arready`` are low at these times, except that ``wready`` stays high for
+the W beats of writes accepted before a stop.
 
 DFI
 ---
@@ -535,16 +537,21 @@ Operating state
 
 The timings and the bank map reach the controller only through its shadow
 copy, which is loaded when the controller starts. Writing ``CTRL`` with
-``RUN`` set while ``STATUS.RUNNING`` is low starts the controller: it loads
-the shadow copy, issues PREA (after tRPA has passed since any earlier
-command that needs it), clears every open-row register, and opens the AXI4
-ports. ``STATUS.RUNNING`` then reads 1. Writing ``RUN`` as 0 stops it: the
-ports close for new AW and AR, requests already accepted complete, and
-``STATUS.RUNNING`` falls once every queue is empty and every response has
-been sent. Writing ``RUN`` as 1 while running changes nothing; the timings
-and bank map of a running controller are changed only by a stop and a new
-start. A start needs ``STATUS.INIT_DONE`` (``dfi_init_complete`` seen high)
-and ``CTRL.CKE`` set; a start written without them waits for them.
+``RUN`` set while ``STATUS.RUNNING`` is low starts the controller.
+``STATUS.RUNNING`` reads 1 from the cycle in which the start is taken and
+the controller leaves its stopped state, until a stop completes. The
+controller loads the shadow copy and issues PREA once tRPA has passed since
+any earlier command that needs it, and tRFC since the REF of a refresh that
+the start meets. It then clears every open-row register and opens the AXI4
+ports. No transfer is therefore accepted before the start's PREA, although
+``STATUS.RUNNING`` already reads 1 while the PREA waits. Writing ``RUN`` as
+0 stops it: the ports close for new AW and AR, requests already accepted
+complete, and ``STATUS.RUNNING`` falls once every queue is empty and every
+response has been sent. Writing ``RUN`` as 1 while running changes nothing;
+the timings and bank map of a running controller are changed only by a stop
+and a new start. A start needs ``STATUS.INIT_DONE`` (``dfi_init_complete``
+seen high) and ``CTRL.CKE`` set; a start written without them waits for
+them.
 
 Direct commands
 ~~~~~~~~~~~~~~~
@@ -748,12 +755,13 @@ coverage and mutants on commit f673e2d (``signoff run
 signoff/halmahera_dmc.toml --only lock,design,bench,coverage,mutants``),
 and of ``make bench-misses`` on the same commit. The cycle counts of the
 transfers come from the sign-off bench run of 2026-12-25 10:35 UTC and were
-not measured again. The rows for ``CTRL.CKE`` clear, for the held
-``OP`` and for a stop that clears ``CKE`` come instead from ``make
-bench-runs`` on commit dc3092a, with the DFI device model requiring
-``dfi_cke`` high in a command's cycle and the two before. The sign-off bench
-ran them all but ``stop_clears_cke`` on commit 5ad1fff (run function-18),
-with the same results.
+not measured again. The rows for ``CTRL.CKE`` clear and for the held
+``OP`` come instead from ``make bench-runs`` on commit dc3092a, with the DFI
+device model requiring ``dfi_cke`` high in a command's cycle and the two
+before. The sign-off bench ran them on commit 5ad1fff (run function-18),
+with the same results. The row for a stop that clears ``CKE`` comes from
+the sign-off bench of run function-19, with the operating state revised for
+a start that meets a refresh.
 
 .. list-table::
    :header-rows: 1
@@ -826,10 +834,8 @@ with the same results.
      - pass
    * - A stop that clears ``CTRL.CKE``, launched 0 to 46 cycles before a
        refresh's precharge-all is due, with a row open on every core
-     - ``stop_clears_cke`` (``make bench-misses``)
-     - fail: at the launch 18 cycles before, with ``CKE`` set in the
-       start's own write, ``STATUS.RUNNING`` reads 1 while the start's
-       precharge-all waits out tRFC behind the refresh's REF
+     - ``stop_clears_cke``
+     - pass
    * - Each reset in each cycle of an ECC error report (33 cycles)
      - ``reset_crossings``
      - pass
@@ -901,11 +907,15 @@ cycle and the one before. After the stop, ``dfi_cke`` must not rise until
 reads 0. ``CKE`` is then set on its own 100 cycles before a start at the
 launches 0, 4 and every fourth cycle after, and in the start's own write
 at the others. A start that meets the refresh's REF must wait out tRFC
-before its precharge-all, and ``STATUS.RUNNING`` must still read 1 only
-after that precharge-all. A refresh whose precharge-all was issued during the stop
-must have its REF no later than 60 cycles after ``STATUS.RUNNING`` reads 1
-again, at most one refresh may fall between the stop and that point, and
-the load after the start must complete. A stop whose write was accepted
+before its precharge-all. ``STATUS.RUNNING`` must read 1 once the start is
+taken, and the precharge-all must follow within tRFC plus tRPA plus 40
+cycles of the ``STATUS`` read that returned 1. On every core ``awready`` and
+``arready``, and ``wready`` for a new write, must be low in every cycle from
+the start's ``CTRL`` write to its precharge-all. A refresh whose
+precharge-all was issued during the stop must have its REF no later than
+60 cycles after ``STATUS.RUNNING`` reads 1 again, at most one refresh may
+fall between the stop and that point, and the load after the start must
+complete. A stop whose write was accepted
 nearer to the refresh than that of a stop that had the refresh done must
 have it done too. The launch 0 cycles before must have it done and the one
 46 cycles before must not, so that the sweep is known to cross the point
@@ -923,14 +933,29 @@ On commit dc3092a the refresh is done at the launches 0 to 18 cycles
 before, before ``STATUS.RUNNING`` fell at 0 to 14 and after ``CKE`` was set
 at 16 and 18, and no command is issued without ``dfi_cke``. At the launch 18
 cycles before, where ``CKE`` is set in the start's write, the refresh's REF
-is issued at cycle 10192 and the start's precharge-all at cycle 10210, but
-``STATUS.RUNNING`` already reads 1 at cycle 10197::
+is issued at cycle 10192 and the start's precharge-all at cycle 10210,
+while ``STATUS.RUNNING`` already reads 1 at cycle 10197. Before the
+operating state was revised, the test expected ``STATUS.RUNNING`` to read
+1 only after the start's precharge-all, and it failed there::
 
     ERROR cycle 10197: controller running without a PREA at start
     note cycle 10197: errors above from the stop launched 18 cycles before the refresh
 
-The test runs in the sign-off bench after ``refresh`` and in ``make
-bench-misses``. With ``tests/cases/refresh_gate_without_dfi_cke.patch``
+It now expects ``STATUS.RUNNING`` to read 1 once the start is taken and the
+ports to stay closed until the precharge-all, with the same scenario and
+the other checks unchanged. It passes in the sign-off bench (run
+function-19) with the same outcome at each launch. With
+``tests/cases/start_ports_open_before_prea.patch`` applied to a copy of the
+RTL, which opens the ports when the start is taken, the test run alone
+fails at every start until the bench stops at 24 errors, with the ports of
+every core open while the start waits for its precharge-all::
+
+    ERROR cycle 1373: core 0 accepts requests before the PREA of the start
+    ERROR cycle 1374: core 0 accepts requests before the PREA of the start
+    note cycle 1379: errors above from the stop launched 0 cycles before the refresh
+
+The test runs in the sign-off bench after ``refresh``, in the same run.
+With ``tests/cases/refresh_gate_without_dfi_cke.patch``
 applied to a copy of the RTL, which drops the ``dfi_cke`` term of the
 request gate in ``dmc_refresh``, the DFI device model's tXP rule fails at
 the launches 16 and 18 cycles before::

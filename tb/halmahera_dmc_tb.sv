@@ -416,6 +416,7 @@ module halmahera_dmc_tb;
   int stop_prea_cycle = NEVER;
   logic cke_rise_watch = 0;
   logic cke_before = 0;
+  logic start_port_watch = 0;
 
   // column commands in issue order, for counting who went ahead of whom
   int column_log_cycle [$];
@@ -870,6 +871,9 @@ module halmahera_dmc_tb;
       end else if (rst_n && run_state == STOPPED) begin
         if (awready[core] || arready[core]) fail($sformatf("core %0d accepts requests while stopped", core));
         if (wready[core] && !write_data_owed(core)) fail($sformatf("core %0d WREADY while stopped", core));
+      end else if (rst_n && run_state == STARTING && start_port_watch) begin
+        if (awready[core] || arready[core]) fail($sformatf("core %0d accepts requests before the PREA of the start", core));
+        if (wready[core] && !write_data_owed(core)) fail($sformatf("core %0d WREADY before the PREA of the start", core));
       end
       if (!core_held && r_hold[core] && (!rvalid[core] || r_previous[core] != {rid[core], rdata[core], rresp[core], rlast[core]}))
         fail($sformatf("core %0d R changed before RREADY", core));
@@ -1612,13 +1616,17 @@ module halmahera_dmc_tb;
     if (start) start_controller();
   endtask
 
-  task automatic start_controller(input logic [31:0] extra = CTRL_IRQ_EN);
+  task automatic launch_start(input logic [31:0] extra);
     shadow_timing = timing_of(reg_model[REG_TIMING0 >> 2], reg_model[REG_TIMING1 >> 2], reg_model[REG_TIMING2 >> 2]);
     shadow_map = reg_model[REG_BANK_MAP >> 2];
     bound_check_on = reg_model[REG_TIMING0 >> 2] == TIMING0_DEFAULT && reg_model[REG_TIMING1 >> 2] == TIMING1_DEFAULT
                      && reg_model[REG_TIMING2 >> 2] == TIMING2_DEFAULT;
     run_state = STARTING;
     reg_write(REG_CTRL, CTRL_RUN | CTRL_CKE | CTRL_ODT | extra);
+  endtask
+
+  task automatic start_controller(input logic [31:0] extra = CTRL_IRQ_EN);
+    launch_start(extra);
     wait_status(0, 1);
     if (run_state != RUNNING) fail("controller running without a PREA at start");
     run_state = RUNNING;
@@ -3284,6 +3292,7 @@ module halmahera_dmc_tb;
     int due;
     int count;
     int stopped;
+    int running_seen;
     int limit;
     int errors_before;
     int distance [24];
@@ -3335,8 +3344,19 @@ module halmahera_dmc_tb;
         reg_write(REG_CTRL, CTRL_CKE | CTRL_ODT | CTRL_IRQ_EN);
         tick(100);
       end
-      start_controller();
-      limit = cycle + 60;
+
+      // STATUS.RUNNING reads 1 once the start is taken, while its PREA may still wait out tRFC behind the refresh's
+      // REF, so the ports are watched for staying closed until that PREA
+      start_port_watch = 1;
+      launch_start(CTRL_IRQ_EN);
+      wait_status(0, 1);
+      running_seen = cycle;
+      limit = running_seen + int'(shadow_timing.rfc) + int'(shadow_timing.rpa) + 40;
+      while (run_state == STARTING && cycle < limit) tick();
+      start_port_watch = 0;
+      if (run_state != RUNNING) fail("no PREA of the start within tRFC and tRPA after STATUS.RUNNING read 1");
+      run_state = RUNNING;
+      limit = running_seen + 60;
       while (stop_prea_cycle != NEVER && refresh_count == count && cycle < limit) tick();
       if (stop_prea_cycle != NEVER && refresh_count == count)
         fail($sformatf("refresh PREA of cycle %0d, in the stop, has no REF 60 cycles after the start", stop_prea_cycle));

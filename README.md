@@ -74,7 +74,7 @@ typical and fast, and the project's own checks. The outline is fixed at
 2163.84 x 1803.06 um (`doc/spec.rst`), which the locked limits hold as a
 goal.
 
-Open items. The first five stand in `signoff/pending` with their figures and causes.
+Open items. The first four stand in `signoff/pending` with their figures and causes.
 
 - The capacitance pin of signoff-17, above.
 - The clock tree of signoff-16, the last signed-off layout, misses its own
@@ -87,10 +87,6 @@ Open items. The first five stand in `signoff/pending` with their figures and cau
   `dfi_cke` as a level and holds every command to tXP (review items R6 to
   R11). Bench, coverage and mutants pass on it (function-18), but it has
   not been through synthesis or layout.
-- `STATUS.RUNNING` can read 1 while a start's precharge-all still waits
-  behind a refresh deferred by a stop with `CKE` clear (R12, `make
-  bench-misses`, test `stop_clears_cke`). The AXI4 ports stay closed until
-  that precharge-all.
 - The grant path reads 6.040 ns of logic and wire on the current placement
   (place-17f) against its 5.9 ns budget. Its setup is met after routing.
 - Setup at slow is met by 0.005 ns on signoff-17, with no margin left for a
