@@ -1094,3 +1094,24 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in 934 s
+   * - ci-25a2a68
+     - 25a2a68
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 915 s
+   * - function-19
+     - 097885f, R12 resolved in the interface, ``stop_clears_cke`` in the
+       refresh run
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS: bench 17 of 17 (4.0 cycles per burst, 5-cycle hit read),
+       100% lines and branches, mutants 90% and 95% with the same four
+       survivors; no listed bench misses
