@@ -6,7 +6,7 @@ CORNERS := slow typical fast
 KIT_SETUP := flow/halmahera_dmc/setup.tcl flow/lib/openroad.tcl
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: cts route finish views eco eco2 backend-checks \
+.PHONY: cts route finish views eco eco2 eco-final backend-checks \
   check-clock-skew check-clock-slew check-hold-buffers check-topmetal2 check-keepout FORCE
 
 FORCE:
@@ -71,8 +71,21 @@ $(BACKEND)/eco2/eco.odb: $(BACKEND)/eco2/inputs.md5
 
 eco2: $(BACKEND)/eco2/eco.odb
 
+# Last electrical repair on the second round's routes and extraction, with
+# only the nets that it changes routed again. The second round's session
+# writes eco.spef right after eco.odb.
+ECO_FINAL_INPUTS := $(BACKEND)/eco2/eco.odb flow/eco_final.tcl flow/guides.tcl flow/corner_rc.tcl $(CLOCK_SCRIPTS) $(KIT_SETUP) $(FLOW_SDC)
+
+$(BACKEND)/eco_final/inputs.md5: $(ECO_FINAL_INPUTS) FORCE
+	$(content_stamp)
+
+$(BACKEND)/eco_final/eco.odb: $(BACKEND)/eco_final/inputs.md5
+	$(call openroad_stage,flow/eco_final.tcl,$(@D)/eco.log)
+
+eco-final: $(BACKEND)/eco_final/eco.odb
+
 # final database, DEF, netlist, GDS and picture
-FINISH_INPUTS := $(BACKEND)/eco2/eco.odb flow/finish.tcl scripts/stream_gds.py scripts/layout_picture.py $(KIT_SETUP)
+FINISH_INPUTS := $(BACKEND)/eco_final/eco.odb flow/finish.tcl scripts/stream_gds.py scripts/layout_picture.py $(KIT_SETUP)
 
 $(BACKEND)/finish/inputs.md5: $(FINISH_INPUTS) FORCE
 	$(content_stamp)

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] halmahera_dmc setup.tcl]
 source $root/flow/lib/openroad.tcl
 
 set_thread_count 8
-read_db $build/eco2/eco.odb
+read_db $build/eco_final/eco.odb
 set final_dir $build/final
 set output_dir $build/finish
 file mkdir $final_dir $output_dir
