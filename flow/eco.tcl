@@ -141,27 +141,11 @@ foreach inst [$block getInsts] {
 foreach cell $phase_cells {
     dict unset before [$cell getName]
 }
-proc signal_nets {block} {
-    lmap net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set net
-    }
-}
-proc net_pins {net} {
-    lsort [concat [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
-        [lmap bterm [$net getBTerms] { $bterm getName }]]
-}
 set pins_before [dict create]
 set route_guides [dict create]
 foreach net [signal_nets $block] {
     dict set pins_before [$net getName] [net_pins $net]
-    dict set route_guides [$net getName] [lmap guide [$net getGuides] {
-        set box [$guide getBox]
-        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
-    }]
+    dict set route_guides [$net getName] [saved_guides $net]
 }
 
 # Every signal and clock wire and guide is removed and the nets are routed
@@ -259,13 +243,7 @@ foreach net [signal_nets $block] {
         dict set touched $name $net
         continue
     }
-    $net clearGuides
-    foreach guide [dict get $route_guides $name] {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
-        set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1 $y1] $congested]
-        $new_guide setIsJumper $jumper
-        $new_guide setIsConnectedToTerm $to_term
-    }
+    restore_guides $net [dict get $route_guides $name]
     incr restored
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets on new global routes, $restored nets on the route stage's guides"

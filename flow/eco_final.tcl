@@ -106,27 +106,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-proc signal_nets {block} {
-    lmap net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set net
-    }
-}
-proc net_pins {net} {
-    lsort [concat [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
-        [lmap bterm [$net getBTerms] { $bterm getName }]]
-}
 set pins_before [dict create]
 set guides_before [dict create]
 foreach net [signal_nets $block] {
     dict set pins_before [$net getName] [net_pins $net]
-    dict set guides_before [$net getName] [lmap guide [$net getGuides] {
-        set box [$guide getBox]
-        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
-    }]
+    dict set guides_before [$net getName] [saved_guides $net]
 }
 
 # A pin near its limit gets a buffer at its net's driver for every load.
@@ -219,22 +203,17 @@ foreach net [signal_nets $block] {
     if {[dict exists $touched $name]} {
         continue
     }
-    $net clearGuides
-    foreach guide [dict get $guides_before $name] {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
-        set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1 $y1] $congested]
-        $new_guide setIsJumper $jumper
-        $new_guide setIsConnectedToTerm $to_term
-    }
+    restore_guides $net [dict get $guides_before $name]
     incr restored
 }
 puts "eco_final: [llength $changed] new cells, [dict size $touched] nets routed again ([join [dict keys $touched] {, }]), $restored nets keep their wires"
 
 # The detailed router reads the kept wires of the clock nets against their
-# tree rules and found 1,038 spacing misses on them to the rails and pins
-# near their Metal1 and Metal2 vias, where the route that drew them had none
-# (trial on eco2-17f). Only the changed nets need the rules, so the others
-# go without them for this route and take them back after it.
+# tree rules (double spacing, default width) and found 1,038 spacing misses
+# on them to the rails and pins near their Metal1 and Metal2 vias, where the
+# route that drew them had none (trial on eco2-17f). Only the changed nets
+# need the rules, so the others go without them for this route and take
+# them back after it.
 set ruled [dict create]
 foreach net [signal_nets $block] {
     set rule [$net getNonDefaultRule]

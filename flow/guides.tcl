@@ -38,3 +38,36 @@ proc nets_off_guides {block margin} {
     }
     return $found
 }
+
+proc signal_nets {block} {
+    lmap net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net
+    }
+}
+
+proc net_pins {net} {
+    lsort [concat [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
+        [lmap bterm [$net getBTerms] { $bterm getName }]]
+}
+
+# guides of a net as plain values, and back
+proc saved_guides {net} {
+    lmap guide [$net getGuides] {
+        set box [$guide getBox]
+        list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]
+    }
+}
+
+proc restore_guides {net guides} {
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+        set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect x $x0 $y0 $x1 $y1] $congested]
+        $new_guide setIsJumper $jumper
+        $new_guide setIsConnectedToTerm $to_term
+    }
+}
