@@ -95,7 +95,7 @@ Figures
      - +0.005 ns (``arbiter.cas_valid`` to ``dfi_wrdata[74]``)
    * - worst setup slack, shift and capture slow
      - +0.553 ns, +0.711 ns
-     - +1.714 ns, +1.853 ns
+     - +0.431 ns, +0.569 ns
    * - hold, func slow / typical / fast
      - +0.121 / +0.092 / +0.062 ns
      - +0.246 / +0.133 / +0.067 ns
