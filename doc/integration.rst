@@ -11,11 +11,13 @@ SoC's process monitor. Behaviour at the ports is specified in
 *Halmahera-DMC interface*, and the floorplan and grid are derived in
 *Halmahera-DMC floorplan* and *Power grid and static IR drop*.
 
-The last layout to pass sign-off is that of run signoff-16, and the block is
-not released. The latest layout, signoff-17, carries the current clock tree
-and RTL and fails sign-off on one capacitance pin. Its clock figures are the
-ones given here. The pin tables were generated from the DEF of signoff-14
-and equal those of signoff-17 (run pins-17). The supply figures come from
+The latest layout, that of run signoff-18, passes sign-off in every mode
+and corner. It carries the current clock tree and the RTL of commit
+97f369e, which the ``CTRL.CKE`` fixes have since changed, so the block is
+not released. Its clock figures equal those of signoff-17, from which it
+differs by one buffer, and are the ones given here. The pin tables were
+generated from the DEF of signoff-14 and equal those of signoff-17 (run
+pins-17), whose pins signoff-18 keeps. The supply figures come from
 signoff-12 (run ir-snap12), and other layout figures from signoff-14. The
 items still open are listed under Known limits. The figures will be
 replaced by those of the release run.
@@ -89,6 +91,10 @@ and the snap14 runs with those of commit d6b03e8.
    * - signoff-17
      - the full run of commit 97f369e through both ECO rounds, ``make finish
        views``, and ``make signoff`` with its own checks (commit 7d6c5af)
+   * - signoff-18
+     - the ``eco_final`` stage of commit 3a05b09 on the second ECO round of
+       signoff-17, ``make finish views``, and ``make signoff`` with its own
+       checks (commit ff05a0c)
    * - pins-17, insertion-17
      - ``scripts/pin_table.py`` on the DEF of signoff-17, and
        ``scripts/clock_insertion.tcl`` on its database at typical, as for the
@@ -514,7 +520,7 @@ must be stopped in operation.
 The insertion delay is the arrival of the rising clock edge at the register
 clock pins, counted from the edge at the clock pin, with the OCV derates
 removed. At slow and fast the figures are those of the own clock check on
-signoff-17, which scales each corner's wire capacitance as sign-off does
+signoff-17, equal on signoff-18, which scales each corner's wire capacitance as sign-off does
 (1.12 at slow, 0.88 at fast). At typical they come from run insertion-17,
 which counts two more ``clk`` and ``test_clk`` registers than the check.
 ``clk`` and ``reg_clk`` are measured in func,
@@ -750,32 +756,18 @@ set. A test program must therefore mask those registers or model the macros.
 Known limits
 ------------
 
-The following are open. The first four stand in ``signoff/pending`` with
-their figures.
+The following are open. The first stands in ``signoff/pending`` with its
+figures.
 
-- The latest layout, signoff-17, fails sign-off on one pin. The core 2 read
-  buffer's ``beat_data[5]`` flop, placed in the macro channel, drives
-  300.4 fF at slow against its 300 fF limit, because its net runs round the
-  SRAM stack to the ECC decoder. Setup is met there by 0.005 ns and hold by
-  0.042 ns at worst.
-- The last signed-off layout, signoff-16, has a clock tree that misses its
-  own limits at slow when read with sign-off's capacitance (run
-  checks-16s): 0.341 ns of skew in the core 1 group and 0.322 ns in core 2
-  against 0.30 ns, 0.530 ns over ``clk`` against 0.40 ns, and 3.244 ns
-  insertion against 3.0 ns. signoff-17 meets these limits.
-- The RTL of signoff-16 answers a direct command wrongly when a reset
-  meets it. A ``rst_n`` reset after the command reaches the DFI and before
-  its acknowledge reaches the register file answers the ``DCMD`` write with
-  SLVERR although the command was issued, and a ``reg_rst_n`` reset before
-  the issue drops the write but leaves the command to be issued once
-  software sets ``CTRL.CKE`` again. signoff-17 carries the RTL that answers
-  by what reached the DFI (*Halmahera-DMC design review*, Direct command
-  across resets and starts).
-- The RTL of signoff-17 holds the AXI4-Lite port on a ``DCMD`` other than
+- The RTL of signoff-18 holds the AXI4-Lite port on a ``DCMD`` other than
   NOP written with ``CTRL.CKE`` clear, until ``reg_rst_n``, and can raise
   ``dfi_cke`` for a single command. Software must set ``CKE`` before it
   writes any ``DCMD``. The current RTL refuses such a write with SLVERR and
-  holds every command to tXP, but has no layout yet.
+  holds every command to tXP. Its layout, run signoff-19, had not reached
+  sign-off when this was written.
+- Setup at slow is met by 0.005 ns on signoff-18 (func, at the
+  ``dfi_wrdata[74]`` register), with no margin left for a change of the
+  routes.
 - The shift IR figure averages the four shift phases over the 40 ns cycle.
   The concentration of each phase in its own group's region is not analysed
   (*Power grid and static IR drop*, Loads).

@@ -1115,3 +1115,56 @@ figure.
      - PASS: bench 17 of 17 (4.0 cycles per burst, 5-cycle hit read),
        100% lines and branches, mutants 90% and 95% with the same four
        survivors; no listed bench misses
+   * - route-19
+     - 25a2a68, the current RTL
+     - ``make route``: synthesis to the detailed route
+     - -2.16 at slow on the ECO stage's extraction with sign-off's
+       capacitance (-1.40 on global routes)
+     - -5.80
+     - +0.02 on the same extraction
+     - 
+     - 0 router violations, 32 antenna nets
+     - 35,142 cells in the flow's synthesis
+   * - eco-final-17a
+     - a trial of the ``eco_final`` script on eco2-17f, before commit
+       3a05b09, with the clock nets' tree rules kept
+     - one buffer, detailed route of the two changed nets
+     - 
+     - 
+     - 
+     - 
+     - 1,068 router violations after the first pass, 1,039 after the
+       third, 1,038 of them spacing on clock nets; stopped
+     - 
+   * - eco-final-17b
+     - the same trial with the tree rules set aside on the kept nets, first
+       router pass only
+     - as above
+     - 
+     - 
+     - 
+     - 
+     - 30 router violations after the first pass, all at the new net
+     - 
+   * - eco-final-17
+     - 3a05b09, on eco2-17f
+     - ``make eco-final``: the last electrical repair, then ``make finish
+       views chain-view ir-maps``
+     - +0.01 on its own extraction
+     - 0.00
+     - +0.07
+     - 
+     - 0 router violations, 0 antenna nets
+     - one ``buf_8`` at ``beat_data[5]`` of the core 2 read buffer, two
+       nets routed again, 20 minutes on 8 threads
+   * - signoff-18
+     - ff05a0c, the layout of eco-final-17
+     - ``make signoff SIGNOFF_ARGS=--record``: full sign-off and the own
+       checks
+     - +0.005 (func, slow)
+     - 0.00
+     - +0.042 (removal, capture, fast)
+     - 
+     - DRC, LVS, routing and antenna clean
+     - SIGNOFF PASS, 30 checks; every own check passes with the clock
+       figures of signoff-17; 107.2 mW; 35,054 cells

@@ -14,83 +14,81 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-17 (flow and RTL of commit 97f369e), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-18 (RTL of commit 97f369e, last stage from commit 3a05b09), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
 Figures come from the runs named, listed in `runs/runs.rst`. Layout figures
-are from run signoff-17: the flow and RTL of commit 97f369e from synthesis
-through both ECO rounds and `make finish views` (synth-17f to route-17f,
-then the rounds), and `make signoff SIGNOFF_ARGS=--record` on commit
-7d6c5af, which changed only the views and documents. It ended SIGNOFF FAIL
-on one capacitance pin, 0.4 fF over its limit (`runs/signoff-17.rst`), and
-every other check passed. The last layout to pass sign-off is signoff-16,
-built with the previous tree stage and RTL.
+are from run signoff-18, which passed sign-off in func, shift and capture at
+slow, typical and fast. It is the layout of signoff-17 (the flow and RTL of
+commit 97f369e through both ECO rounds) taken through the `eco_final`
+stage of commit 3a05b09 and `make finish views`, with `make signoff
+SIGNOFF_ARGS=--record` on commit ff05a0c, whose RTL is still that of
+97f369e (`runs/signoff-18.rst`). The RTL has changed since (below), so the
+current commit is not yet signed off.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | met in func, shift and capture at every corner; +0.005 ns at worst (func, slow) | signoff-17 |
-| hold 50 ps at slow and fast, every mode | hold, recovery, removal and output hold met in func, shift and capture at every corner (+0.042 ns at worst, removal in capture at fast) | signoff-17 |
-| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-17 |
-| grant path: 5.9 ns of logic and wire after clock-to-output | 6.040 ns placed, over the budget (5.86 ns on place-8r); setup of the path is met after routing | place-17f, signoff-17 |
-| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-17 |
-| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-17 |
-| the same for reads | 4.000 cycles per burst | signoff-17 |
+| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | met in func, shift and capture at every corner; +0.005 ns at worst (func, slow) | signoff-18 |
+| hold 50 ps at slow and fast, every mode | hold, recovery, removal and output hold met in func, shift and capture at every corner (+0.042 ns at worst, removal in capture at fast) | signoff-18 |
+| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-18 |
+| grant path: 5.9 ns of logic and wire after clock-to-output | 6.040 ns placed, over the budget (5.86 ns on place-8r); setup of the path is met after routing | place-17f, signoff-18 |
+| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-18 |
+| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-18 |
+| the same for reads | 4.000 cycles per burst | signoff-18 |
 | throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | outstanding-17f |
-| about 31,000 cells, `OUTSTANDING` set nearest | 35,054 cells at 8 in sign-off's synthesis (35,066 in the flow's; 42,318 at 16) | signoff-17, synth-17f, synth-16 |
-| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 52.3% placed, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes) | signoff-17 |
-| chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | signoff-17 |
-| static IR drop within 2% per rail at 1.25 times the larger load | 0.429% (VSS) at the write workload's own power, 107.2 mW (sign-off); 0.506% (func, VSS) at 1.25 times (own check) | signoff-17 |
-| hold buffers under 8% of cell area | 1.88% | signoff-17 |
-| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-17 |
-| slew and capacitance within the cells' limits | one pin over: 300.4 fF against 300 fF at slow | signoff-17 |
-| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-17 |
-| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst); the same on the current RTL | signoff-17, function-18 |
-| coverage 90% of lines and branches | 100% lines, 100% branches, also on the current RTL | signoff-17, function-18 |
-| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow, read with sign-off's capacitance: 0.223 to 0.248 ns per core group, 0.354 ns over `clk`, 2.854 ns insertion on `clk`, 2.674 ns on `reg_clk`; SRAM offsets 0.788 to 0.855 ns; all inside at fast | signoff-17 |
+| about 31,000 cells, `OUTSTANDING` set nearest | 35,054 cells at 8 in sign-off's synthesis (35,066 in the flow's; 42,318 at 16); 35,142 in the flow's synthesis of the current RTL | signoff-18, synth-17f, synth-16, synth-19 |
+| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 52.3% placed, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes) | signoff-18 |
+| chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | signoff-18 |
+| static IR drop within 2% per rail at 1.25 times the larger load | 0.429% (VSS) at the write workload's own power, 107.2 mW (sign-off); 0.506% (func, VSS) at 1.25 times (own check) | signoff-18 |
+| hold buffers under 8% of cell area | 1.88% | signoff-18 |
+| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-18 |
+| slew and capacitance within the cells' limits | 0 pins over; at slow the nearest are an SRAM output at 58.9 of 64 fF and an SRAM input at 0.540 of 0.595 ns | signoff-18 |
+| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-18 |
+| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst); the same on the current RTL | signoff-18, function-19 |
+| coverage 90% of lines and branches | 100% lines, 100% branches, also on the current RTL | signoff-18, function-19 |
+| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow, read with sign-off's capacitance: 0.223 to 0.248 ns per core group, 0.354 ns over `clk`, 2.854 ns insertion on `clk`, 2.674 ns on `reg_clk`; SRAM offsets 0.788 to 0.855 ns; all inside at fast | signoff-18 |
 
 ## Status
 
-Run signoff-17 carries the current tree stage and the RTL that answers a
-direct command by what reached the DFI. The RTL has changed once since
-(the `CTRL.CKE` fixes below), so the current commit has no layout. Its only failing check is one
-capacitance pin: a read-buffer flop in the macro channel drives 300.4 fF
-against 300 fF at slow, after the second ECO round's reroute lengthened its
-detour round the SRAM stack by 47 fF. No repair follows the last reroute, so
-the fix belongs in the ECO stage. The item stands in `signoff/pending`.
-Every own check passes on that layout, the clock check among them, and the
-committed views equal the ones it built (sign-off's rebuilt check).
+Run signoff-18 is SIGNOFF PASS with 30 checks, and every own check passes
+on it, the clock check among them. It carries the current tree stage and
+the RTL that answers a direct command by what reached the DFI. The one pin
+that failed signoff-17 (300.4 fF against 300 fF) is buffered by the new
+`eco_final` stage, which repairs pins near their limits on the extraction of
+the last ECO round's routes and routes only the nets that it changes.
 
-The last layout to pass sign-off is signoff-16 (SIGNOFF PASS, 29 checks).
-Its clock tree misses the own clock limits and its RTL predates the direct
-command change, so those two items stay in `signoff/pending` until a layout
-with the current tree and RTL passes. Release 1.0 is not made.
+The current RTL differs from that of signoff-18 by the `CTRL.CKE` fixes
+(one more flop) and is not signed off. Its full run, signoff-19, went from
+synthesis to the detailed route on commit 25a2a68 (synth-19 to route-19,
+35,142 cells, -1.40 ns before the ECO rounds), whose RTL is the current
+one, and continued with `make signoff` on commit 860e2ac. It had not
+reached sign-off when this was written. Release 1.0 waits for it.
 
 `make signoff` builds the block from a clean checkout through synthesis,
 scan, floorplan, grid, placement, clock tree, global and detailed routing,
-two ECO rounds, GDS, the hand-off views, the chain description and the IR
-maps, then runs `signoff run` in full in func, shift and capture at slow,
-typical and fast, and the project's own checks. The outline is fixed at
-2163.84 x 1803.06 um (`doc/spec.rst`), which the locked limits hold as a
-goal.
+two ECO rounds, the last electrical repair, GDS, the hand-off views, the
+chain description and the IR maps, then runs `signoff run` in full in
+func, shift and capture at slow, typical and fast, and the project's own
+checks. The outline is fixed at 2163.84 x 1803.06 um (`doc/spec.rst`),
+which the locked limits hold as a goal.
 
-Open items. The first four stand in `signoff/pending` with their figures and causes.
+Open items. The first stands in `signoff/pending` with its figures and causes.
 
-- The capacitance pin of signoff-17, above.
-- The clock tree of signoff-16, the last signed-off layout, misses its own
-  limits (0.341 ns in a group, 0.530 ns over `clk`, 3.244 ns insertion,
-  run checks-16s). signoff-17 meets them.
-- signoff-16 carries the RTL before the direct command change.
-- The RTL of signoff-17 holds the AXI4-Lite port on a `DCMD` other than NOP
+- The RTL of signoff-18 holds the AXI4-Lite port on a `DCMD` other than NOP
   written with `CTRL.CKE` clear, and can raise `dfi_cke` for a single
   command. The current RTL refuses every `DCMD` while `CKE` is clear, drives
   `dfi_cke` as a level and holds every command to tXP (review items R6 to
-  R11). Bench, coverage and mutants pass on it (function-18), but it has
-  not been through synthesis or layout.
-- The grant path reads 6.040 ns of logic and wire on the current placement
-  (place-17f) against its 5.9 ns budget. Its setup is met after routing.
-- Setup at slow is met by 0.005 ns on signoff-17, with no margin left for a
+  R11). Bench, coverage and mutants pass on it (function-18, function-19),
+  but it has no signed-off layout.
+- The grant path reads 6.040 ns of logic and wire on the placement of
+  signoff-18 (place-17f) against its 5.9 ns budget. Its setup is met after
+  routing.
+- Setup at slow is met by 0.005 ns on signoff-18, with no margin left for a
   change of the routes.
+- `eco_final` repairs once. Its detailed route moved 56 other nets by more
+  than 0.1 fF on signoff-18 (up to 29.5 fF), and the stage reports, but does
+  not repair, a pin that this brings near its limit.
 
 The design is flat, one level, so there is no hierarchy to time flat.
 
@@ -111,7 +109,7 @@ command, which is the project's sign-off.
 | `make bench-outstanding` | the workload and read-stream runs at `OUTSTANDING` 8 and 24 |
 | `make model`, `make model-check` | the Murphi ordering models (outside CI), and the reference model against its directed streams |
 | `make synth floorplan scan pdn place` | the flow stages, each saving a database under `build/halmahera_dmc/` |
-| `make cts route eco eco2 finish views` | the back-end stages, the two ECO rounds and the hand-off views: GDS, netlist, LEF abstract, Liberty for func at slow, typical and fast and for shift and capture at slow and fast, SPEF, an SDC per mode |
+| `make cts route eco eco2 eco-final finish views` | the back-end stages, the two ECO rounds, the last electrical repair and the hand-off views: GDS, netlist, LEF abstract, Liberty for func at slow, typical and fast and for shift and capture at slow and fast, SPEF, an SDC per mode |
 | `make chain-view` | the scan chain description (`doc/interface.rst`) |
 | `make check-views`, `make check-sdc-modes` | the views held to the block's own timing, and the flow SDC held to every check of the sign-off modes |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run` in full and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
