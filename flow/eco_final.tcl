@@ -10,8 +10,10 @@ source $root/flow/clock_balance.tcl
 # net of slice2.u_read_buffer.beat_data[5] from 253 to 300.4 fF against its
 # 300 fF limit (runs/signoff-17.rst). This stage reads the extraction of the
 # routed second round, buffers every pin near its slew or capacitance
-# limit, and routes only the nets that it changes. Every other wire stays as
-# it was extracted.
+# limit, and routes only the nets that it changes. Every other net keeps its
+# wires unless the router moves it to clear the new ones, and the stage
+# reports the pins nearest their limits on its own extraction without
+# repairing again (56 nets moved by more than 0.1 fF on eco-final-17).
 set input_db $build/eco2/eco.odb
 set output_dir $build/eco_final
 file mkdir $output_dir
@@ -41,7 +43,6 @@ read_corner_spefs $input_spef
 set final_cap_margin 0.05
 set final_slew_margin 0.05
 set final_driver_buffer sg13g2_buf_8
-set final_load_buffer sg13g2_buf_4
 
 # Pins from the slew and capacitance reports, nearest their limits first,
 # as a list of {check pin limit value}.
