@@ -1168,3 +1168,26 @@ figure.
      - DRC, LVS, routing and antenna clean
      - SIGNOFF PASS, 30 checks; every own check passes with the clock
        figures of signoff-17; 107.2 mW; 35,054 cells
+   * - ci-86a2f38
+     - 86a2f38
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the ECO
+       rounds of signoff-19
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 963 s
+   * - eco-final-17c
+     - 6ea032d with both margins raised to 10% in the working copy, on
+       eco2-17f
+     - ``eco_final`` with repeated passes
+     - +0.01 on its own extraction
+     - 0.00
+     - +0.07
+     - 
+     - 0 router violations, 0 antenna nets
+     - pass 1 buffered ``A_DIN[30]`` of the core 1 queue (0.540 ns),
+       ``beat_data[5]`` and ``A_DOUT[29]`` of the core 1 read buffer
+       (58.9 fF) and routed six nets; pass 2 found no pin within 10%; 21
+       minutes

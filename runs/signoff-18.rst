@@ -83,7 +83,12 @@ ECO round that routes every net again.
 
 So the router did move some neighbours while it cleared the new net's
 shorts, and the stage's own check on its new extraction is what shows that
-no pin came near a limit. It does not repeat its repair if one does.
+no pin came near a limit. The stage of commit 3a05b09 did not repeat its
+repair if one did. Commit 6ea032d makes it repeat the repair on its own
+extraction, up to three passes, with each extraction in a session of its
+own. A trial of that on eco2-17f with the margins raised to 10% (run
+eco-final-17c) buffered three pins in its first pass and found none in its
+second.
 
 Figures
 -------

@@ -86,9 +86,11 @@ Open items. The first stands in `signoff/pending` with its figures and causes.
   routing.
 - Setup at slow is met by 0.005 ns on signoff-18, with no margin left for a
   change of the routes.
-- `eco_final` repairs once. Its detailed route moved 56 other nets by more
-  than 0.1 fF on signoff-18 (up to 29.5 fF), and the stage reports, but does
-  not repair, a pin that this brings near its limit.
+- The detailed route of `eco_final` moved 56 other nets by more than 0.1 fF
+  on signoff-18 (up to 29.5 fF). The stage now repeats its repair on its own
+  extraction, up to three passes (commit 6ea032d), which a trial with wider
+  margins ran through one repair and one clean pass (eco-final-17c). No
+  layout has been signed off with the repeated stage yet.
 
 The design is flat, one level, so there is no hierarchy to time flat.
 
