@@ -1388,8 +1388,11 @@ skews 0.050 (register), 0.192, 0.247, 0.173 and 0.251 ns (cores 0 to 3),
      - Let the check's placement-estimate mode apply the tree stage's clock
        wire from ``flow/halmahera_dmc/clock.tcl``, or state in its output
        that the estimate is not the tree stage's.
-     - Open. The check's placement-estimate mode still uses the kit's
-       clock wire.
+     - Fixed as proposed: the placement-estimate mode applies the tree
+       stage's clock wire, scaled per corner. On cts-19 it reads 0.277 ns
+       over ``clk`` at slow, where route-19's own extraction reads 0.419 ns
+       (core 2 from 2.380 ns, core 3 up to 2.800 ns), so the estimate now
+       reads a tree better than it routes.
 
 Some concerns were checked and showed no fault:
 

@@ -1191,3 +1191,26 @@ figure.
        ``beat_data[5]`` and ``A_DOUT[29]`` of the core 1 read buffer
        (58.9 fF) and routed six nets; pass 2 found no pin within 10%; 21
        minutes
+   * - checks-19a
+     - the clock check of this commit on cts-19 (tree database of signoff-19)
+     - ``scripts/check_clock_skew.py`` on placement estimates with the tree
+       stage's clock wire
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS at slow: 0.181 ns worst group (core 1), 0.277 ns over ``clk``,
+       2.746 ns insertion
+   * - checks-19b
+     - the same check on route-19
+     - ``scripts/check_clock_skew.py`` with the route stage's extraction
+       (the ECO stage's ``route.spef``) at every corner
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FAIL at slow: 0.419 ns over ``clk`` against 0.40 (core 2 from
+       2.380 ns, core 3 up to 2.800 ns), 0.295 ns in the core 2 group,
+       2.800 ns insertion; fast 0.196 ns over ``clk``

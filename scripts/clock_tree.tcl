@@ -66,9 +66,15 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     file delete $scaled_spef
     puts "PARASITICS [file normalize $::env(CLOCK_SPEF)] capacitance*$scale"
 } else {
+    # The tree stage balances on its own clock wire, so a tree database is
+    # read with that wire too (design review P33). With the kit's clock wire
+    # the tree of cts-16 read 0.474 ns over clk, against 0.330 ns routed.
+    source $root/flow/corner_rc.tcl
     set_estimates
+    set scale [expr {$::env(CLOCK_CORNER) eq "typical" ? 1.0 : [corner_scale $::env(CLOCK_CORNER)]}]
+    set_wire_rc -clock -resistance $clock_wire_resistance -capacitance [expr {$clock_wire_capacitance * $scale}]
     estimate_parasitics -placement
-    puts "PARASITICS placement"
+    puts "PARASITICS placement, the tree stage's clock wire with capacitance*$scale"
 }
 sta::find_timing
 

@@ -81,6 +81,10 @@ Open items. The first stands in `signoff/pending` with its figures and causes.
   `dfi_cke` as a level and holds every command to tXP (review items R6 to
   R11). Bench, coverage and mutants pass on it (function-18, function-19),
   but it has no signed-off layout.
+- The clock tree of signoff-19 (the current RTL) reads 0.419 ns over `clk`
+  at slow on the route stage's extraction (run checks-19b), over the own
+  limit of 0.40 ns, where route-17f read 0.363 ns. Unless its ECO rounds
+  narrow it, signoff-19 will fail the own clock check.
 - The grant path reads 6.040 ns of logic and wire on the placement of
   signoff-18 (place-17f) against its 5.9 ns budget. Its setup is met after
   routing.
