@@ -1213,4 +1213,8 @@ figure.
      - 
      - FAIL at slow: 0.419 ns over ``clk`` against 0.40 (core 2 from
        2.380 ns, core 3 up to 2.800 ns), 0.295 ns in the core 2 group,
-       2.800 ns insertion; fast 0.196 ns over ``clk``
+       2.800 ns insertion; fast 0.196 ns over ``clk``. The 2.380 ns sink is
+       one flop, ``datapath.decode_low.data[15]`` at (2137, 306) um, alone
+       on the net of the strip root ``clock_strip_root_35`` (``buf_8`` at
+       (1169, 204) um); the next core 2 sink is at 2.470 ns, and without
+       that flop the spread over ``clk`` is 0.33 ns

@@ -83,8 +83,10 @@ Open items. The first stands in `signoff/pending` with its figures and causes.
   but it has no signed-off layout.
 - The clock tree of signoff-19 (the current RTL) reads 0.419 ns over `clk`
   at slow on the route stage's extraction (run checks-19b), over the own
-  limit of 0.40 ns, where route-17f read 0.363 ns. Unless its ECO rounds
-  narrow it, signoff-19 will fail the own clock check.
+  limit of 0.40 ns, where route-17f read 0.363 ns. One flop sets it: a
+  datapath register alone on a strip root's net 1 mm away arrives 0.09 ns
+  ahead of every other core 2 register. Unless the ECO rounds change that,
+  signoff-19 will fail the own clock check.
 - The grant path reads 6.040 ns of logic and wire on the placement of
   signoff-18 (place-17f) against its 5.9 ns budget. Its setup is met after
   routing.
