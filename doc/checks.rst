@@ -85,7 +85,8 @@ as it stands, so that a check never reruns the stage that wrote it.
      - clock skew, clock slew, hold buffers
    * - ``CHECK_SPEF_DIR``
      - ``build/halmahera_dmc/views`` for the final database, empty for any
-       other, which selects placement estimates
+       other, which selects placement estimates with the tree stage's clock
+       wire
      - clock skew, clock slew
    * - ``CHECK_SLEW_SDC``
      - empty, which takes the modes and SDC files of the sign-off

@@ -1115,6 +1115,17 @@ figure.
      - PASS: bench 17 of 17 (4.0 cycles per burst, 5-cycle hit read),
        100% lines and branches, mutants 90% and 95% with the same four
        survivors; no listed bench misses
+   * - place-19
+     - 25a2a68, the current RTL
+     - synthesis to detailed placement, within ``make route``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 35,142 cells in the flow's synthesis; grant path 6.110 ns after
+       clock-to-output (``arbiter.last_act`` to ``arbiter.cas_column[1]``),
+       against 6.040 ns on place-17f
    * - route-19
      - 25a2a68, the current RTL
      - ``make route``: synthesis to the detailed route
@@ -1218,3 +1229,12 @@ figure.
        on the net of the strip root ``clock_strip_root_35`` (``buf_8`` at
        (1169, 204) um); the next core 2 sink is at 2.470 ns, and without
        that flop the spread over ``clk`` is 0.33 ns
+   * - outstanding-19
+     - 0610db7, the current RTL
+     - ``make bench-outstanding``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.0 cycles per burst, writes and reads, at ``OUTSTANDING`` 8 and 24

@@ -32,11 +32,11 @@ current commit is not yet signed off.
 | 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | met in func, shift and capture at every corner; +0.005 ns at worst (func, slow) | signoff-18 |
 | hold 50 ps at slow and fast, every mode | hold, recovery, removal and output hold met in func, shift and capture at every corner (+0.042 ns at worst, removal in capture at fast) | signoff-18 |
 | uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-18 |
-| grant path: 5.9 ns of logic and wire after clock-to-output | 6.040 ns placed, over the budget (5.86 ns on place-8r); setup of the path is met after routing | place-17f, signoff-18 |
+| grant path: 5.9 ns of logic and wire after clock-to-output | 6.040 ns placed, over the budget (5.86 ns on place-8r); setup of the path is met after routing; 6.110 ns on the placement of the current RTL | place-17f, signoff-18, place-19 |
 | row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-18 |
 | one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-18 |
 | the same for reads | 4.000 cycles per burst | signoff-18 |
-| throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | outstanding-17f |
+| throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads, also on the current RTL | outstanding-17f, outstanding-19 |
 | about 31,000 cells, `OUTSTANDING` set nearest | 35,054 cells at 8 in sign-off's synthesis (35,066 in the flow's; 42,318 at 16); 35,142 in the flow's synthesis of the current RTL | signoff-18, synth-17f, synth-16, synth-19 |
 | 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 52.3% placed, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes) | signoff-18 |
 | chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | signoff-18 |
@@ -88,8 +88,9 @@ Open items. The first stands in `signoff/pending` with its figures and causes.
   ahead of every other core 2 register. Unless the ECO rounds change that,
   signoff-19 will fail the own clock check.
 - The grant path reads 6.040 ns of logic and wire on the placement of
-  signoff-18 (place-17f) against its 5.9 ns budget. Its setup is met after
-  routing.
+  signoff-18 (place-17f) and 6.110 ns on that of the current RTL
+  (place-19), against its 5.9 ns budget. Its setup is met after routing on
+  signoff-18.
 - Setup at slow is met by 0.005 ns on signoff-18, with no margin left for a
   change of the routes.
 - The detailed route of `eco_final` moved 56 other nets by more than 0.1 fF
