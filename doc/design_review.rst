@@ -1850,3 +1850,81 @@ coverage, mutants, the x-check, timing or netlist simulation. The sign-off
 bench, coverage and mutants were run afterwards on the merged change (run
 function-18) and pass, with the same four surviving mutants. The x-check,
 synthesis, timing and netlist simulation of it were not run.
+
+Clock trim of lone early registers
+----------------------------------
+
+The last ECO stage buffers the clock pin of a register that arrives more
+than 0.15 ns under its group's mean at slow, when every check at the
+register keeps 0.05 ns after a stage of 0.13 ns. It answers run checks-19b,
+where one core 2 register alone on a strip root's net set the spread over
+``clk`` to 0.419 ns. The change was reviewed from its source, with the
+specification's clock targets, before any layout ran it. The review read
+the scripts and ran no tool. The items are numbered within this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - T1
+     - The trim runs after both ECO rounds and no timing repair follows, so
+       a register whose hold or setup leaves less than 0.18 ns is left
+       untrimmed and the spread stays over its limit. The lead is measured
+       on the second round's extraction, not on the route stage's where the
+       case was found.
+     - medium
+     - Trim in the first ECO round, ahead of its timing repair, or report
+       a refused trim.
+     - Open in part. A refused trim is reported as left untrimmed. The
+       trim stays in the last stage, because a change of the ECO rounds
+       would rerun both rounds of signoff-19.
+   * - T2
+     - The slack test is made once, before the stage's other buffers and
+       on a nominal stage delay, and the trimmed register is never timed
+       again.
+     - medium
+     - Report the slack at each trimmed register after every extraction.
+     - Fixed. Each pass reports the trimmed register's latency and worst
+       check, marked VIOLATED when it is negative. No repair follows.
+   * - T3
+     - Nothing shows whether the group spreads improved at slow and fast.
+     - medium
+     - Report every group and domain before and after.
+     - Fixed. The stage reports each group's range and each domain's
+       spread at slow and fast before the trim and after every pass.
+   * - T4
+     - The trigger is a lead on the group mean, not the spread against its
+       limit, so a group that meets its limits can be trimmed, and a
+       register that sets a domain minimum at 0.14 ns under its mean is not.
+     - low
+     - Trim only where a spread nears its limit.
+     - Open.
+   * - T5
+     - The slacks of later candidates were read on a network already
+       edited for earlier ones.
+     - low
+     - Choose every candidate first, then edit.
+     - Fixed.
+   * - T6
+     - Every early register on one leaf net gets a buffer of its own.
+     - low
+     - Put one stage ahead of the net when all its registers qualify.
+     - Open.
+
+The new net from the trim buffer to the register has no routing rule. The
+review found the measurement sound (the group's own clock, the mean of
+early and late, the same definition as the own clock check), found that
+the checks a later clock costs are exactly those the test reads (hold and
+removal at the register's inputs, setup of what it launches, in the flow
+SDC that covers every mode at slow and fast), and found the loop control
+and the legalization of the new buffer sound. It did not check the real
+stage delay, the slacks on a routed database, or sign-off's port skew.
+
+On route-19's extraction, in a session that applied the trim with placement
+estimates for the changed nets, the register moved from 2.380 to 2.476 ns
+at slow.

@@ -74,7 +74,7 @@ eco2: $(BACKEND)/eco2/eco.odb
 # Last electrical repair on the second round's routes and extraction, with
 # only the nets that it changes routed again. The second round's session
 # writes eco.spef right after eco.odb.
-ECO_FINAL_INPUTS := $(BACKEND)/eco2/eco.odb flow/eco_final.tcl flow/extract_final.tcl flow/guides.tcl flow/corner_rc.tcl $(CLOCK_SCRIPTS) $(KIT_SETUP) $(FLOW_SDC)
+ECO_FINAL_INPUTS := $(BACKEND)/eco2/eco.odb flow/eco_final.tcl flow/extract_final.tcl flow/clock_trim.tcl flow/guides.tcl flow/corner_rc.tcl $(CLOCK_SCRIPTS) $(KIT_SETUP) $(FLOW_SDC)
 
 $(BACKEND)/eco_final/inputs.md5: $(ECO_FINAL_INPUTS) FORCE
 	$(content_stamp)

@@ -4,6 +4,7 @@ source $root/flow/guides.tcl
 source $root/flow/corner_rc.tcl
 source $root/flow/halmahera_dmc/clock.tcl
 source $root/flow/clock_balance.tcl
+source $root/flow/clock_trim.tcl
 
 # The second ECO round routes every net again after its repair, and the
 # repair never sees those routes. On signoff-17 that reroute took the
@@ -13,7 +14,8 @@ source $root/flow/clock_balance.tcl
 # limit, and routes only the nets that it changes. Every other net keeps its
 # wires unless the router moves it to clear the new ones (56 nets moved by
 # more than 0.1 fF on eco-final-17), so the repair is repeated on the
-# stage's own extraction.
+# stage's own extraction. Its first pass also trims the clock of a register
+# that arrives far ahead of its group (flow/clock_trim.tcl).
 set input_db $build/eco2/eco.odb
 set output_dir $build/eco_final
 file mkdir $output_dir
@@ -118,6 +120,13 @@ for {set pass 1} {$pass <= $final_passes} {incr pass} {
         dict set guides_before [$net getName] [saved_guides $net]
     }
 
+    set trimmed {}
+    if {$pass == 1} {
+        report_clock_groups "second round"
+        set trimmed [trim_early_sinks]
+        set trimmed_pins $trimmed
+    }
+
     # A pin near its limit gets a buffer at its net's driver for every load.
     set near [near_limit_pins]
     set buffered [dict create]
@@ -147,14 +156,14 @@ for {set pass 1} {$pass <= $final_passes} {incr pass} {
             -location [pin_location [sta::sta_to_db_pin $driver]] -buffer_name eco_final -net_name eco_final_net
         dict set buffered $driver_name 1
     }
-    if {[dict size $buffered] == 0 && $pass == 1} {
+    if {[dict size $buffered] == 0 && [llength $trimmed] == 0 && $pass == 1} {
         puts "eco_final: no pin within the margins, the second round's database is passed on"
         file copy -force $input_db $output_dir/eco.odb
         file copy -force $build/eco2/eco.spef $output_dir/eco.spef
         file mtime $output_dir/eco.odb [clock seconds]
         exit
     }
-    if {[dict size $buffered] == 0} {
+    if {[dict size $buffered] == 0 && [llength $trimmed] == 0} {
         puts "eco_final: pass $pass, no pin within the margins"
         break
     }
@@ -260,6 +269,14 @@ for {set pass 1} {$pass <= $final_passes} {incr pass} {
     read_corner_spefs $output_dir/eco.spef
     sta::find_timing
     report_limits "pass $pass, after the edits, extracted"
+    if {[llength $trimmed_pins]} {
+        report_clock_groups "pass $pass"
+        foreach pin $trimmed_pins {
+            set slack [trim_slack [sta::sta_to_db_pin [get_pins $pin]]]
+            puts [format "eco_final: %s after its clock trim, latency %s at slow, worst check at the register %.3f ns%s" \
+                $pin [pin_latencies $pin slow] $slack [expr {$slack < 0 ? ", VIOLATED" : ""}]]
+        }
+    }
 }
 
 report_check_types -max_slew -max_capacitance -max_count 40 -digits 4 > $output_dir/electrical.rpt

@@ -1238,3 +1238,17 @@ figure.
      - 
      - 
      - 4.0 cycles per burst, writes and reads, at ``OUTSTANDING`` 8 and 24
+   * - trim-19
+     - the clock trim of this commit on route-19
+     - ``trim_early_sinks`` in a session on route-19's extraction, the
+       changed nets on placement estimates; no legalization or routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - one register trimmed, ``datapath.decode_low.data[15]``, 2.380 to
+       2.476 ns at slow (1.028 to 1.035 ns at fast), worst check at it
+       +0.241 ns before and +0.247 ns after; spread over ``clk`` 0.419 to
+       0.329 ns at slow and 0.196 to 0.189 ns at fast, core 2 group 0.295
+       to 0.205 ns

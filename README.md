@@ -85,8 +85,11 @@ Open items. The first stands in `signoff/pending` with its figures and causes.
   at slow on the route stage's extraction (run checks-19b), over the own
   limit of 0.40 ns, where route-17f read 0.363 ns. One flop sets it: a
   datapath register alone on a strip root's net 1 mm away arrives 0.09 ns
-  ahead of every other core 2 register. Unless the ECO rounds change that,
-  signoff-19 will fail the own clock check.
+  ahead of every other core 2 register. The last ECO stage now gives such a
+  register a clock buffer when its checks allow it (design review T1 to
+  T6). On route-19's extraction, with estimates for the changed nets, that
+  took the spread to 0.329 ns at slow (trim-19). It has not run on a routed
+  layout yet.
 - The grant path reads 6.040 ns of logic and wire on the placement of
   signoff-18 (place-17f) and 6.110 ns on that of the current RTL
   (place-19), against its 5.9 ns budget. Its setup is met after routing on
