@@ -5,7 +5,7 @@ TOP := halmahera_dmc
 BUILD := build
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all lint bench signoff-function early ci clean signoff picture picture-placed
+.PHONY: all lint bench signoff-function early ci clean signoff picture picture-placed release-manifest
 
 all: place
 
@@ -46,6 +46,12 @@ include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# release manifest: commit, SHA-256 of every hand-off file and tool versions,
+# after the release run of sign-off
+release-manifest:
+	@mkdir -p $(BUILD)/$(TOP)/release
+	scripts/release_manifest.sh $(BUILD)/$(TOP) views > $(BUILD)/$(TOP)/release/manifest.txt
 
 # layout picture of the final design, committed as doc/layout.png
 picture: finish

@@ -35,7 +35,9 @@ Hand-off
      - ``final/final.gds``
      - ``make finish``
    * - scan-inserted netlist
-     - ``views/halmahera_dmc.v``
+     - ``views/halmahera_dmc.v`` (signal pins only) and
+       ``views/halmahera_dmc_pg.v`` (with the ``VDD`` and ``VSS`` ports and
+       every cell's and macro's supply pins; fill cells left out of both)
      - ``make views``
    * - abstract
      - ``views/halmahera_dmc.lef``

@@ -12,7 +12,7 @@ view_model = $(VIEWS_DIR)/$(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 FUNC_MODELS := $(foreach corner,$(CORNERS),$(call view_model,func,$(corner)))
 TEST_MODELS := $(foreach mode,$(TEST_MODES),$(foreach corner,$(TEST_CORNERS),$(call view_model,$(mode),$(corner))))
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
-VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEW_SDC) $(FUNC_MODELS) $(TEST_MODELS)
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_SDC) $(FUNC_MODELS) $(TEST_MODELS)
 VIEWS_INPUTS := $(VIEWS_DB) flow/views.tcl $(KIT_SETUP) $(FLOW_SDC) $(SRAM_LIBS)
 VIEWS_ENV := VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_THREADS=$(VIEWS_THREADS)
 
@@ -24,7 +24,7 @@ $(VIEWS_DIR)/inputs.md5: $(VIEWS_INPUTS) FORCE
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/inputs.md5
 	$(call openroad_stage,flow/views.tcl,$(@D)/abstract.log,$(VIEWS_ENV) VIEW=abstract)
 
-$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP).lef ;
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v: $(VIEWS_DIR)/$(TOP).lef ;
 
 # The func model of each corner extracts that corner's parasitics, which the
 # test-mode models read and the slow corner's constraints are resolved on.

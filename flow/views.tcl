@@ -44,7 +44,10 @@ if {$view eq "abstract"} {
     set dbu [$block getDbUnitsPerMicron]
 
     set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+    # the scan-inserted netlist without and with the supply pins, which
+    # connect the cells' and the macros' VDD, VDDARRAY and VSS to the ports
     write_verilog -remove_cells $fill_cells $output_dir/$design.v
+    write_verilog -include_pwr_gnd -remove_cells $fill_cells $output_dir/${design}_pg.v
 
     # Every layer that the block draws on is obstructed over the whole outline,
     # which covers the macros, the routing and the keep-out through TopMetal1.
