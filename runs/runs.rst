@@ -1252,3 +1252,13 @@ figure.
        +0.241 ns before and +0.247 ns after; spread over ``clk`` 0.419 to
        0.329 ns at slow and 0.196 to 0.189 ns at fast, core 2 group 0.295
        to 0.205 ns
+   * - ci-7576fec
+     - 7576fec
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the second
+       ECO round of signoff-19
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 1283 s
