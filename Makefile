@@ -43,6 +43,7 @@ include flow/checks.mk
 include flow/ir.mk
 include flow/backend.mk
 include flow/views.mk
+include tests/formal/formal.mk
 
 clean:
 	rm -rf $(BUILD)/*

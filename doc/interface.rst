@@ -123,7 +123,10 @@ Each port addresses its own 128 MiB. The address splits as follows.
    * - ``[31:27]``
      - must be zero
 
-The bank map register (``BANK_MAP``) gives each core's two banks. Block
+The bank map register (``BANK_MAP``) gives each core's two banks. No bank
+may be given to two selects of enabled cores, whether of one core or of
+two. The block does not check the map, and its timing checks assume it.
+Block
 ``b`` of the device's byte space for core ``n`` holds the core's bytes
 ``32*b`` to ``32*b+31``. In the device, the 32-bit beat ``k`` (0 to 7) of a
 burst carries bytes ``4k`` to ``4k+3`` of the block, so the 64-bit AXI word

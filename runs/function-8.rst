@@ -14,6 +14,11 @@ missing tests. Two rest on a k-induction proof (SymbiYosys with z3) on a
 scratch copy of the unit, each seen to fail on a wrong property; the other
 two rest on the argument given. The proofs are not in the repository.
 
+All four were later proven equivalent by miters in ``tests/formal``
+(``make formal-survivors``, run formal-19), which replace both the scratch
+proofs and the two arguments. Each compares the unit with a copy carrying
+the mutation, by k-induction, and each has tasks that must fail.
+
 .. list-table::
    :header-rows: 1
 

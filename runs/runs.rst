@@ -1262,3 +1262,13 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in 1283 s
+   * - formal-19
+     - RTL of 7576fec, proofs of this row's commit
+     - ``make formal-survivors`` (``runs/formal-19.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 tasks as expected: survivors 13, 25, 31 and 103 proven
+       equivalent by k-induction, each job's tasks that must fail fail

@@ -45,7 +45,7 @@ current commit is not yet signed off.
 | DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-18 |
 | slew and capacitance within the cells' limits | 0 pins over; at slow the nearest are an SRAM output at 58.9 of 64 fF and an SRAM input at 0.540 of 0.595 ns | signoff-18 |
 | keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-18 |
-| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors cannot change the ports (runs/function-8.rst); the same on the current RTL | signoff-18, function-19 |
+| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors are proven equivalent to the RTL by miters (`make formal-survivors`); the same on the current RTL | signoff-18, function-19, formal-19 |
 | coverage 90% of lines and branches | 100% lines, 100% branches, also on the current RTL | signoff-18, function-19 |
 | clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow, read with sign-off's capacitance: 0.223 to 0.248 ns per core group, 0.354 ns over `clk`, 2.854 ns insertion on `clk`, 2.674 ns on `reg_clk`; SRAM offsets 0.788 to 0.855 ns; all inside at fast | signoff-18 |
 
@@ -108,7 +108,7 @@ The design is flat, one level, so there is no hierarchy to time flat.
 
 Tools, all installed on the build machine: Yosys (with `read_slang`),
 OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, rumur (for
-`make model` only), the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff`
+`make model` only), SymbiYosys with z3 and yices (for `make formal-survivors` only), the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff`
 command, which is the project's sign-off.
 
 | command | what it does |
@@ -127,8 +127,10 @@ command, which is the project's sign-off.
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run` in full and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make backend-checks`, `make ir`, `make ir-maps` | the own back-end checks (`doc/checks.rst`), the static IR drop of shift and of the write stream, and their IR maps as pictures and tables |
 | `make views-copy` | copies the small views into `views/`, where sign-off compares them with the ones it builds |
+| `make release-manifest` | the commit, the SHA-256 of every hand-off file and the tool versions, for a release record |
 | `make picture` | the layout picture above |
 | `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation |
+| `make formal-survivors` | k-induction miters of the four surviving mutants against the RTL, with tasks that must fail (SymbiYosys, outside CI) |
 
 `build/` is where every result goes. Make it a link to a cache folder to keep
 results between sessions.
