@@ -7,6 +7,6 @@ the IR maps under `ir/`. `make views-copy` copies them here from `build/`.
 Sign-off's rebuilt check holds each of them equal to the one just built
 (Liberty figures within 1%), so they change only with a new layout.
 
-They come from the layout of run signoff-17. The GDS, the netlists and the
+They come from the layout of run signoff-19. The GDS, the netlists and the
 SPEF files are built by `make views` and `make finish` and are not
 committed. `doc/integration.rst` describes every view.
