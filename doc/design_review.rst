@@ -1684,8 +1684,8 @@ the findings of the plan. R6 to R12 come from the later review of the
        ``axil_bresp`` are one-cycle paths between the related clocks.
      - low
      - Keep the design, and time these pins at slow and fast in func.
-     - Open until the next layout is signed off, since sign-off times
-       recovery and removal between the related clocks in every mode.
+     - Closed. Sign-off times recovery and removal between the related
+       clocks in every mode, and signoff-19 passes them at every corner.
    * - R5
      - The change touched ``rtl/`` only, and the interface description,
        ``signoff/pending``, the bench list and ``tb/tb.mk`` still described
@@ -1880,9 +1880,11 @@ the scripts and ran no tool. The items are numbered within this section.
      - medium
      - Trim in the first ECO round, ahead of its timing repair, or report
        a refused trim.
-     - Open in part. A refused trim is reported as left untrimmed. The
-       trim stays in the last stage, because a change of the ECO rounds
-       would rerun both rounds of signoff-19.
+     - Open in part. A refused trim is reported as left untrimmed. On
+       signoff-19 the trim fired on the second round's extraction and took
+       the spread over ``clk`` from 0.424 to 0.333 ns at slow, with +0.185
+       ns left at the register (eco-final-19). The trim still sits in the
+       last stage, with no repair behind it.
    * - T2
      - The slack test is made once, before the stage's other buffers and
        on a nominal stage delay, and the trimmed register is never timed

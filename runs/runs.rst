@@ -1272,3 +1272,65 @@ figure.
      - 
      - 12 of 12 tasks as expected: survivors 13, 25, 31 and 103 proven
        equivalent by k-induction, each job's tasks that must fail fail
+   * - eco2-19a
+     - 860e2ac
+     - second ECO round of signoff-19, from ``make signoff``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped with the session's runs during its antenna repair, after its
+       detailed route had written ``eco_detailed.odb``; rerun from its
+       start in eco2-19
+   * - eco2-19
+     - ad85ab9, round scripts of 860e2ac
+     - second ECO round of signoff-19, from ``make views chain-view ir-maps``
+     - +0.10 on its own extraction
+     - 0.00
+     - +0.07
+     - 
+     - 0 router violations, 0 antenna nets
+     - 80 new or resized cells, 170 nets on new global routes
+   * - eco-final-19
+     - ad85ab9, ``eco_final`` of 7576fec
+     - ``eco_final`` on eco2-19
+     - +0.10 on its own extraction
+     - 0.00
+     - +0.07
+     - 
+     - 0 router violations, 0 antenna nets
+     - one clock trim buffer at ``datapath.decode_low.data[15]``, spread
+       over ``clk`` 0.424 to 0.333 ns at slow; pass 2 found no pin within
+       the margins
+   * - signoff-19
+     - d2e99fc
+     - ``signoff run --record`` and the own checks (``runs/signoff-19.rst``)
+     - +0.073 (func slow)
+     - 0.000
+     - +0.067
+     - 
+     - clean
+     - SIGNOFF PASS, 30 checks; 35,130 cells; every own check passes,
+       0.333 ns over ``clk``, 0.213 ns in the widest group, 2.793 ns
+       insertion
+   * - pins-19
+     - d2e99fc
+     - ``scripts/pin_table.py`` on the DEF of signoff-19
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the integration notes' pin tables unchanged
+   * - insertion-19
+     - d2e99fc
+     - ``scripts/clock_insertion.tcl`` on signoff-19 at typical, func and
+       capture
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clk`` 1.669 ns (1.553 to 1.775), ``reg_clk`` 1.658 ns,
+       ``test_clk`` 1.757 ns
