@@ -1334,3 +1334,13 @@ figure.
      - 
      - ``clk`` 1.669 ns (1.553 to 1.775), ``reg_clk`` 1.658 ns,
        ``test_clk`` 1.757 ns
+   * - release-1.0
+     - 4718745
+     - ``signoff run --release`` on the layout of signoff-19
+       (``runs/release-1.0.rst``)
+     - +0.073 (func slow)
+     - 0.000
+     - +0.067
+     - 
+     - clean
+     - SIGNOFF PASS, 31 checks, figures equal to the record

@@ -52,7 +52,9 @@ sign-off is recorded in `runs/release-1.0.rst`.
 
 Run signoff-19 is SIGNOFF PASS with 30 checks on the current RTL, and every
 own check passes on it, the clock check among them. `signoff/pending` is
-empty. The layout carries the `CTRL.CKE` fixes (review items R6 to R11),
+empty, and the release run of sign-off passed on the same layout (31
+checks, the record's figures matched), so this layout is release 1.0
+(`runs/release-1.0.rst`). The layout carries the `CTRL.CKE` fixes (review items R6 to R11),
 and its last stage, `eco_final`, gave one early core 2 register a clock
 buffer, which took the spread over `clk` from 0.424 to 0.333 ns at slow.
 
