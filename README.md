@@ -54,9 +54,10 @@ Run signoff-19 is SIGNOFF PASS with 30 checks on the current RTL, and every
 own check passes on it, the clock check among them. `signoff/pending` is
 empty, and the release run of sign-off passed on the same layout (31
 checks, the record's figures matched), so this layout is release 1.0
-(`runs/release-1.0.rst`). The layout carries the `CTRL.CKE` fixes (review items R6 to R11),
-and its last stage, `eco_final`, gave one early core 2 register a clock
-buffer, which took the spread over `clk` from 0.424 to 0.333 ns at slow.
+(`runs/release-1.0.rst`). The layout carries the `CTRL.CKE` fixes (review
+items R6 to R11), and its last stage, `eco_final`, gave one early core 2
+register a clock buffer, which took the spread over `clk` from 0.424 to
+0.333 ns at slow.
 
 `make signoff` builds the block from a clean checkout through synthesis,
 scan, floorplan, grid, placement, clock tree, global and detailed routing,
@@ -81,6 +82,9 @@ Open items and known weaknesses:
   one, so some hold buffers serve no check) and P34 (a feed root with one
   gate cluster is still split) are open. Each changes the tree or route
   stage and reruns every stage after it.
+- signoff-19 was built in four parts over two sessions, each reusing the
+  stages whose input stamps were unchanged, not by one `make signoff` from
+  a clean checkout (`runs/signoff-19.rst`).
 - The proof of mutation survivor 13 assumes that `dmc_axi_front` holds its
   read request until it is issued, which no proof covers (`runs/formal-19.rst`).
 - `duplicates` reports the legalization block that `flow/eco.tcl` and
