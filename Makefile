@@ -64,16 +64,20 @@ picture-placed: place
 	PICTURE_DB=$(BUILD)/$(TOP)/place/place.odb PICTURE_PNG=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/placed_picture.tcl
 
-# Every stage to GDS and the hand-off views, the full sign-off, then the
-# project's own checks. The own checks run whatever the sign-off verdict, and
-# the target fails if either fails. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv after a change that moves the main figures.
+# Every stage to GDS and the hand-off views, then the full sign-off and the
+# project's own checks side by side. Sign-off's lines go to
+# $(BUILD)/signoff_run.log and are printed once both have ended. The own
+# checks run whatever the sign-off verdict, and the target fails if either
+# fails. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that
+# moves the main figures.
 OWN_CHECKS := backend-checks xcheck scan-shift ir check-floorplan check-sdc-modes check-views
 
 SIGNOFF_ARGS ?=
 
 signoff: finish views chain-view ir-maps
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	wait $$run || status=1; \
+	cat $(BUILD)/signoff_run.log; \
 	exit $$status

@@ -63,8 +63,8 @@ register a clock buffer, which took the spread over `clk` from 0.424 to
 scan, floorplan, grid, placement, clock tree, global and detailed routing,
 two ECO rounds, the last electrical repair, GDS, the hand-off views, the
 chain description and the IR maps, then runs `signoff run` in full in
-func, shift and capture at slow, typical and fast, and the project's own
-checks. The outline is fixed at 2163.84 x 1803.06 um (`doc/spec.rst`),
+func, shift and capture at slow, typical and fast and, beside it, the
+project's own checks (sign-off's lines are printed when both have ended). The outline is fixed at 2163.84 x 1803.06 um (`doc/spec.rst`),
 which the locked limits hold as a goal.
 
 Open items and known weaknesses:
