@@ -1344,3 +1344,12 @@ figure.
      - 
      - clean
      - SIGNOFF PASS, 31 checks, figures equal to the record
+   * - ci-cbce222
+     - cbce222
+     - ``.ci/run`` on a clean clone with an empty HOME, pinned to 7 cores
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 851 s
