@@ -1353,3 +1353,14 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in 851 s
+   * - formal-20
+     - RTL of 7576fec, proofs of this row's commit
+     - ``make formal-survivors`` (``runs/formal-20.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15 of 15 tasks as expected in 11.9 min: formal-19's twelve, and the
+       read request hold of ``dmc_axi_front`` proven, its two tasks that
+       must fail fail

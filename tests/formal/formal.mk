@@ -14,7 +14,8 @@ FORMAL_MUTATIONS := \
   arbiter_last_rank_wide:rtl/dmc_arbiter.v \
   arbiter_last_column:rtl/dmc_arbiter.v \
   arbiter_long_rc:rtl/dmc_arbiter.v \
-  arbiter_long_rcd:rtl/dmc_arbiter.v
+  arbiter_long_rcd:rtl/dmc_arbiter.v \
+  axi_front_ninth_read:rtl/dmc_axi_front.v
 
 # job, task and expected result
 FORMAL_RUNS := \
@@ -29,7 +30,10 @@ FORMAL_RUNS := \
   arbiter_survivors:long_rc_shared_banks:FAIL \
   regfile_ar_offered:ar_offered:PASS \
   regfile_ar_offered:ar_valid:FAIL \
-  regfile_ar_offered:ar_offered_split_resets:FAIL
+  regfile_ar_offered:ar_offered_split_resets:FAIL \
+  axi_front_read_hold:read_hold:PASS \
+  axi_front_read_hold:ninth_read:FAIL \
+  axi_front_read_hold:read_hold_split_resets:FAIL
 
 .PHONY: formal-mutants formal-survivors
 

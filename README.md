@@ -44,7 +44,7 @@ sign-off is recorded in `runs/release-1.0.rst`.
 | DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-19 |
 | slew and capacitance within the cells' limits | 0 pins over; at slow the nearest are an SRAM output at 54.4 of 64 fF and an SRAM input at 0.531 of 0.595 ns | signoff-19 |
 | keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-19 |
-| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors are proven equivalent to the RTL by miters (`make formal-survivors`) | signoff-19, formal-19 |
+| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors are proven equivalent to the RTL by miters (`make formal-survivors`) | signoff-19, formal-20 |
 | coverage 90% of lines and branches | 100% lines, 100% branches | signoff-19 |
 | clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow, read with sign-off's capacitance: 0.176 to 0.213 ns per core group, 0.333 ns over `clk`, 2.793 ns insertion on `clk`, 2.675 ns on `reg_clk`; SRAM offsets 0.777 to 0.896 ns; all inside at fast | signoff-19 |
 
@@ -85,8 +85,8 @@ Open items and known weaknesses:
 - signoff-19 was built in four parts over two sessions, each reusing the
   stages whose input stamps were unchanged, not by one `make signoff` from
   a clean checkout (`runs/signoff-19.rst`).
-- The proof of mutation survivor 13 assumes that `dmc_axi_front` holds its
-  read request until it is issued, which no proof covers (`runs/formal-19.rst`).
+- The survivor proofs cover `OUTSTANDING` 8 only, with scan and test mode
+  left out (`runs/formal-19.rst`, `runs/formal-20.rst`).
 - `duplicates` reports the legalization block that `flow/eco.tcl` and
   `flow/eco_final.tcl` share. Moving it to a shared file changes the ECO
   rounds' inputs and reruns them, so it waits for the next layout change.
@@ -119,7 +119,7 @@ command, which is the project's sign-off.
 | `make release-manifest` | the commit, the SHA-256 of every hand-off file and the tool versions, for a release record |
 | `make picture` | the layout picture above |
 | `make xcheck`, `make scan-shift` | the four-state reset check and the scan shift simulation |
-| `make formal-survivors` | k-induction miters of the four surviving mutants against the RTL, with tasks that must fail (SymbiYosys, outside CI) |
+| `make formal-survivors` | k-induction miters of the four surviving mutants against the RTL and the proof of the read request hold that one of them assumes, with tasks that must fail (SymbiYosys, outside CI) |
 
 `build/` is where every result goes. Make it a link to a cache folder to keep
 results between sessions.
