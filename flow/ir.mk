@@ -4,7 +4,9 @@
 
 IR_BUILD ?= $(BUILD)/ir
 IR_VIEWS ?= $(BUILD)/$(TOP)/views/ir
-IR_DB ?= $(firstword $(wildcard $(BUILD)/$(TOP)/final/final.odb) $(BUILD)/$(TOP)/place/place.odb)
+# final database, which make then builds first (a wildcard is resolved when
+# make reads this file, and on a clean checkout it chose the placed one)
+IR_DB ?= $(BUILD)/$(TOP)/final/final.odb
 IR_SETTINGS ?= scripts/ir/settings.tcl
 IR_SCALE := 1.25
 IR_LIMIT := 2.0
