@@ -1364,3 +1364,25 @@ figure.
      - 15 of 15 tasks as expected in 11.9 min: formal-19's twelve, and the
        read request hold of ``dmc_axi_front`` proven, its two tasks that
        must fail fail
+   * - ci-babce20
+     - babce20
+     - ``.ci/run`` on a clean clone with an empty HOME, pinned to 6 cores
+       beside the route of signoff-20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 1050 s
+   * - signoff-20
+     - 345b6da, then 4c84739
+     - ``make -j4 signoff SIGNOFF_ARGS=--record`` from a clean checkout
+       (``runs/signoff-20.rst``)
+     - +0.073 (func slow)
+     - 0.000
+     - +0.067
+     - 
+     - clean
+     - SIGNOFF PASS, 30 checks, every own check passes; first sign-off
+       run failed on the IR maps made from the placed database, fixed in
+       4c84739; every database equal to signoff-19's

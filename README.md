@@ -14,16 +14,17 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-19 (the current RTL, flow of commit 7576fec), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-20 (the current RTL, `make signoff` from a clean checkout), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
 Figures come from the runs named, listed in `runs/runs.rst`. Layout figures
 are from run signoff-19, which passed sign-off in func, shift and capture at
-slow, typical and fast. It built the current RTL from synthesis with the
-flow of commit 7576fec, and `signoff run --record` ran on commit d2e99fc
-(`runs/signoff-19.rst`). The RTL and the flow scripts have not changed
-since, so the figures hold for the current commit. The release run of
+slow, typical and fast (`runs/signoff-19.rst`). Run signoff-20, `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of 345b6da with the
+IR map fix of 4c84739, rebuilt the same layout byte for byte and passed
+with the same figures (`runs/signoff-20.rst`). The RTL and the flow's
+stages have not changed since, so the figures hold for the current commit. The release run of
 sign-off is recorded in `runs/release-1.0.rst`.
 
 | Target (specification) | Measured | Run |
@@ -51,7 +52,8 @@ sign-off is recorded in `runs/release-1.0.rst`.
 ## Status
 
 Run signoff-19 is SIGNOFF PASS with 30 checks on the current RTL, and every
-own check passes on it, the clock check among them. `signoff/pending` is
+own check passes on it, the clock check among them. Run signoff-20 repeated
+it from a clean checkout with one `make signoff`. `signoff/pending` is
 empty, and the release run of sign-off passed on the same layout (31
 checks, the record's figures matched), so this layout is release 1.0
 (`runs/release-1.0.rst`). The layout carries the `CTRL.CKE` fixes (review
@@ -82,9 +84,9 @@ Open items and known weaknesses:
   one, so some hold buffers serve no check) and P34 (a feed root with one
   gate cluster is still split) are open. Each changes the tree or route
   stage and reruns every stage after it.
-- signoff-19 was built in four parts over two sessions, each reusing the
-  stages whose input stamps were unchanged, not by one `make signoff` from
-  a clean checkout (`runs/signoff-19.rst`).
+- The GDS and SPEF files carry their dates, so their checksums in the
+  release record do not repeat on a rebuild. Their content does
+  (signoff-20).
 - The survivor proofs cover `OUTSTANDING` 8 only, with scan and test mode
   left out (`runs/formal-19.rst`, `runs/formal-20.rst`).
 - `duplicates` reports the legalization block that `flow/eco.tcl` and
