@@ -172,11 +172,15 @@ Responses
      - not accessed
    * - read beat whose 64-bit word holds an uncorrectable (double-bit) error
        in either half
-     - SLVERR on that beat, data as read
+     - SLVERR on that beat, data as read, with a single-bit error in the
+       other half corrected
      - read
    * - read beat with single-bit errors only
      - OKAY, data corrected
      - read
+
+DECERR takes precedence over SLVERR, so a write with address bits
+``[31:27]`` set and a partly strobed half receives DECERR.
 
 A read that fails returns ``arlen+1`` beats with ``rdata`` zero and the last
 beat marked ``rlast``. A write that fails still takes all its W beats before
@@ -221,8 +225,9 @@ Each core may have 8 reads and, separately, 8 writes in flight
 (``OUTSTANDING``, 8 as built, settable from 8 to 24 when the block is
 built). A read is
 in flight from its AR handshake to its last R handshake, and a write from
-its AW handshake until its data has left the write buffer for the data
-path. ``arready`` and ``awready`` are low while the table is full, and
+its AW handshake until its B response is presented and, for an accepted
+write, its data has left the write buffer for the data path. ``arready``
+and ``awready`` are low while the table is full, and
 ``arready`` and ``wready`` also drop while the queue's four-entry intake
 could overflow. ``wready`` stays low until the AW of the write it belongs to
 has been accepted, so a write's ordering cycle is always that of its last W
@@ -274,8 +279,8 @@ DFI
      - High for 4 cycles, ``TIMING2.RDEN`` cycles after a read command.
    * - ``dfi_rddata[79:0]``, ``dfi_rddata_valid``
      - in
-     - Read data, 4 cycles of ``dfi_rddata_valid`` for each read command, in
-       command order.
+     - Read data, with ``dfi_rddata_valid`` high in four consecutive cycles
+       for each read command, in command order.
    * - ``dfi_init_start``
      - out
      - High from the end of a core reset until ``dfi_init_complete`` is seen
@@ -298,11 +303,11 @@ bit 10 (no auto-precharge) low. Idle cycles are deselects.
 Each DFI data cycle carries two DDR2 beats as two 40-bit phases, phase 0 in
 bits ``[39:0]`` and phase 1 in ``[79:40]``. A phase holds the 32 data bits
 in ``[31:0]``, the seven check bits in ``[38:32]`` and a zero in bit 39, so
-that it is five byte lanes. ``dfi_wrdata_mask`` has one bit for each lane,
-bits ``[4:0]`` for phase 0 and ``[9:5]`` for phase 1, and a set bit masks
-the lane. A half that is left unchanged is masked on all five of its lanes,
-check lane included. Data cycle ``k`` of a burst (0 to 3) carries AXI word
-``k`` of the block.
+that it is five byte lanes. Bit 39 of each phase of read data is ignored.
+``dfi_wrdata_mask`` has one bit for each lane, bits ``[4:0]`` for phase 0
+and ``[9:5]`` for phase 1, and a set bit masks the lane. A half that is
+left unchanged is masked on all five of its lanes, check lane included.
+Data cycle ``k`` of a burst (0 to 3) carries AXI word ``k`` of the block.
 
 SEC-DED code
 ~~~~~~~~~~~~
@@ -312,8 +317,8 @@ The check bits form a (39,32) Hsiao code over each 32-bit beat. Check bit
 has bit ``i`` set. The columns are the 32 weight-3 columns of seven rows in
 ascending numeric order, starting with ``0000111``. A syndrome equal to one
 column corrects that data bit, a syndrome of weight 1 is a check-bit error
-and is corrected silently, and any other non-zero syndrome is an
-uncorrectable error. The reference model lists the columns.
+and is corrected and counted as a corrected error, and any other non-zero
+syndrome is an uncorrectable error. The reference model lists the columns.
 
 Command arbitration
 ~~~~~~~~~~~~~~~~~~~
@@ -322,9 +327,14 @@ The controller issues at most one command a cycle. Each core's queue head
 offers the next command for its oldest request: PRE when another row is
 open in the bank, ACT when the bank is closed, and READ or WRITE when the
 request's row is open. Among offers that meet every DDR2 timing constraint,
-the head that has waited longest since it became head wins. Column
-commands also follow a round-robin order among the cores whose head is a
-row hit with tRCD met and, for a write, its data staged: while such a core
+the head that has waited longest since it became head wins. A read becomes
+head in cycle 4 after its AR handshake, and a write in cycle 3 after its
+ordering cycle, if the column command of the request ahead of it in its
+queue is on the DFI by then. Otherwise the request becomes head at most
+four cycles after that column command is on the DFI. Requests that become
+head in the same cycle are ordered freely. Column commands also follow a
+round-robin order among the cores whose head is a row hit with tRCD met
+and, for a write, its data staged: while such a core
 waits for its turn, the other cores' column commands are held, and their
 PRE and ACT go on. Bus turnaround (tWTR and read-to-write) therefore delays
 the core whose turn it is, but never passes it over. A request waits for at
@@ -355,7 +365,7 @@ previous cycle's grant.
      - ACT, same bank
      - tRC
    * - ACT
-     - ACT, other bank
+     - ACT, any bank
      - tRRD
    * - any four ACT
      - the fifth ACT
@@ -363,8 +373,11 @@ previous cycle's grant.
    * - PRE
      - ACT, same bank
      - tRP
+   * - PRE
+     - REF, MRS or EMRS
+     - tRP
    * - PREA
-     - ACT or REF
+     - ACT, REF, MRS or EMRS
      - tRPA
    * - READ
      - READ or WRITE
@@ -393,8 +406,9 @@ Refresh
 
 While the controller is running, a refresh falls due every ``TIMING2.REFI``
 cycles. When it falls due the controller stops granting ACT, READ and
-WRITE, waits for every open bank's tRAS, tWR and tRTP, issues PREA, and
-after tRPA issues REF. Column commands are held too, because a stream of
+WRITE, waits for every open bank's tRAS, tWR and tRTP, issues PREA if a
+bank is open, and issues REF once tRPA after that PREA and tRP after every
+PRE have passed. Column commands are held too, because a stream of
 writes would otherwise keep some bank's write-to-PRE spacing pending. Heads that were waiting keep their requests. Every open-row register
 is cleared by the PREA, so the next request of each core starts with ACT.
 
@@ -418,7 +432,8 @@ Resets
      - All core-domain traffic is dropped without responses. The DFI outputs
        go to deselect with ``dfi_cke`` low. The AXI4 ports close. The
        register file keeps its contents, ``STATUS.RUNNING`` reads 0 and
-       ``STATUS.CORE_RESET`` reads 1 until the reset has ended.
+       ``STATUS.CORE_RESET`` reads 1 until the reset has ended. ECC events
+       of reads that the reset drops may or may not be counted.
    * - after ``rst_n`` ends
      - ``dfi_init_start`` rises. The ports stay closed until software has
        initialized the device with direct commands, starting with PREA, and
@@ -429,7 +444,9 @@ Resets
        on its shadow copy of the timings and bank map, and its traffic goes
        on. An AXI4-Lite transfer in progress is dropped without a response.
    * - after ``reg_rst_n`` ends
-     - The AXI4-Lite port accepts a transfer in the first ``reg_clk`` cycle.
+     - The AXI4-Lite port takes no transfer before the sixth rising edge of
+       ``reg_clk``, counted from 1 at the first edge with ``reg_rst_n``
+       high. An AR can be taken at that edge, and an AW from the eighth.
    * - both resets together
      - As after power-up.
    * - direct command written while ``rst_n`` is low
@@ -478,7 +495,8 @@ and 32-bit data.
 The port takes one transfer at a time and each direction completes in order.
 Byte strobes are honoured. An address that is not in the map below, or not a
 multiple of 4, returns SLVERR and changes nothing. Writes to read-only fields
-are ignored.
+are ignored. Bits outside the fields read 0 and ignore writes, and ``DCMD``
+reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -518,39 +536,49 @@ are ignored.
        (default 1)
    * - 0x020
      - ``ECC_COUNT``
-     - ``CORRECTED`` [15:0], ``UNCORRECTED`` [31:16]; RO, saturating, any
-       write clears both
+     - ``CORRECTED`` [15:0], ``UNCORRECTED`` [31:16]; RO, default 0,
+       saturating, any write clears both
    * - 0x024
      - ``ECC_ADDR``
      - last uncorrectable error: ``COL`` [6:0] (column bits 9 to 3),
-       ``ROW`` [20:7], ``BANK`` [23:21], ``CORE`` [25:24]; RO
+       ``ROW`` [20:7], ``BANK`` [23:21], ``CORE`` [25:24]; RO, default 0
    * - 0x028
      - ``IRQ_STATUS``
-     - ``UNCORRECTED`` [0], ``CORRECTED`` [1]; write 1 to clear
+     - ``UNCORRECTED`` [0], ``CORRECTED`` [1]; write 1 to clear, default 0
    * - 0x02C
      - ``HIT_COUNT``
-     - row-hit column commands since the last write, saturating; any write
-       clears it
+     - ``[31:0]``, default 0, the READ and WRITE commands whose request
+       needed no PRE or ACT after it became head, counted since the last
+       write, saturating; any write clears it
 
 ``irq`` is high while ``CTRL.IRQ_EN`` is set and either bit of
-``IRQ_STATUS`` is set.
+``IRQ_STATUS`` is set. ``STATUS.IDLE`` reads 1 while no AXI4 request is in
+flight, no B response waits for its handshake and the data path holds no
+burst. ``STATUS.DCMD_BUSY`` reads 0, because the port takes no transfer
+while a ``DCMD`` waits.
 
 Operating state
 ~~~~~~~~~~~~~~~
 
 The timings and the bank map reach the controller only through its shadow
-copy, which is loaded when the controller starts. Writing ``CTRL`` with
-``RUN`` set while ``STATUS.RUNNING`` is low starts the controller.
+copy. The shadow copy follows the registers while the controller is
+stopped, so direct commands use the register fields, and it holds from the
+cycle in which a start is taken. A register reset that meets a start
+waiting for its PREA therefore leaves the start on the timings it took.
+Writing ``CTRL`` with ``RUN`` set while ``STATUS.RUNNING`` is low starts
+the controller.
 ``STATUS.RUNNING`` reads 1 from the cycle in which the start is taken and
 the controller leaves its stopped state, until a stop completes. The
-controller loads the shadow copy and issues PREA once tRPA has passed since
-any earlier command that needs it, and tRFC since the REF of a refresh that
+controller issues PREA once tRPA has passed since any earlier command that
+needs it, and tRFC since the REF of a refresh that
 the start meets. It then clears every open-row register and opens the AXI4
 ports. No transfer is therefore accepted before the start's PREA, although
 ``STATUS.RUNNING`` already reads 1 while the PREA waits. Writing ``RUN`` as
 0 stops it: the ports close for new AW and AR, requests already accepted
 complete, and ``STATUS.RUNNING`` falls once every queue is empty and every
-response has been sent. Writing ``RUN`` as 1 while running changes nothing;
+response has been sent. A stop written while a start waits for its PREA
+takes effect after that PREA, and the ports do not open. Writing ``RUN`` as
+1 while running changes nothing;
 the timings and bank map of a running controller are changed only by a stop
 and a new start. A start needs ``STATUS.INIT_DONE`` (``dfi_init_complete``
 seen high) and ``CTRL.CKE`` set; a start written without them waits for
@@ -726,15 +754,16 @@ Reset tests
 Each reset test holds a reset at its minimum length (16 ``clk`` cycles, which
 are also 8 ``reg_clk`` cycles) and asserts it at a random point within a
 ``clk`` cycle, unless the table below says otherwise. From the second edge of
-the reset's own clock until the reset ends, every AXI4 and AXI4-Lite ready
-and valid output, ``irq``, every DFI command and both DFI data enables must
-be low. After the reset the testbench requires the outcomes of the Resets
-table above and no response to a transfer that the reset dropped. A first
-transfer is offered in the first cycle after the reset, and must be refused
-while the ports are closed and then completed with the right response and
-data. A reset in mid-traffic is asserted only while a read burst and a write
-burst are both partly through their ports and write data is still due on the
-DFI.
+the reset's own clock until the reset ends, the outputs of the reset's own
+domain must be low. For ``rst_n`` these are every AXI4 ready and valid
+output, every DFI command and both DFI data enables, and for ``reg_rst_n``
+every AXI4-Lite ready and valid output and ``irq``. After the reset the
+testbench requires the outcomes of the Resets table above and no response
+to a transfer that the reset dropped. A first transfer is offered in the
+first cycle after the reset, and must be refused while the ports are closed
+and then completed with the right response and data. A reset in
+mid-traffic is asserted only while a read burst and a write burst are both
+partly through their ports and write data is still due on the DFI.
 
 A transfer between the clocks is a start or stop request, a direct command
 with its acknowledge, or an ECC error report with its address.

@@ -87,8 +87,8 @@ bus therefore peaks at one burst every four cycles, 32 bytes / (4 x 7.14 ns)
 = 1.12 GB/s. Row hits from the four cores in one direction reach that peak
 between refreshes, because the column round-robin takes a burst from each
 core in turn and each core's buffers need only a quarter of the bus. The
-figures below are for the default timing registers. All but the last come
-from the reference model.
+figures below are for the default timing registers. All but the two rows
+for one core alone come from the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -105,9 +105,12 @@ from the reference model.
    * - four-core write stream over a long run, refresh included
      - 4.11
      - 1.09
-   * - one core alone, either direction
+   * - one core alone, reading
      - 8
      - 0.56
+   * - one core alone, writing
+     - 14
+     - 0.32
 
 A change of direction costs the read-to-write turnaround (tRTW, 6 cycles)
 after a READ, or CL - 1 + 4 + tWTR = 8 cycles after a WRITE, so alternating
@@ -115,10 +118,12 @@ directions average (6 + 8) / 2 = 7 cycles a burst. A refresh costs 30 of
 every 1,092 cycles (2.75%), made up of the write recovery of the last burst,
 tRPA, tRFC and tRCD before the next column command. A WRITE is offered only
 once its data is in the staging register, and a core's staging register
-refills in WRLAT + 14 = 15 cycles after its previous burst has left, which is
-inside the 16 cycles of a four-core round. A core alone is held to half the
-bus by its single-port buffers, because each burst takes four SRAM cycles on
-the AXI side and four on the DFI side.
+refills at most WRLAT + 14 = 15 cycles after its previous burst has left,
+which is inside the 16 cycles of a four-core round. A core reading alone is
+held to half the bus by its single-port read buffer, because each burst
+takes four SRAM cycles on the AXI side and four on the DFI side. A core
+writing alone is held to a burst every 14 cycles by the refill of its
+staging register.
 
 The workload run (``cycles_per_burst``) and the read-stream run
 (``read_cycles_per_burst``) are each held to 4.0.
