@@ -71,6 +71,24 @@ which the locked limits hold as a goal.
 
 Open items and known weaknesses:
 
+- One core reading alone gets a burst every 11.3 cycles, not the 8 of the
+  specification (Throughput), measured with a short bench run on the current
+  RTL. `dmc_read_buffer` issues an R beat only with one of two credits, and a
+  credit returns three cycles after its beat issues, so R beats leave in
+  every other cycle. Four cores still reach 4.0 cycles per burst.
+- A core reset clears every spacing timer of `dmc_arbiter`, so the first
+  direct command after it can break a tRFC, tRAS or write recovery owed by a
+  command issued just before the reset (read from the RTL).
+- The reset pins clear the first two synchronizer stages asynchronously, so
+  a reset's assertion reaches the boundary registers through one flop, not
+  the two that the specification (Resets) states.
+- Sign-off does not time the clear arcs that carry a reset's assertion
+  through the boundary registers to the DFI, AXI4 and AXI4-Lite outputs and
+  the other domain within a cycle, and no own check does yet.
+- The offset allowed between the `clk` and `reg_clk` pins is not stated,
+  and the SDC times the crossings with none. On the clock-tree database of
+  the current RTL, with placement estimates at fast, the crossings allowed
+  0.22 ns early to 0.41 ns late; no routed figure exists.
 - The grant path reads 6.110 ns of logic and wire on the placement of the
   current RTL (place-19), against its 5.9 ns budget. Its setup is met after
   routing.
