@@ -26,11 +26,12 @@ set_input_delay {*}$register_reference -min 0 $register_inputs
 set_output_delay {*}$register_reference -max 7.1 $register_outputs
 set_output_delay {*}$register_reference -min 0 $register_outputs
 
-# The resets are asynchronous and in functional mode reach only the first two
-# stages of their synchronizers, which release them on a later edge. Each is
-# bounded there to one period of its own clock. The test-mode bypass behind the
-# synchronizers is a tester channel, timed in the test modes against test_clk.
-set core_synchronizer [get_pins core_reset.sync_*/RESET_B]
-set register_synchronizer [get_pins register_reset.sync_*/RESET_B]
+# The resets are asynchronous and in functional mode reach only the first
+# stage of their synchronizers, which pass assertion and release on later
+# edges. Each is bounded there to one period of its own clock. The test-mode
+# bypass behind the synchronizers is a tester channel, timed in the test modes
+# against test_clk.
+set core_synchronizer [get_pins core_reset.sync_first*/D]
+set register_synchronizer [get_pins register_reset.sync_first*/D]
 set_max_delay 7.14 -ignore_clock_latency -from [get_ports rst_n] -to $core_synchronizer
 set_max_delay 14.28 -ignore_clock_latency -from [get_ports reg_rst_n] -to $register_synchronizer

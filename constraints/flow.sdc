@@ -34,3 +34,14 @@ set_input_delay 0 -max -clock clk -add_delay [get_ports rst_n]
 set_input_delay 0 -max -clock reg_clk -add_delay [get_ports reg_rst_n]
 set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -through [get_ports rst_n] -to $core_synchronizer
 set_max_delay 14.28 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports reg_rst_n] -to $register_synchronizer
+
+# reset trees
+# Repair does not time the clear arcs, which carry a reset's assertion
+# through the boundary registers to the ports and the other domain within a
+# cycle (check-reset-clear times them on the final layout). The tree from
+# each synchronizer output to its clear pins is bounded here in their place.
+set clear_pins [get_pins -quiet {*/RESET_B */SET_B}]
+foreach {flop bound} {core_reset.boundary_held 2.0 core_reset.internal_held 2.4
+                      register_reset.boundary_held 2.0 register_reset.internal_held 2.4} {
+    set_max_delay $bound -ignore_clock_latency -from [get_cells $flop*] -to $clear_pins
+}

@@ -7,9 +7,9 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] core_ports.sdc]
 
-# An asynchronous reset has no removal check at the synchronizer's first
-# stages in operation, since the second stage releases it on a later edge. The
-# test modes keep the check, where the tester drives the resets on test_clk.
+# An asynchronous reset has no hold check at the synchronizer's first stage
+# in operation, since the following stages pass it on a later edge. The test
+# modes keep the check, where the tester drives the resets on test_clk.
 set_false_path -hold -from [get_ports rst_n] -to $core_synchronizer
 set_false_path -hold -from [get_ports reg_rst_n] -to $register_synchronizer
 

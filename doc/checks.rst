@@ -4,8 +4,9 @@ Halmahera-DMC back-end checks
 The block's own back-end checks measure the targets of the specification
 that the sign-off command does not: the hold-buffer area, the clock skew,
 insertion delay and SRAM clock offset, the clock-path slew where an SDC
-limits it, TopMetal2 wide-line spacing and the keep-out. ``make signoff``
-runs all five through ``make backend-checks`` on the final layout
+limits it, TopMetal2 wide-line spacing, the keep-out, the reset clear paths
+and the window between ``clk`` and ``reg_clk``. ``make signoff`` runs all
+seven through ``make backend-checks`` on the final layout
 (``build/halmahera_dmc/final/final.odb`` and ``final.gds``, with the
 hand-off SPEF of each corner from ``build/halmahera_dmc/views``). Each check
 writes its report to ``build/halmahera_dmc/checks`` and ends with a line
@@ -233,6 +234,62 @@ allowed::
 It prints ``Metal1 (8/0): 1 shapes inside, within (1700.00, 1500.00) to
 (1701.92, 1503.78)``, ``Metal3 (30/0): 1 shapes inside``, ``1 cell instances
 inside, of ['intruder']`` and ``check_keepout: FAIL``.
+
+Reset clear paths
+-----------------
+
+A reset's assertion reaches each register's output through its clear arc
+within the cycle, and the PHY, the AXI4 and AXI4-Lite masters and the
+registers of the other domain sample that output at the next edge.
+OpenSTA leaves clear and preset arcs out by default, so sign-off does not
+time these paths. ``scripts/check_reset_clear.tcl`` runs one session for
+each of slow and fast in func, the only mode in which the synchronizers are
+not bypassed. It first finds the clear and preset pins that each
+synchronizer flop drives, and the registers they reset, with the arcs off.
+It then turns the clear arcs on and times every path through those pins to
+a DFI, AXI4 or AXI4-Lite output or ``irq``, and to a register clocked by
+the other domain's clock, setup and hold. Registers that the same reset
+clears and the flops' scan data inputs are left out, since neither takes a
+value in that cycle. A domain with no synchronizer flop, no clear pin or no
+path fails, and so does a path with no slack.
+
+The flow SDC bounds the tree from each synchronizer flop to its clear pins
+(2.0 ns for the boundary resets, 2.4 ns for the internal ones, from the
+flop's clock pin), because repair sees no clear arc. On the clock-tree
+database of the earlier RTL the worst slow path, from the core boundary
+reset to ``dfi_cs_n``, went from -0.362 ns without the bound to +0.421 ns
+with a bound of 1.6 ns.
+
+The bad input is ``tests/cases/reset_clear_late_dfi.sdc``, read after the
+func SDC, which leaves ``dfi_cs_n`` 1.0 ns of the cycle::
+
+    make check-reset-clear CHECK_EXTRA_SDC=tests/cases/reset_clear_late_dfi.sdc
+
+On the clock-tree database at fast it printed ``port from boundary_held
+worst -1.270 ns at dfi_cs_n`` and ``check_reset_clear: FAIL``.
+
+Clock offset between ``clk`` and ``reg_clk``
+--------------------------------------------
+
+The SDC allows ``reg_clk`` to reach its pin up to ``reg_clk_offset``
+(0.25 ns) before or after the ``clk`` edge it coincides with, as inter-clock
+uncertainty on top of the larger clock uncertainty, so sign-off times the
+crossings with it. ``scripts/check_clock_offset.tcl`` reads the worst setup
+and hold slack from ``clk`` to ``reg_clk`` and back at slow and fast. A late
+``reg_clk`` edge gives its time to the setup slack from ``clk`` and to the
+hold slack from ``reg_clk`` and takes it from the other two, so the window is
+the offset plus the smaller slack of each pair. The check prints the window
+and fails when either side is below the SDC's offset, or when a direction has
+no path.
+
+The bad input is ``tests/cases/reg_clk_offset_wide.sdc``, which asks for
+3.0 ns::
+
+    make check-clock-offset CHECK_EXTRA_SDC=tests/cases/reg_clk_offset_wide.sdc
+
+On the clock-tree database at fast it printed ``reg_clk may arrive from
+0.220 ns before to 0.406 ns after clk at the pins`` and
+``check_clock_offset: FAIL: the crossings do not meet the SDC's offset``.
 
 Results
 -------

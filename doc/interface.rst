@@ -437,7 +437,11 @@ Resets
    * - after ``rst_n`` ends
      - ``dfi_init_start`` rises. The ports stay closed until software has
        initialized the device with direct commands, starting with PREA, and
-       written ``CTRL.RUN`` to 1 again.
+       written ``CTRL.RUN`` to 1 again. The controller does not know which
+       spacings the device still owes to commands issued before the reset,
+       so no command reaches the DFI before the 254th ``clk`` cycle after
+       ``rst_n`` ends, which covers the longest spacing that the timing
+       fields allow (tRFC of 255).
    * - ``reg_rst_n`` low alone
      - Every register returns to its default, except the held ``DCMD``
        bytes, which keep their value. The controller keeps running

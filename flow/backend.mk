@@ -7,7 +7,8 @@ KIT_SETUP := flow/halmahera_dmc/setup.tcl flow/lib/openroad.tcl
 FLOW_SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: cts route finish views eco eco2 eco-final backend-checks \
-  check-clock-skew check-clock-slew check-hold-buffers check-topmetal2 check-keepout FORCE
+  check-clock-skew check-clock-slew check-hold-buffers check-topmetal2 check-keepout \
+  check-reset-clear check-clock-offset FORCE
 
 FORCE:
 
@@ -140,4 +141,31 @@ check-keepout: $(call check_inputs,$(CHECK_GDS))
 	python3 scripts/check_keepout.py $(CHECK_GDS) --lef $(CHECK_TECH_LEF) --map $(CHECK_LAYER_MAP) \
 	  --report $(CHECK_REPORTS)/keepout.rpt
 
-backend-checks: check-clock-skew check-clock-slew check-hold-buffers check-topmetal2 check-keepout
+# Timing sessions in func, one per corner. CHECK_EXTRA_SDC adds constraints
+# after the mode's own, as the failing cases in tests/cases do.
+CHECK_FUNC_SDC := constraints/func.sdc
+CHECK_EXTRA_SDC ?=
+CHECK_TIMING_CORNERS := slow fast
+
+define timing_check
+	@mkdir -p $(CHECK_REPORTS)
+	@status=0; for corner in $(CHECK_TIMING_CORNERS); do \
+	  report=$(CHECK_REPORTS)/$(1)_$$corner.rpt; \
+	  CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SDC="$(CHECK_FUNC_SDC) $(CHECK_EXTRA_SDC)" \
+	    CHECK_SPEF=$(if $(CHECK_SPEF_DIR),$(CHECK_SPEF_DIR)/$$corner.spef) \
+	    $(OPENROAD) -threads 4 scripts/check_$(1).tcl > $$report 2>&1; \
+	  grep -v '^\[' $$report; \
+	  grep -q '^check_$(1): PASS$$' $$report || { echo "check_$(1): $$corner: no PASS line, see $$report"; status=1; }; \
+	done; exit $$status
+endef
+
+# reset assertion through the clear arcs to the logic that keeps running
+check-reset-clear: $(call check_inputs,$(CHECK_DB) $(CHECK_SPEF)) $(SRAM_LIBS)
+	$(call timing_check,reset_clear)
+
+# the crossings between clk and reg_clk, and the pin offset they allow
+check-clock-offset: $(call check_inputs,$(CHECK_DB) $(CHECK_SPEF)) $(SRAM_LIBS)
+	$(call timing_check,clock_offset)
+
+backend-checks: check-clock-skew check-clock-slew check-hold-buffers check-topmetal2 check-keepout \
+  check-reset-clear check-clock-offset

@@ -90,3 +90,22 @@ proc read_corner_spefs {spef} {
         puts "corner_rc: $scaled read for the $corner corner"
     }
 }
+
+# The SPEF is extracted with the kit's nominal rules, and sign-off scales its
+# capacitance at the slow and fast corners, so the session reads a copy scaled
+# the same way.
+proc read_scaled_spef {spef scale} {
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    set unit {\*C_UNIT 1 PF}
+    if {[regexp -all -line "^$unit\$" $text] != 1} {
+        error "$spef has no single '*C_UNIT 1 PF' line"
+    }
+    set scaled [file tempfile scaled_spef .spef]
+    puts -nonewline $scaled [regsub -line "^$unit\$" $text "*C_UNIT $scale PF"]
+    close $scaled
+    unset text
+    read_spef $scaled_spef
+    file delete $scaled_spef
+}

@@ -24,7 +24,7 @@ if {$round == 1} {
 }
 
 set corners {slow fast}
-set_thread_count 8
+set_thread_count 12
 read_timing_libraries
 read_db $input_db
 set ::clock_tree_built 1

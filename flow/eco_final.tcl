@@ -23,7 +23,7 @@ set input_spef $output_dir/input.spef
 file copy -force $build/eco2/eco.spef $input_spef
 
 set corners {slow fast}
-set_thread_count 8
+set_thread_count 12
 read_timing_libraries
 read_db $input_db
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@ source $root/flow/lib/openroad.tcl
 source $root/flow/corner_rc.tcl
 
 set corners {slow fast}
-set_thread_count 8
+set_thread_count 12
 read_timing_libraries
 read_db $build/cts/cts.odb
 set ::clock_tree_built 1

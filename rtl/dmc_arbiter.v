@@ -174,11 +174,13 @@ module dmc_arbiter (
     wire [3:0] write_wait_load = last_read ? read_to_write : 4'd4;
     wire [1:0] faw_following = faw_oldest + 2'd1;
 
+    // a core reset leaves the device with spacings still owed, so rfc_count starts at its top, which holds every
+    // command for longer than any timing field allows
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rrd_count <= 4'd0;
             rpa_count <= 4'd0;
-            rfc_count <= 8'd0;
+            rfc_count <= 8'hff;
             read_wait <= 6'd0;
             write_wait <= 4'd0;
             faw_oldest <= 2'd0;

@@ -83,6 +83,7 @@ module dmc_axi_front #(
     localparam [4:0] TABLE_SIZE = OUTSTANDING[4:0];
     localparam [4:0] LAST_INDEX = TABLE_SIZE - 5'd1;
     localparam [2:0] W_FIFO_DEPTH = 3'd4;
+    localparam [1:0] SKID_LAST = 2'd2;
 
     localparam [1:0] OKAY = 2'b00;
     localparam [1:0] SLVERR = 2'b10;
@@ -189,11 +190,13 @@ module dmc_axi_front #(
     reg [4:0]  w_address;
     reg        w_fault;
 
-    reg        skid_valid;
-    reg [63:0] skid_data;
-    reg [1:0]  skid_response;
-    reg        skid_last;
-    reg [5:0]  skid_id;
+    reg [1:0]  skid_count;
+    reg [1:0]  skid_head;
+    reg [1:0]  skid_tail;
+    reg [63:0] skid_data [0:2];
+    reg [1:0]  skid_response [0:2];
+    reg        skid_last [0:2];
+    reg [5:0]  skid_id [0:2];
 
     wire read_handshake = axi_arvalid & axi_arready;
     wire write_address_handshake = axi_awvalid & axi_awready;
@@ -480,8 +483,11 @@ module dmc_axi_front #(
         end
     end
 
-    // R output register and skid
+    // R output register and skid, deep enough for the four credits of the read buffer
     wire r_accept = ~axi_rvalid | axi_rready;
+    wire skid_valid = skid_count != 2'd0;
+    wire skid_push = read_beat_valid & (skid_valid | ~r_accept);
+    wire skid_pop = skid_valid & r_accept;
 
     always @(posedge clk or negedge boundary_rst_n) begin
         if (!boundary_rst_n) begin
@@ -493,10 +499,10 @@ module dmc_axi_front #(
         end else if (r_accept) begin
             axi_rvalid <= skid_valid | read_beat_valid;
             if (skid_valid) begin
-                axi_rdata <= skid_data;
-                axi_rresp <= skid_response;
-                axi_rlast <= skid_last;
-                axi_rid <= skid_id;
+                axi_rdata <= skid_data[skid_head];
+                axi_rresp <= skid_response[skid_head];
+                axi_rlast <= skid_last[skid_head];
+                axi_rid <= skid_id[skid_head];
             end else if (read_beat_valid) begin
                 axi_rdata <= read_beat_data;
                 axi_rresp <= read_beat_response;
@@ -507,20 +513,25 @@ module dmc_axi_front #(
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            skid_valid <= 1'b0;
-        else if (r_accept)
-            skid_valid <= skid_valid & read_beat_valid;
-        else
-            skid_valid <= skid_valid | read_beat_valid;
+        if (!rst_n) begin
+            skid_count <= 2'd0;
+            skid_head <= 2'd0;
+            skid_tail <= 2'd0;
+        end else begin
+            skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+            if (skid_pop)
+                skid_head <= (skid_head == SKID_LAST) ? 2'd0 : skid_head + 2'd1;
+            if (skid_push)
+                skid_tail <= (skid_tail == SKID_LAST) ? 2'd0 : skid_tail + 2'd1;
+        end
     end
 
     always @(posedge clk) begin
-        if (read_beat_valid & (skid_valid | ~r_accept)) begin
-            skid_data <= read_beat_data;
-            skid_response <= read_beat_response;
-            skid_last <= read_beat_last;
-            skid_id <= read_beat_id;
+        if (skid_push) begin
+            skid_data[skid_tail] <= read_beat_data;
+            skid_response[skid_tail] <= read_beat_response;
+            skid_last[skid_tail] <= read_beat_last;
+            skid_id[skid_tail] <= read_beat_id;
         end
     end
 

@@ -30,6 +30,8 @@ module dmc_read_buffer #(
 );
 
     localparam INDEX_BITS = OUTSTANDING > 16 ? 5 : OUTSTANDING > 8 ? 4 : 3;
+    localparam [4:0] LAST_SLOT = OUTSTANDING[4:0] - 5'd1;
+    localparam [INDEX_BITS-1:0] LAST_INDEX = LAST_SLOT[INDEX_BITS-1:0];
 
     function automatic [4:0] following_address;
         input [4:0] address;
@@ -62,8 +64,9 @@ module dmc_read_buffer #(
     reg [7:0]  beat_count;
     reg [4:0]  beat_following;
     reg        beat_first;
-    reg [1:0]  credits;
+    reg [2:0]  credits;
     reg        ready_read;
+    reg        ready_following;
     reg        ready_failed;
     reg        pointer_moved;
 
@@ -110,26 +113,31 @@ module dmc_read_buffer #(
 
     // R beat issue
     wire [INDEX_BITS-1:0] read_index = read_slot[INDEX_BITS-1:0];
+    wire [INDEX_BITS-1:0] following_index = (read_index == LAST_INDEX) ? {INDEX_BITS{1'b0}} : read_index + 1'b1;
     wire read_failed = read_response != 2'b00;
     wire [4:0] beat_address = beat_first ? read_address : beat_following;
     wire [1:0] beat_word = beat_address[4:3];
     wire last_beat = beat_count == read_length;
 
-    // readiness is registered to keep the table lookup off the macro enable, so a new read waits one cycle
+    // Readiness is registered to keep the table lookup off the macro enable. The slot behind the current one is
+    // judged at the same time, so that a completed burst follows the last beat without a gap.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_read <= 1'b0;
+            ready_following <= 1'b0;
             ready_failed <= 1'b0;
             pointer_moved <= 1'b0;
         end else begin
             ready_read <= read_valid & ~read_failed & slot_complete[read_index];
+            ready_following <= slot_complete[following_index];
             ready_failed <= read_valid & read_failed;
             pointer_moved <= read_issued;
         end
     end
 
-    wire issue_read = ready_read & ~pointer_moved & (credits != 2'd0) & ~arrived_valid;
-    wire issue = issue_read | (ready_failed & ~pointer_moved & (credits != 2'd0));
+    wire credit = credits != 3'd0;
+    wire issue_read = (pointer_moved ? ready_following & read_valid : ready_read) & credit & ~arrived_valid;
+    wire issue = issue_read | (ready_failed & ~pointer_moved & credit);
     wire [3:0] read_errors = slot_error[read_index];
 
     assign read_issued = issue & last_beat;
@@ -140,7 +148,7 @@ module dmc_read_buffer #(
             beat_count <= 8'd0;
             beat_following <= 5'd0;
             beat_first <= 1'b1;
-            credits <= 2'd2;
+            credits <= 3'd4;
         end else begin
             if (burst_complete)
                 slot_complete[arrived_index] <= 1'b1;
@@ -151,7 +159,7 @@ module dmc_read_buffer #(
                 beat_following <= following_address(beat_address, read_size, read_wrap, read_length[1]);
                 beat_first <= last_beat;
             end
-            credits <= credits - {1'b0, issue} + {1'b0, read_beat_taken};
+            credits <= credits - {2'd0, issue} + {2'd0, read_beat_taken};
         end
     end
 
@@ -166,7 +174,8 @@ module dmc_read_buffer #(
         .scan_en(scan_en)
     );
 
-    // two credits match the R output register and its skid, which has no ready
+    // A beat reaches the R handshake three cycles after its issue, and its credit is free one cycle later, so four
+    // credits keep one beat leaving every cycle. The R output register and its three-entry skid hold all four.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issued_valid <= 1'b0;

@@ -11,19 +11,20 @@ module dmc_reset_sync (
     reg boundary_held;
     reg internal_held;
 
-    always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            sync_first <= 1'b0;
-            sync_second <= 1'b0;
-        end else begin
-            sync_first <= 1'b1;
-            sync_second <= sync_first;
-        end
+    // two stages
+    // Neither stage has an asynchronous clear, so the pin reaches no flop but
+    // sync_first and assertion is synchronized like release.
+    always @(posedge clk) begin
+        sync_first <= reset_n;
+        sync_second <= sync_first;
     end
 
     // boundary registers enter reset one edge before the rest of the domain and leave it one edge after
+    // boundary_held is the second stage for assertion, so it takes sync_first
+    // directly. Its release also waits for sync_second, so it never rises on the
+    // edge where internal_held falls, even after a pulse shorter than the minimum.
     always @(posedge clk) begin
-        boundary_held <= sync_second & internal_held;
+        boundary_held <= sync_first & sync_second & internal_held;
         internal_held <= sync_second | boundary_held;
     end
 

@@ -51,19 +51,7 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     source $root/flow/corner_rc.tcl
     set scale [expr {$::env(CLOCK_CORNER) eq "typical" ? 1.0 : [corner_scale $::env(CLOCK_CORNER)]}]
-    set channel [open $::env(CLOCK_SPEF)]
-    set text [read $channel]
-    close $channel
-    set unit {\*C_UNIT 1 PF}
-    if {[regexp -all -line "^$unit\$" $text] != 1} {
-        error "clock_tree: $::env(CLOCK_SPEF) has no single '*C_UNIT 1 PF' line"
-    }
-    set scaled [file tempfile scaled_spef .spef]
-    puts -nonewline $scaled [regsub -line "^$unit\$" $text "*C_UNIT $scale PF"]
-    close $scaled
-    unset text
-    read_spef $scaled_spef
-    file delete $scaled_spef
+    read_scaled_spef $::env(CLOCK_SPEF) $scale
     puts "PARASITICS [file normalize $::env(CLOCK_SPEF)] capacitance*$scale"
 } else {
     # The tree stage balances on its own clock wire, so a tree database is

@@ -42,6 +42,10 @@ module dmc_tb_dfi_device
   localparam int REFRESH_SLACK = 40;
   localparam int NEVER = -1000000;
 
+  // the bench may change the PHY's latencies between tests
+  int read_delay = PHY_READ_DELAY;
+  int init_cycles = PHY_INIT_CYCLES;
+
   // stored bursts: eight 40-bit phases per bank, row and column
   logic [319:0] memory [logic [23:0]];
 
@@ -193,7 +197,7 @@ module dmc_tb_dfi_device
     // phy initialization
     if (dfi_init_start && !init_start_seen) begin
       complete_state = 0;
-      init_counter = PHY_INIT_CYCLES;
+      init_counter = init_cycles;
     end else if (init_counter > 0) begin
       init_counter--;
       if (init_counter == 0) complete_state = 1;
@@ -340,7 +344,7 @@ module dmc_tb_dfi_device
     if (dfi_rddata_en) begin
       if (read_words.size() != 0) return_data.push_back(read_words.pop_front());
       else return_data.push_back({80{1'b1}});
-      return_due.push_back(cycle + PHY_READ_DELAY);
+      return_due.push_back(cycle + read_delay);
     end
 
     bank_open <= open_state;

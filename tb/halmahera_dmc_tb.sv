@@ -320,6 +320,16 @@ module halmahera_dmc_tb;
   defparam dut.OUTSTANDING = OUTSTANDING;
 `endif
 
+  // the reset synchronizers' outputs, reached by name only in the bench-reset-probe build, since the sign-off bench
+  // also runs on netlists
+`ifdef DMC_RESET_PROBE
+  realtime probe_fall [4];
+  always @(negedge dut.core_reset.boundary_rst_n) probe_fall[0] = $realtime;
+  always @(negedge dut.core_reset.rst_n) probe_fall[1] = $realtime;
+  always @(negedge dut.register_reset.boundary_rst_n) probe_fall[2] = $realtime;
+  always @(negedge dut.register_reset.rst_n) probe_fall[3] = $realtime;
+`endif
+
   // bench state
   int errors = 0;
   logic checking = 0;
@@ -431,6 +441,13 @@ module halmahera_dmc_tb;
   int w_gap_percent = 0;
   int rready_percent = 100;
   int bready_percent = 100;
+  logic [15:0] rready_pattern = '0;
+  int rready_period = 16;
+
+  // R beats of one core that stall inside a burst while RREADY is high
+  int stream_core = -1;
+  int stream_gaps = 0;
+  int stream_first_gap = NEVER;
 
   // reference memory, keyed by device bank, row and column
   logic [255:0] reference [logic [23:0]];
@@ -921,6 +938,11 @@ module halmahera_dmc_tb;
       if (ar_queue[core].size() == 0) fail($sformatf("core %0d AR handshake with nothing driven", core));
       else accept_read(core, ar_queue[core].pop_front());
     end
+    if (checking && core == stream_core && rready[core] && !rvalid[core] && r_queue[core].size() != 0
+        && r_queue[core][0].beat != 0) begin
+      if (stream_gaps == 0) stream_first_gap = cycle;
+      stream_gaps++;
+    end
     if (r_fire) check_read_beat(core);
     if (b_fire) check_write_response(core);
   endtask
@@ -976,6 +998,7 @@ module halmahera_dmc_tb;
     end
 
     d.rready = $urandom_range(99) < rready_percent && !responses_held[core];
+    if (rready_pattern != 0) d.rready = rready_pattern[upcoming % rready_period] && !responses_held[core];
     d.bready = $urandom_range(99) < bready_percent && !responses_held[core];
     if (!rst_n) begin
       d.awvalid = 0;
@@ -1309,11 +1332,12 @@ module halmahera_dmc_tb;
     cke_before = dfi_cke;
   end
 
-  // quiet ports and DFI from the second edge of a reset
+  // quiet ports and DFI from the second edge of a reset. That edge takes the domain's boundary registers into reset,
+  // so their outputs are first sampled low at the third.
   always @(posedge clk) begin
     if (rst_n) core_edges_low = 0;
     else core_edges_low++;
-    if (checking && reset_watch && core_edges_low >= 2) begin
+    if (checking && reset_watch && core_edges_low >= 3) begin
       for (int c = 0; c < CORES; c++)
         if (awready[c] || wready[c] || arready[c] || bvalid[c] || rvalid[c])
           fail($sformatf("core %0d ready or valid high at clk edge %0d of rst_n", c, core_edges_low));
@@ -1325,7 +1349,7 @@ module halmahera_dmc_tb;
   always @(posedge reg_clk) begin
     if (reg_rst_n) reg_edges_low = 0;
     else reg_edges_low++;
-    if (checking && reset_watch && reg_edges_low >= 2 && !test_mode)
+    if (checking && reset_watch && reg_edges_low >= 3 && !test_mode)
       if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid || irq)
         fail($sformatf("AXI4-Lite ready, valid or irq high at reg_clk edge %0d of reg_rst_n", reg_edges_low));
   end
@@ -1422,8 +1446,13 @@ module halmahera_dmc_tb;
         if (axil_awready || axil_wready || axil_arready) fail("AXI4-Lite ready while reg_rst_n is low");
         if (axil_bvalid || axil_rvalid) fail("AXI4-Lite response while reg_rst_n is low");
       end
-      if (axil_bvalid && !(lite_state == LITE_RESPONSE && lite_op.write)) fail("AXI4-Lite B with no write outstanding");
-      if (axil_rvalid && !(lite_state == LITE_RESPONSE && !lite_op.write)) fail("AXI4-Lite R with no read outstanding");
+
+      // the master drops its transfer at the first edge of reg_rst_n, and the port, whose reset reaches its outputs
+      // at the second, may still answer it
+      if (reg_rst_n && axil_bvalid && !(lite_state == LITE_RESPONSE && lite_op.write))
+        fail("AXI4-Lite B with no write outstanding");
+      if (reg_rst_n && axil_rvalid && !(lite_state == LITE_RESPONSE && !lite_op.write))
+        fail("AXI4-Lite R with no read outstanding");
     end
 
     if (lite_state == LITE_IDLE) lite_waited = 0;
@@ -3032,7 +3061,9 @@ module halmahera_dmc_tb;
   task automatic hold_start();
     init_hold = 1;
     pulse_resets(1, 0);
-    tick(4);
+
+    // a core reset may hold every command for the longest spacing that the timing fields allow
+    tick(260);
     shadow_timing = timing_of(reg_model[REG_TIMING0 >> 2], reg_model[REG_TIMING1 >> 2], reg_model[REG_TIMING2 >> 2]);
     shadow_map = reg_model[REG_BANK_MAP >> 2];
     run_state = STARTING;
@@ -3388,6 +3419,230 @@ module halmahera_dmc_tb;
       fail("the stops did not cross the cycle where the refresh falls due");
   endtask
 
+  // one core alone reads one row back to back, with every burst returned 8 cycles after its dfi_rddata_en
+  task automatic run_one_core_reads(input logic throttled);
+    real figure;
+    int row;
+    int read_delay;
+    row = 26;
+    initialize();
+    if (throttled) begin
+      for (int i = 0; i < 32; i++) write_block(0, address_of(0, row, i));
+      wait_idle();
+
+      // RREADY high for 6 cycles, low for 1, high for 2 and low for 4
+      rready_pattern = 16'h1C37;
+      rready_period = 13;
+    end
+    read_delay = u_device.read_delay;
+    u_device.read_delay = 8;
+    stream_core = 0;
+    stream_gaps = 0;
+    stream_first_gap = NEVER;
+    measure_command = CMD_READ;
+    measure_skip = 16;
+    measure_limit = 250;
+    measure_seen = 0;
+    gap_sum = 0;
+    gap_count = 0;
+    last_measured = NEVER;
+    refresh_between = 0;
+    for (int i = 0; i < 300; i++) read_block(0, address_of(0, row, throttled ? i % 32 : i % 128));
+    wait_idle(40000);
+    measure_command = CMD_NONE;
+    u_device.read_delay = read_delay;
+    stream_core = -1;
+    rready_pattern = '0;
+
+    if (gap_count < measure_limit) fail($sformatf("only %0d bursts measured", gap_count));
+    else begin
+      figure = real'(gap_sum) / real'(gap_count);
+      if (throttled) note($sformatf("one core alone reads a burst every %0.3f cycles with RREADY throttled", figure));
+      else begin
+        $display("FIGURE one_core_read_cycles_per_burst %0.3f", figure);
+        if (figure > 8.0)
+          fail($sformatf("one core alone reads a burst every %0.3f cycles between refreshes, the specification gives 8",
+                         figure));
+      end
+    end
+    if (stream_gaps != 0)
+      fail($sformatf("core 0 RVALID low in %0d cycles inside bursts while RREADY was high, the first in cycle %0d",
+                     stream_gaps, stream_first_gap));
+  endtask
+
+  // a core reset leaves the device's spacings as they were, so the direct commands that recover from it must still
+  // meet those of the commands issued just before it
+  task automatic run_spacing_across_reset();
+    int reference;
+    int shortest [2];
+    int earlier;
+    int init_cycles;
+    int unsigned tag;
+    logic [31:0] block;
+    initialize(0);
+    init_cycles = u_device.init_cycles;
+
+    // the device model checks every spacing with the timings of the last start, so the initialization's REFs are
+    // left 255 cycles behind before the start that takes tRFC 255
+    reg_write(REG_TIMING1, {TIMING1_DEFAULT[31:25], 8'd255, TIMING1_DEFAULT[16:0]});
+    tick(256);
+    start_controller();
+    stop_controller();
+
+    // REF, the reset and a precharge-all as soon as it ends
+    direct(2);
+    reference = u_device.last_ref;
+    u_device.init_cycles = 20;
+    pulse_resets(1, 0);
+    direct(1);
+    note($sformatf("precharge-all %0d cycles after the REF issued before rst_n, tRFC %0d", direct_issue_cycle - reference,
+                   shadow_timing.rfc));
+    initialize(0);
+
+    // tRAS and tRC of 31 and tRCD of 15 keep the READ behind the reset, and CL and tWR of 15 make the write recovery
+    // 33 cycles. A PHY that completes at once lets the recovery start early, and the request is launched in each
+    // cycle of the register file's 8-cycle transfer sequence.
+    reg_write(REG_TIMING0, {2'b0, 4'd2, 4'd2, 5'd31, 5'd31, 4'd4, 4'd3, 4'd15});
+    reg_write(REG_TIMING1, {3'b0, 4'd15, 8'd18, 5'd7, 4'd6, 4'd2, 4'd15});
+    start_controller();
+    u_device.init_cycles = 1;
+    shortest = '{1000, 1000};
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 8; offset++) begin
+        block = address_of(0, 33 + offset, kind);
+        if (kind == 1) begin
+          write_block(0, block);
+          wait_idle();
+        end
+        avoid_refresh();
+        while (!(reg_clk && axil_awready)) tick();
+        tick(offset);
+
+        // an ACT for a read, or a WRITE to an open row
+        earlier = kind ? cas_count[0] : act_count[0];
+        tag = traffic::add(0, kind, block, 3, 3, BURST_INCR, cycle + 1);
+        while ((kind ? cas_count[0] : act_count[0]) == earlier) tick();
+        reference = kind ? cas_cycle[tag] : act_cycle_of[0];
+        pulse_resets(1, 0);
+        if (kind) direct(4, map_bank(0, 0));
+        else direct(1);
+        if (direct_issue_cycle - reference < shortest[kind]) shortest[kind] = direct_issue_cycle - reference;
+        initialize();
+      end
+    note($sformatf("after a core reset, precharge-all at least %0d cycles after an ACT, tRAS %0d", shortest[0],
+                   shadow_timing.ras));
+    note($sformatf("after a core reset, PRE at least %0d cycles after a WRITE, CL - 1 + 4 + tWR %0d", shortest[1],
+                   int'(shadow_timing.cl) - 1 + 4 + int'(shadow_timing.wr)));
+    u_device.init_cycles = init_cycles;
+    stop_controller();
+    reg_write(REG_TIMING0, TIMING0_DEFAULT);
+    reg_write(REG_TIMING1, TIMING1_DEFAULT);
+    start_controller();
+    quick_check();
+  endtask
+
+  function automatic logic [459:0] core_domain_outputs();
+    return {core_outputs[0].value, core_outputs[1].value, core_outputs[2].value, core_outputs[3].value, dfi_outputs};
+  endfunction
+
+  // the register domain's outputs that hold their value while the port is idle
+  function automatic logic [32:0] steady_lite_outputs();
+    return {axil_rdata, irq};
+  endfunction
+
+  // a reset pin that falls between two edges of its clock, or just before one, reaches no register of its domain
+  // before the second edge, so every output of the domain holds through the first
+  task automatic run_reset_assertion();
+    logic [31:0] value;
+    logic [459:0] core_before;
+    logic [32:0] lite_before;
+    logic core;
+    real fraction;
+    real period;
+    string name;
+    logic [31:0] block;
+`ifdef DMC_RESET_PROBE
+    string signal;
+    realtime fall;
+    realtime edge_before;
+    int edges [4];
+`endif
+    initialize();
+    block = address_of(0, 28, 5);
+    write_block(0, block);
+    wait_idle();
+    reset_watch = 1;
+
+    for (int pass = 0; pass < 4; pass++) begin
+      core = pass < 2;
+      fraction = (pass % 2 == 0) ? 0.4 : 0.97;
+      period = core ? period_ns : 2.0 * period_ns;
+      if (core) name = $sformatf("rst_n falling %0.2f ns after an edge of clk", fraction * period);
+      else name = $sformatf("reg_rst_n falling %0.2f ns after an edge of reg_clk", fraction * period);
+
+      // a corrected ECC error raises irq, and the last read leaves ID on the read data
+      if (!core) begin
+        inject(0, block, pass, 40'h4);
+        read_block(0, block);
+        wait_idle();
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_CKE | CTRL_ODT | CTRL_IRQ_EN);
+        reg_read(REG_ID, value);
+        tick(4);
+        if (!irq) fail({name, ": irq low before the reset"});
+      end
+      avoid_refresh();
+
+      if (core) @(posedge clk);
+      else @(posedge reg_clk);
+      #(fraction * period);
+      core_before = core_domain_outputs();
+      lite_before = steady_lite_outputs();
+`ifdef DMC_RESET_PROBE
+      edge_before = core ? clk_edge_time : reg_edge_time;
+      fall = $realtime;
+      foreach (probe_fall[i]) probe_fall[i] = -1;
+`endif
+      reset_start = $realtime;
+      if (core) rst_n = 0;
+      else begin
+        reg_rst_n = 0;
+        reg_fall_cycle = cycle;
+        reset_register_model();
+      end
+
+      if (core) @(posedge clk);
+      else @(posedge reg_clk);
+      #(period / 4.0);
+      if (core && core_domain_outputs() != core_before)
+        fail({name, ": AXI4 or DFI outputs changed at the first clk edge"});
+      if (!core && steady_lite_outputs() != lite_before)
+        fail($sformatf("%s: irq and read data changed from %b and %h at the first reg_clk edge", name, lite_before[0],
+                       lite_before[32:1]));
+      release_resets();
+`ifdef DMC_RESET_PROBE
+      for (int i = (core ? 0 : 2); i < (core ? 2 : 4); i++) begin
+        edges[i] = int'($floor((probe_fall[i] - edge_before) / period + 0.001));
+        if (i % 2 == 1) signal = "rst_n";
+        else signal = "boundary_rst_n";
+        if (probe_fall[i] < fall) fail($sformatf("%s: %s did not fall", name, signal));
+        else if (edges[i] < 2) fail($sformatf("%s: %s fell at edge %0d after the pin", name, signal, edges[i]));
+        else note($sformatf("%s: %s fell at edge %0d after the pin", name, signal, edges[i]));
+      end
+      if (edges[core ? 1 : 3] <= edges[core ? 0 : 2]) fail({name, ": rst_n fell no later than boundary_rst_n"});
+`endif
+
+      if (core) begin
+        tick(20);
+        initialize();
+      end else begin
+        tick(4);
+        reg_write(REG_CTRL, CTRL_RUN | CTRL_CKE | CTRL_ODT | CTRL_IRQ_EN);
+      end
+      quick_check();
+    end
+    reset_watch = 0;
+  endtask
+
   task automatic run_random();
     initialize();
     valid_gap_percent = 20;
@@ -3458,6 +3713,10 @@ module halmahera_dmc_tb;
       "direct_without_cke": run_direct_without_cke();
       "direct_nop_without_cke": run_direct_nop_without_cke();
       "stop_clears_cke": run_stop_clears_cke();
+      "one_core_reads": run_one_core_reads(0);
+      "one_core_reads_throttled": run_one_core_reads(1);
+      "spacing_across_reset": run_spacing_across_reset();
+      "reset_assertion": run_reset_assertion();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

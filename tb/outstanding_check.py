@@ -2,11 +2,10 @@
 import re
 import sys
 
-LIMIT = 4.0
-
 value = sys.argv[1]
 failed = False
-for log, figure in zip(sys.argv[2::2], sys.argv[3::2]):
+for log, figure, limit in zip(sys.argv[2::3], sys.argv[3::3], sys.argv[4::3]):
+    limit = float(limit)
     try:
         lines = open(log).read().splitlines()
     except OSError as error:
@@ -22,8 +21,8 @@ for log, figure in zip(sys.argv[2::2], sys.argv[3::2]):
     if not found:
         print(f"OUTSTANDING {value}: {log} has no {figure}")
         failed = True
-    elif found[-1] > LIMIT:
-        print(f"OUTSTANDING {value}: {figure} {found[-1]} over {LIMIT}")
+    elif found[-1] > limit:
+        print(f"OUTSTANDING {value}: {figure} {found[-1]} over {limit}")
         failed = True
     else:
         print(f"OUTSTANDING {value}: {figure} {found[-1]}")

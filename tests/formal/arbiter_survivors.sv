@@ -83,6 +83,18 @@ module arbiter_survivors (
     always @(posedge clk)
         started <= 1'b1;
 
+`ifdef IDLE_HOLD_OFF
+    // steps since the power-up reset, counted up to the end of the arbiter's hold-off
+    reg [7:0] since_reset;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            since_reset <= 8'd0;
+        else if (since_reset != 8'hff)
+            since_reset <= since_reset + 8'd1;
+    end
+`endif
+
     // configuration changes and the window they open
     reg  [91:0] configuration_before;
     wire [91:0] configuration = {timing[58:0], bank_first, bank_second, map_enable, 5'd0};
@@ -123,6 +135,17 @@ module arbiter_survivors (
             assume (original_outputs == mutant_outputs);
             assume (!rst_n);
         end
+
+`ifdef IDLE_HOLD_OFF
+        // a counterexample task keeps every input quiet until the arbiter's hold-off after reset has nearly run
+        // out, so that it unrolls those steps cheaply, and its traces are still traces of the design
+        if (started & (since_reset < 8'd248)) begin
+            assume (rst_n);
+            assume (entry_valid == 4'd0);
+            assume (!maintenance_valid);
+            assume (!configuration_changed);
+        end
+`endif
 
         // every timing field is at least 2
         assume (timing[3:0] >= 4'd2);

@@ -173,8 +173,9 @@ module regfile_ar_offered (
         end
     end
 
+    // the synchronizer passes the pin's assertion to the boundary registers on the second edge
     always @(*) begin
-        if (started)
+        if (reset_cycles >= 4'd2)
             assert (original_outputs == mutant_outputs);
     end
 
