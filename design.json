@@ -37,7 +37,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=read_stream", "+test=latency,reset_direct_delayed", "+test=ordering", "+test=narrow,ecc",
+    "plusargs": ["+test=workload", "+test=read_stream,one_core_read_rate", "+test=latency,reset_direct_delayed", "+test=ordering", "+test=narrow,ecc",
                  "+test=refresh,stop_clears_cke", "+test=registers,direct_refused,direct_meets_start,direct_without_cke,direct_nop_without_cke", "+test=core_reset,reg_reset,reset_direct_command,spacing_across_reset", "+test=resets,reset_assertion",
                  "+test=random +seed=1", "+test=power_up,reset_first_access +verilator+rand+reset+2",
                  "+test=reset_crossings"]

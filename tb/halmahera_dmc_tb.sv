@@ -3420,14 +3420,15 @@ module halmahera_dmc_tb;
   endtask
 
   // one core alone reads one row back to back, with every burst returned 8 cycles after its dfi_rddata_en
-  task automatic run_one_core_reads(input logic throttled);
+  task automatic run_one_core_reads(input logic throttled, input int core = 0, input logic check_gaps = 1,
+                                   input logic bring_up = 1);
     real figure;
     int row;
     int read_delay;
     row = 26;
-    initialize();
+    if (bring_up) initialize();
     if (throttled) begin
-      for (int i = 0; i < 32; i++) write_block(0, address_of(0, row, i));
+      for (int i = 0; i < 32; i++) write_block(core, address_of(0, row, i));
       wait_idle();
 
       // RREADY high for 6 cycles, low for 1, high for 2 and low for 4
@@ -3436,7 +3437,7 @@ module halmahera_dmc_tb;
     end
     read_delay = u_device.read_delay;
     u_device.read_delay = 8;
-    stream_core = 0;
+    stream_core = check_gaps ? core : -1;
     stream_gaps = 0;
     stream_first_gap = NEVER;
     measure_command = CMD_READ;
@@ -3447,7 +3448,7 @@ module halmahera_dmc_tb;
     gap_count = 0;
     last_measured = NEVER;
     refresh_between = 0;
-    for (int i = 0; i < 300; i++) read_block(0, address_of(0, row, throttled ? i % 32 : i % 128));
+    for (int i = 0; i < 300; i++) read_block(core, address_of(0, row, throttled ? i % 32 : i % 128));
     wait_idle(40000);
     measure_command = CMD_NONE;
     u_device.read_delay = read_delay;
@@ -3459,15 +3460,16 @@ module halmahera_dmc_tb;
       figure = real'(gap_sum) / real'(gap_count);
       if (throttled) note($sformatf("one core alone reads a burst every %0.3f cycles with RREADY throttled", figure));
       else begin
-        $display("FIGURE one_core_read_cycles_per_burst %0.3f", figure);
+        if (check_gaps) $display("FIGURE one_core_read_cycles_per_burst %0.3f", figure);
+        else note($sformatf("core %0d alone reads a burst every %0.3f cycles", core, figure));
         if (figure > 8.0)
-          fail($sformatf("one core alone reads a burst every %0.3f cycles between refreshes, the specification gives 8",
-                         figure));
+          fail($sformatf("core %0d alone reads a burst every %0.3f cycles between refreshes, the specification gives 8",
+                         core, figure));
       end
     end
     if (stream_gaps != 0)
-      fail($sformatf("core 0 RVALID low in %0d cycles inside bursts while RREADY was high, the first in cycle %0d",
-                     stream_gaps, stream_first_gap));
+      fail($sformatf("core %0d RVALID low in %0d cycles inside bursts while RREADY was high, the first in cycle %0d",
+                     core, stream_gaps, stream_first_gap));
   endtask
 
   // a core reset leaves the device's spacings as they were, so the direct commands that recover from it must still
@@ -3715,6 +3717,7 @@ module halmahera_dmc_tb;
       "stop_clears_cke": run_stop_clears_cke();
       "one_core_reads": run_one_core_reads(0);
       "one_core_reads_throttled": run_one_core_reads(1);
+      "one_core_read_rate": for (int core = 0; core < 4; core++) run_one_core_reads(0, core, 0, core == 0);
       "spacing_across_reset": run_spacing_across_reset();
       "reset_assertion": run_reset_assertion();
       default: fail($sformatf("unknown test %s", name));
