@@ -1930,3 +1930,106 @@ stage delay, the slacks on a routed database, or sign-off's port skew.
 On route-19's extraction, in a session that applied the trim with placement
 estimates for the changed nets, the register moved from 2.380 to 2.476 ns
 at slow.
+
+Read rate, spacing after a core reset and reset assertion
+---------------------------------------------------------
+
+Commit bc882b8 changes three units and the SDC. ``dmc_read_buffer`` holds
+four credits, enough for the four cycles from a beat's issue to the return
+of its credit, and registers the readiness of the slot behind the current
+one, which it uses in the cycle after the pointer moves. The R skid of
+``dmc_axi_front`` holds three beats. ``dmc_arbiter`` starts ``rfc_count`` at
+255 after ``rst_n``. ``dmc_reset_sync`` samples the pin in its first stage
+only, and no flop has an asynchronous clear. The SDC bounds the reset pins
+to that stage, bounds each reset tree in the flow SDC, and adds a 0.25 ns
+pin offset to the crossings between ``clk`` and ``reg_clk``.
+
+The change was reviewed from its diff, the surrounding RTL, the
+specification and the interface manual before its layout ran. The review
+ran a unit testbench of ``dmc_axi_front`` with its read buffer under Icarus
+at ``OUTSTANDING`` 8, 16 and 24, about 25 runs of 3,000 reads with full,
+narrow, wrapping and failed reads, returns out of order with word errors
+and ``rready`` from 20 to 100%. It checked every beat's ID, data, response
+and ``rlast`` and, in every cycle, that credits, beats in flight, the skid
+and the R register add up to four. Every run passed, and the same bench
+failed on four broken variants (five credits, the wrong following slot, a
+following slot always ready and a skid of two). It also enumerated reset
+pulses of 0 to 4 cycles with a metastable first stage, ran the arbiter
+across a reset with tRFC 255, and read the SDC's patterns on the synthesis
+netlist in OpenSTA. It did not run the project's bench, the formal
+proofs, the two new check scripts or any layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - S1
+     - ``sync_second`` and ``boundary_held`` both sample ``sync_first``. A
+       pulse on the pin that is never cleanly sampled low can resolve
+       differently in the two, and reset the boundary registers for one or
+       two cycles while the internal reset never asserts (11 cases in the
+       enumeration). A cleared ``axi_rvalid`` with the skid still popping
+       would then lose credits. Such a pulse is shorter than the
+       specification's minimum.
+     - low
+     - Let only ``sync_second`` feed ``boundary_held`` and derive the
+       minimum lengths again, which leaves ``reg_rst_n`` one cycle short of
+       its 8, or keep the design for pulses of the specified length.
+     - Open. The design meets the specified minimum lengths, with no
+       margin on ``reg_rst_n``.
+   * - S2
+     - The hold-off covers every spacing between commands, since every
+       grant passes ``rfc_ready`` and every other timer is at most 33
+       cycles. It does not cover what a reset does to the device itself.
+       The boundary reset drops ``dfi_cke`` at once, possibly during a
+       burst, and ``banks_open`` restarts at 0, so a REF or MRS written
+       first after the reset could reach a device with open rows.
+     - low
+     - State that a core reset needs the full device initialization.
+     - Closed. The Resets table of the interface manual asks for the
+       initialization, starting with PREA, before ``CTRL.RUN``. The drop of
+       ``dfi_cke`` is as the specification gives it.
+   * - S3
+     - A ``DCMD`` written just after ``rst_n`` waits up to about 257
+       cycles, and the AXI4-Lite port takes no other transfer meanwhile.
+       No status bit shows the wait.
+     - low
+     - Document the wait.
+     - Closed. The interface manual's Resets table gives it.
+   * - S4
+     - Nothing clears the boundary registers from the pin any more, so the
+       DFI and AXI4 outputs keep their power-up values until the second
+       ``clk`` edge of the reset.
+     - low
+     - Document it.
+     - Closed. The integration notes (Resets) and the interface manual
+       state it.
+   * - S5
+     - Comments and notes still describe the synchronizer's first two
+       stages as cleared by the pin. The flow SDC's comment on the
+       tester's launch names recovery and removal checks at the first
+       stages and a 1.24 ns slack of run sdc-17.
+     - low
+     - Restate them.
+     - The integration notes are restated. The flow SDC comment is open,
+       since any change to the flow SDC reruns every stage.
+   * - S6
+     - In shift and capture the flow SDC keeps the tester's setup and hold
+       check to ``sync_first``, whose output the bypass leaves unused. Hold
+       slack there is +0.012 ns with ideal clocks, so repair may add hold
+       buffers on the reset pin for no check.
+     - low
+     - A false path with its reason in the test modes.
+     - Open, for the same reason as S5.
+   * - S7
+     - The reset-tree bounds of 2.0 and 2.4 ns carry a reason but are not
+       derived from a budget.
+     - low
+     - Derive them.
+     - Open. ``make check-reset-clear`` times the paths they stand for on
+       the final layout.

@@ -430,7 +430,8 @@ Resets
      - Outcome
    * - ``rst_n`` low alone
      - All core-domain traffic is dropped without responses. The DFI outputs
-       go to deselect with ``dfi_cke`` low. The AXI4 ports close. The
+       go to deselect with ``dfi_cke`` low at the second ``clk`` edge after
+       ``rst_n`` falls. The AXI4 ports close. The
        register file keeps its contents, ``STATUS.RUNNING`` reads 0 and
        ``STATUS.CORE_RESET`` reads 1 until the reset has ended. ECC events
        of reads that the reset drops may or may not be counted.
@@ -441,7 +442,8 @@ Resets
        spacings the device still owes to commands issued before the reset,
        so no command reaches the DFI before the 254th ``clk`` cycle after
        ``rst_n`` ends, which covers the longest spacing that the timing
-       fields allow (tRFC of 255).
+       fields allow (tRFC of 255). A ``DCMD`` written before then waits,
+       and the AXI4-Lite port takes no other transfer meanwhile.
    * - ``reg_rst_n`` low alone
      - Every register returns to its default, except the held ``DCMD``
        bytes, which keep their value. The controller keeps running

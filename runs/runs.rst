@@ -1386,3 +1386,33 @@ figure.
      - SIGNOFF PASS, 30 checks, every own check passes; first sign-off
        run failed on the IR maps made from the placed database, fixed in
        4c84739; every database equal to signoff-19's
+   * - ci-a6c6a0b
+     - a6c6a0b
+     - ``.ci/run`` on a clean clone with an empty HOME, pinned to 8 cores
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 527 s
+   * - function-21
+     - a56134b
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 17 of 17, lines and branches 100%, mutants 90% (all) and 95%
+       (control), the four survivors of formal-20; a lone core reads a
+       burst every 7.85 to 7.94 cycles (``one_core_read_rate``)
+   * - rate-a6c6a0b
+     - the RTL of a6c6a0b with the bench of a56134b
+     - ``+test=one_core_read_rate`` in a Verilator build at -O0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - BENCH FAIL, 4 errors: a lone core reads a burst every 11.396 to
+       11.440 cycles, against 8

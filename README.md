@@ -14,7 +14,7 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-20 (the current RTL, `make signoff` from a clean checkout), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-20 (release 1.0, `make signoff` from a clean checkout), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
@@ -23,8 +23,9 @@ are from run signoff-19, which passed sign-off in func, shift and capture at
 slow, typical and fast (`runs/signoff-19.rst`). Run signoff-20, `make
 signoff SIGNOFF_ARGS=--record` from a clean checkout of 345b6da with the
 IR map fix of 4c84739, rebuilt the same layout byte for byte and passed
-with the same figures (`runs/signoff-20.rst`). The RTL and the flow's
-stages have not changed since, so the figures hold for the current commit. The release run of
+with the same figures (`runs/signoff-20.rst`). Both are of the RTL
+of 954050b, release 1.0, and the RTL changed after it (Status), so the
+layout figures are not yet of the current commit. The release run of
 sign-off is recorded in `runs/release-1.0.rst`.
 
 | Target (specification) | Measured | Run |
@@ -51,15 +52,31 @@ sign-off is recorded in `runs/release-1.0.rst`.
 
 ## Status
 
-Run signoff-19 is SIGNOFF PASS with 30 checks on the current RTL, and every
-own check passes on it, the clock check among them. Run signoff-20 repeated
-it from a clean checkout with one `make signoff`. `signoff/pending` is
-empty, and the release run of sign-off passed on the same layout (31
-checks, the record's figures matched), so this layout is release 1.0
-(`runs/release-1.0.rst`). The layout carries the `CTRL.CKE` fixes (review
-items R6 to R11), and its last stage, `eco_final`, gave one early core 2
-register a clock buffer, which took the spread over `clk` from 0.424 to
-0.333 ns at slow.
+The RTL and the SDC changed at bc882b8, after release 1.0. Run signoff-19
+is SIGNOFF PASS with 30 checks on the RTL of 954050b, and every own check
+passes on it; run signoff-20 repeated it from a clean checkout, and the
+release run of sign-off passed on the same layout, so that layout is
+release 1.0 (`runs/release-1.0.rst`). No layout of the current RTL has been
+signed off, so the layout figures above are of release 1.0 and not of the
+current commit. The changes of bc882b8 are:
+
+- `dmc_read_buffer` holds four credits and judges the slot behind the
+  current one ahead, and the R skid of `dmc_axi_front` holds three beats.
+  One core alone reads a burst every 7.85 to 7.94 cycles between refreshes
+  (`one_core_read_rate`, each core in turn; function-21), where it read one
+  every 11.40 to 11.44 (rate-a6c6a0b).
+- `dmc_arbiter` holds every command for 254 cycles after `rst_n`, longer
+  than any spacing the timing fields allow, so a core reset no longer cuts
+  a spacing still owed to the device (`spacing_across_reset`).
+- `dmc_reset_sync` samples the pin in its first stage only, with no
+  asynchronous clear, so assertion passes two flops like release
+  (`reset_assertion`, `make bench-reset-probe`).
+- The flow SDC bounds each synchronizer's reset tree, and `make
+  check-reset-clear` times the clear arcs to the ports and the other
+  domain at slow and fast in func (`doc/checks.rst`).
+- The SDC carries a 0.25 ns offset between the `clk` and `reg_clk` pins on
+  every crossing, and `make check-clock-offset` reports the window the
+  layout allows.
 
 `make signoff` builds the block from a clean checkout through synthesis,
 scan, floorplan, grid, placement, clock tree, global and detailed routing,
@@ -71,26 +88,14 @@ which the locked limits hold as a goal.
 
 Open items and known weaknesses:
 
-- One core reading alone gets a burst every 11.3 cycles, not the 8 of the
-  specification (Throughput), measured with a short bench run on the current
-  RTL. `dmc_read_buffer` issues an R beat only with one of two credits, and a
-  credit returns three cycles after its beat issues, so R beats leave in
-  every other cycle. Four cores still reach 4.0 cycles per burst.
-- A core reset clears every spacing timer of `dmc_arbiter`, so the first
-  direct command after it can break a tRFC, tRAS or write recovery owed by a
-  command issued just before the reset (read from the RTL).
-- The reset pins clear the first two synchronizer stages asynchronously, so
-  a reset's assertion reaches the boundary registers through one flop, not
-  the two that the specification (Resets) states.
-- Sign-off does not time the clear arcs that carry a reset's assertion
-  through the boundary registers to the DFI, AXI4 and AXI4-Lite outputs and
-  the other domain within a cycle, and no own check does yet.
-- The offset allowed between the `clk` and `reg_clk` pins is not stated,
-  and the SDC times the crossings with none. On the clock-tree database of
-  the current RTL, with placement estimates at fast, the crossings allowed
-  0.22 ns early to 0.41 ns late; no routed figure exists.
-- The grant path reads 6.110 ns of logic and wire on the placement of the
-  current RTL (place-19), against its 5.9 ns budget. Its setup is met after
+- One core reading alone gets its R beats with gaps inside bursts while
+  `rready` is high (`one_core_reads` and `one_core_reads_throttled`, listed
+  in `make bench-misses` and `signoff/pending`). Returning words take the
+  read buffer's one SRAM port as they arrive, and READs to one row issue in
+  clumps at tCCD, so their words hold the port across the issue of a
+  burst's four beats. The burst rate meets the specification.
+- The grant path reads 6.110 ns of logic and wire on the placement of
+  release 1.0's RTL (place-19), against its 5.9 ns budget. Its setup is met after
   routing.
 - The clock trim sits in the last stage, after both ECO rounds, with no
   timing repair behind it. A register whose checks are too tight would be
