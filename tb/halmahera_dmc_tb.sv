@@ -3460,8 +3460,8 @@ module halmahera_dmc_tb;
       figure = real'(gap_sum) / real'(gap_count);
       if (throttled) note($sformatf("one core alone reads a burst every %0.3f cycles with RREADY throttled", figure));
       else begin
-        if (check_gaps) $display("FIGURE one_core_read_cycles_per_burst %0.3f", figure);
-        else note($sformatf("core %0d alone reads a burst every %0.3f cycles", core, figure));
+        $display("FIGURE one_core_read_cycles_per_burst %0.3f", figure);
+        note($sformatf("core %0d alone reads a burst every %0.3f cycles", core, figure));
         if (figure > 8.0)
           fail($sformatf("core %0d alone reads a burst every %0.3f cycles between refreshes, the specification gives 8",
                          core, figure));

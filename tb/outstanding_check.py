@@ -21,9 +21,9 @@ for log, figure, limit in zip(sys.argv[2::3], sys.argv[3::3], sys.argv[4::3]):
     if not found:
         print(f"OUTSTANDING {value}: {log} has no {figure}")
         failed = True
-    elif found[-1] > limit:
-        print(f"OUTSTANDING {value}: {figure} {found[-1]} over {limit}")
+    elif max(found) > limit:
+        print(f"OUTSTANDING {value}: {figure} {max(found)} over {limit}")
         failed = True
     else:
-        print(f"OUTSTANDING {value}: {figure} {found[-1]}")
+        print(f"OUTSTANDING {value}: {figure} {max(found)}")
 sys.exit(1 if failed else 0)

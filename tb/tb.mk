@@ -50,12 +50,12 @@ bench-outstanding:
 	  $(BENCH_VERILATOR) -DDMC_OUTSTANDING=$$value -Mdir $$folder/obj -o ../sim \
 	    $(BENCH_FILES) $(RTL_FILES) $(KIT_MODELS) > $$folder/build.log 2>&1 \
 	    || { echo "OUTSTANDING $$value: build failed, see $$folder/build.log"; exit 1; }; \
-	  for test in workload read_stream one_core_reads; do \
+	  for test in workload read_stream one_core_read_rate; do \
 	    timeout 300 $$folder/sim +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$folder/$$test.log 2>&1 || true; \
 	  done; \
 	  python3 tb/outstanding_check.py $$value $$folder/workload.log cycles_per_burst 4.0 \
 	    $$folder/read_stream.log read_cycles_per_burst 4.0 \
-	    $$folder/one_core_reads.log one_core_read_cycles_per_burst 8.0; \
+	    $$folder/one_core_read_rate.log one_core_read_cycles_per_burst 8.0; \
 	done
 
 # reset_assertion with the reset synchronizers' outputs watched by name, which the sign-off bench may not do

@@ -145,12 +145,25 @@ module axi_front_read_hold #(
     wire [3:0] waiting = alloc_place - pointer_place;
 
     // last beats between the issue and the R handshake, each still counted in read_count
+    wire [1:0] skid_second = (front.skid_head == 2'd2) ? 2'd0 : front.skid_head + 2'd1;
+    wire [1:0] skid_third = (skid_second == 2'd2) ? 2'd0 : skid_second + 2'd1;
+    wire [2:0] skid_tail_expected = {1'b0, front.skid_head} + {1'b0, front.skid_count};
     wire [2:0] returning = {2'd0, read_buffer.issued_valid & read_buffer.issued_last}
                          + {2'd0, read_buffer.beat_valid & read_buffer.beat_last}
                          + {2'd0, front.axi_rvalid & front.axi_rlast}
-                         + {2'd0, front.skid_valid & front.skid_last};
+                         + {2'd0, (front.skid_count > 2'd0) & front.skid_last[front.skid_head]}
+                         + {2'd0, (front.skid_count > 2'd1) & front.skid_last[skid_second]}
+                         + {2'd0, (front.skid_count > 2'd2) & front.skid_last[skid_third]};
+
+    // a credit is free or held by one beat on its way out, or lost to a boundary reset ahead of rst_n
+    wire [2:0] beats_out = {2'd0, read_buffer.issued_valid} + {2'd0, read_buffer.beat_valid}
+                         + {1'b0, front.skid_count} + {2'd0, front.axi_rvalid};
 
     always @(*) begin
+        assert (front.skid_head <= 2'd2);
+        assert (front.skid_count <= 2'd3);
+        assert (front.skid_tail == (skid_tail_expected >= 3'd3 ? skid_tail_expected - 3'd3 : skid_tail_expected));
+        assert ({1'b0, read_buffer.credits} + {1'b0, beats_out} <= 4'd4);
         assert (front.read_alloc[4:3] == 2'd0);
         assert (front.read_pointer[4:3] == 2'd0);
         assert ({1'b0, waiting} + {4'd0, front.ar_valid} + {2'd0, returning} <= front.read_count);
