@@ -799,7 +799,8 @@ device model requiring ``dfi_cke`` high in a command's cycle and the two
 before. The sign-off bench ran them on commit 5ad1fff (run function-18),
 with the same results. The row for a stop that clears ``CKE`` comes from
 the sign-off bench of run function-19, with the operating state revised for
-a start that meets a refresh.
+a start that meets a refresh. The rows for the spacings across a reset and
+for reset assertion come from the sign-off bench of run function-21.
 
 .. list-table::
    :header-rows: 1
@@ -876,6 +877,15 @@ a start that meets a refresh.
      - pass
    * - Each reset in each cycle of an ECC error report (33 cycles)
      - ``reset_crossings``
+     - pass
+   * - ``rst_n`` after a REF with tRFC 255, and after an ACT or a WRITE
+       launched in each cycle of an AXI4-Lite transfer, with a direct
+       command as soon as the reset ends
+     - ``spacing_across_reset``
+     - pass
+   * - Each reset falling 40% and 97% into a cycle of its clock, with every
+       output of its domain held until the second edge
+     - ``reset_assertion``
      - pass
 
 A direct command is answered by what reached the DFI. The acknowledge

@@ -132,7 +132,7 @@ command, which is the project's sign-off.
 | `make lint` | Verilator lint of the RTL with the kit's models |
 | `make bench-runs` | the twelve bench runs in Verilator, outside sign-off |
 | `make bench-misses` | the bench tests that the RTL fails, listed in `signoff/pending` |
-| `make bench-outstanding` | the workload and read-stream runs at `OUTSTANDING` 8 and 24 |
+| `make bench-outstanding` | the workload, read-stream and lone-reader runs at `OUTSTANDING` 8 and 24 |
 | `make model`, `make model-check` | the Murphi ordering models (outside CI), and the reference model against its directed streams |
 | `make synth floorplan scan pdn place` | the flow stages, each saving a database under `build/halmahera_dmc/` |
 | `make cts route eco eco2 eco-final finish views` | the back-end stages, the two ECO rounds, the last electrical repair and the hand-off views: GDS, netlist, LEF abstract, Liberty for func at slow, typical and fast and for shift and capture at slow and fast, SPEF, an SDC per mode |
