@@ -53,9 +53,11 @@ report_tns -min
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin
-global_route -start_incremental
+# Every net is routed again after repair. An incremental route of the
+# repaired nets left overflow that its few passes could not remove, where
+# the full route's extra iterations clear it.
 detailed_placement
-global_route -end_incremental -congestion_report_file $output_dir/congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $output_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 puts "route: timing at global route after repair"
 report_worst_slack -max
