@@ -1416,3 +1416,18 @@ figure.
      - 
      - BENCH FAIL, 4 errors: a lone core reads a burst every 11.396 to
        11.440 cycles, against 8
+   * - bound-21
+     - 6fd81ae
+     - the twelve sign-off bench runs and a directed stream (three requests
+       of core 0, the third at several delays, every read and write mix,
+       row hits and misses) in a copy of the bench that records when each
+       request is first offered, Verilator at -O0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass; a request offered later than the cycle after
+       the grant ahead once in the bench runs and 26 times of 1,564 in the
+       directed stream (1 or 2 cycles late); least margin to the latency
+       bound 237 cycles over the bench runs, 417 in the late cases
