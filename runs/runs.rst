@@ -1431,3 +1431,25 @@ figure.
        the grant ahead once in the bench runs and 26 times of 1,564 in the
        directed stream (1 or 2 cycles late); least margin to the latency
        bound 237 cycles over the bench runs, 417 in the late cases
+   * - formal-21
+     - 53fd420
+     - ``make formal-survivors``, pinned to one core
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15 of 15 tasks as expected in 21.3 min; the read hold harness
+       follows the three-entry R skid, the arbiter tasks hold the inputs
+       idle past the hold-off after ``rst_n``
+   * - outstanding-21
+     - 53fd420
+     - ``make bench-outstanding``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.0 cycles per burst writing and reading at ``OUTSTANDING`` 8 and 24;
+       a lone core reads a burst every 7.944 cycles at 8 and 7.748 at 24
+       (worst core)

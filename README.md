@@ -25,7 +25,9 @@ signoff SIGNOFF_ARGS=--record` from a clean checkout of 345b6da with the
 IR map fix of 4c84739, rebuilt the same layout byte for byte and passed
 with the same figures (`runs/signoff-20.rst`). Both are of the RTL
 of 954050b, release 1.0, and the RTL changed after it (Status), so the
-layout figures are not yet of the current commit. The release run of
+layout figures are not yet of the current commit. The bench, coverage,
+mutant and formal figures are of the current RTL (function-21,
+outstanding-21, formal-21). The release run of
 sign-off is recorded in `runs/release-1.0.rst`.
 
 | Target (specification) | Measured | Run |
@@ -34,10 +36,11 @@ sign-off is recorded in `runs/release-1.0.rst`.
 | hold 50 ps at slow and fast, every mode | hold, recovery, removal and output hold met in func, shift and capture at every corner (+0.067 ns at worst, hold in func and capture at fast) | signoff-19 |
 | uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-19 |
 | grant path: 5.9 ns of logic and wire after clock-to-output | 6.110 ns placed, over the budget (5.86 ns on place-8r); setup of the path is met after routing | place-19, signoff-19 |
-| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | signoff-19 |
-| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | signoff-19 |
-| the same for reads | 4.000 cycles per burst | signoff-19 |
-| throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads | outstanding-19 |
+| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | function-21 |
+| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | function-21 |
+| the same for reads | 4.000 cycles per burst | function-21 |
+| one core alone, either direction, a burst every 8 cycles | reads 7.85 to 7.94 cycles per burst, R beats with gaps inside bursts (listed) | function-21 |
+| throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads; a lone reader 7.944 at 8 and 7.748 at 24 | outstanding-21 |
 | about 31,000 cells, `OUTSTANDING` set nearest | 35,130 cells at 8 in sign-off's synthesis (35,142 in the flow's; 42,318 at 16) | signoff-19, synth-19, synth-16 |
 | 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 52.3% placed, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes) | signoff-19 |
 | chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | signoff-19 |
@@ -46,8 +49,8 @@ sign-off is recorded in `runs/release-1.0.rst`.
 | DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-19 |
 | slew and capacitance within the cells' limits | 0 pins over; at slow the nearest are an SRAM output at 54.4 of 64 fF and an SRAM input at 0.531 of 0.595 ns | signoff-19 |
 | keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-19 |
-| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors are proven equivalent to the RTL by miters (`make formal-survivors`) | signoff-19, formal-20 |
-| coverage 90% of lines and branches | 100% lines, 100% branches | signoff-19 |
+| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors are proven equivalent to the RTL by miters (`make formal-survivors`) | function-21, formal-21 |
+| coverage 90% of lines and branches | 100% lines, 100% branches | function-21 |
 | clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow, read with sign-off's capacitance: 0.176 to 0.213 ns per core group, 0.333 ns over `clk`, 2.793 ns insertion on `clk`, 2.675 ns on `reg_clk`; SRAM offsets 0.777 to 0.896 ns; all inside at fast | signoff-19 |
 
 ## Status
