@@ -1453,3 +1453,13 @@ figure.
      - 4.0 cycles per burst writing and reading at ``OUTSTANDING`` 8 and 24;
        a lone core reads a burst every 7.944 cycles at 8 and 7.748 at 24
        (worst core)
+   * - ci-82c5b80
+     - 82c5b80
+     - ``.ci/run`` on a clean clone with an empty HOME, pinned to 3 cores
+       beside the route of signoff-21
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 1208 s
