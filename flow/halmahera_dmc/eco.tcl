@@ -138,7 +138,8 @@ proc slow_stages {slack_limit} {
         -group_path_count 10000 -endpoint_path_count 1 -format json
     set report [sta::redirect_string_end]
     set paths [path_points $report]
-    set expected [llength [regexp -all -inline {"type": "check"} $report]]
+    # a set_max_delay path, such as a reset tree's bound, is reported as a path_delay
+    set expected [llength [regexp -all -inline {"type": "(?:check|path_delay)"} $report]]
     if {[llength $paths] != $expected} {
         error "eco: [llength $paths] data paths read from $expected checks"
     }
