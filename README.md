@@ -97,6 +97,12 @@ Open items and known weaknesses:
   read buffer's one SRAM port as they arrive, and READs to one row issue in
   clumps at tCCD, so their words hold the port across the issue of a
   burst's four beats. The burst rate meets the specification.
+- Review items S1 (a reset pulse shorter than the minimum, never cleanly
+  sampled, can reset the boundary registers alone), S5 (the flow SDC's
+  comment on the tester's reset launch is out of date), S6 (the test modes
+  keep a hold check to the synchronizer's first stage, whose output the
+  bypass leaves unused) and S7 (the reset-tree bounds are not derived from
+  a budget) are open (`doc/design_review.rst`).
 - The grant path reads 6.110 ns of logic and wire on the placement of
   release 1.0's RTL (place-19), against its 5.9 ns budget. Its setup is met after
   routing.
