@@ -1684,8 +1684,13 @@ the findings of the plan. R6 to R12 come from the later review of the
        ``axil_bresp`` are one-cycle paths between the related clocks.
      - low
      - Keep the design, and time these pins at slow and fast in func.
-     - Closed. Sign-off times recovery and removal between the related
-       clocks in every mode, and signoff-19 passes them at every corner.
+     - Sign-off times recovery and removal between the related clocks in
+       every mode, and signoff-19 passes them at every corner. ``make
+       check-reset-clear`` also times the clear arcs from both resets'
+       synchronizers to the ports and the other domain at slow and fast in
+       func. On signoff-21 removal at ``direct_rejected`` misses by
+       0.002 ns at fast, and the clear check fails at slow (S8), so the
+       item is open again.
    * - R5
      - The change touched ``rtl/`` only, and the interface description,
        ``signoff/pending``, the bench list and ``tb/tb.mk`` still described
@@ -1980,8 +1985,8 @@ proofs, the two new check scripts or any layout.
      - Let only ``sync_second`` feed ``boundary_held`` and derive the
        minimum lengths again, which leaves ``reg_rst_n`` one cycle short of
        its 8, or keep the design for pulses of the specified length.
-     - Open. The design meets the specified minimum lengths, with no
-       margin on ``reg_rst_n``.
+     - Open. Sign-off's crossing check fails on it in run signoff-21
+       (listed in ``signoff/pending``).
    * - S2
      - The hold-off covers every spacing between commands, since every
        grant passes ``rfc_ready`` and every other timer is at most 33
@@ -2033,3 +2038,23 @@ proofs, the two new check scripts or any layout.
      - Derive them.
      - Open. ``make check-reset-clear`` times the paths they stand for on
        the final layout.
+   * - S8
+     - ``slice_idle`` of each core slice is reset by the core's internal
+       reset and feeds ``STATUS.IDLE`` in the AXI4-Lite read data, so its
+       clear arc reaches ``axil_rdata`` within one cycle after the reset
+       tree. Found by ``make check-reset-clear`` on signoff-21: -1.180 ns
+       at slow through ``slice1.slice_idle``.
+     - medium
+     - Reset the registers read by the register file with the boundary
+       reset, or pass them through boundary registers.
+     - Open. Needs an RTL change and a new layout.
+   * - S9
+     - The read issue that enables the read buffer's SRAM now chooses
+       between the current and the following slot's readiness on
+       ``pointer_moved`` and ANDs ``read_valid``, which the review found
+       redundant. Sign-off misses setup at ``A_MEN`` by 0.108 ns at slow
+       on signoff-21.
+     - medium
+     - Drop ``read_valid`` from the choice and register the chosen
+       readiness.
+     - Open. Needs an RTL change and a new layout.

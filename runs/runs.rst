@@ -1463,3 +1463,14 @@ figure.
      - 
      - 
      - 4 of 4 steps pass in 1208 s
+   * - signoff-21
+     - bc882b8, then 9f1ea51, 5e51b6f and de56a09
+     - ``make -j4 signoff SIGNOFF_ARGS=--record`` from a clean checkout
+       (``runs/signoff-21.rst``)
+     - -0.108 (func slow, at an SRAM enable)
+     - -0.110
+     - removal -0.002 (func fast)
+     - 0
+     - 
+     - sign-off fails on slack, crossings and clocks; own checks fail on clock
+       skew, the reset clear path at slow and the clock offset at fast

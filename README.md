@@ -59,9 +59,11 @@ The RTL and the SDC changed at bc882b8, after release 1.0. Run signoff-19
 is SIGNOFF PASS with 30 checks on the RTL of 954050b, and every own check
 passes on it; run signoff-20 repeated it from a clean checkout, and the
 release run of sign-off passed on the same layout, so that layout is
-release 1.0 (`runs/release-1.0.rst`). No layout of the current RTL has been
-signed off, so the layout figures above are of release 1.0 and not of the
-current commit. The changes of bc882b8 are:
+release 1.0 (`runs/release-1.0.rst`). The layout of the current RTL, run
+signoff-21, fails sign-off on three checks (`runs/signoff-21.rst`, listed in
+`signoff/pending`), so the layout figures above are of release 1.0 and not
+of the current commit, and the views in `views/` are those of signoff-21.
+The changes of bc882b8 are:
 
 - `dmc_read_buffer` holds four credits and judges the slot behind the
   current one ahead, and the R skid of `dmc_axi_front` holds three beats.
@@ -90,6 +92,17 @@ project's own checks (sign-off's lines are printed when both have ended). The ou
 which the locked limits hold as a goal.
 
 Open items and known weaknesses:
+
+- Run signoff-21, the layout of the current RTL, fails sign-off on the
+  reset synchronizers' structure (each first stage feeds two flops, review
+  item S1), on slack (setup -0.108 ns at slow at the read buffer's SRAM
+  enable, S9; removal -0.002 ns at fast at `direct_rejected`, R4) and on
+  clock slew (166.78 ps against 150 ps at typical at one sink). Its own
+  checks fail on the clock spread (0.400 ns over `clk` at slow against
+  0.40), on a reset clear path (-1.180 ns at slow from the core's internal
+  reset through `slice_idle` to `axil_rdata`, S8) and on the clock offset
+  window at fast (0.248 ns against 0.25). Each needs an RTL or flow change
+  and a new layout.
 
 - One core reading alone gets its R beats with gaps inside bursts while
   `rready` is high (`one_core_reads` and `one_core_reads_throttled`, listed
