@@ -153,6 +153,35 @@ foreach net [$block getNets] {
 }
 puts "cts: $split clock nets over the fanout limit of $clock_fanout_limit split"
 
+# The tree builder can hang registers far apart on one small net. On
+# signoff-21 clkbuf_1_0_0_clock_strip_root_net_96, a buf_16, drove two
+# registers 446 and 526 um away on either side of it, and the farther clock
+# pin slewed 166.78 ps at typical against 150. Each pin of a tree buffer's
+# net farther than clock_pin_reach from it gets a leaf buffer halfway along;
+# the balancing below then treats the new net as any other leaf.
+set far_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }]
+    if {[llength $drivers] != 1 || ![string match clkbuf_* [[[lindex $drivers 0] getInst] getName]]} {
+        continue
+    }
+    lassign [pin_location [lindex $drivers 0]] driver_x driver_y
+    foreach iterm [input_iterms $net] {
+        lassign [pin_location $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_pin_reach} {
+            lappend far_pins [list $net $iterm [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]]
+        }
+    }
+}
+foreach far $far_pins {
+    lassign $far net iterm x y
+    buffer_loads $clock_leaf_buffer $net [list $iterm] [list $x $y] clock_reach
+}
+puts "cts: [llength $far_pins] clock pins beyond $clock_pin_reach um of their tree buffer buffered halfway"
+
 # A group gate is a weak cell, so a strong buffer beside it drives the rest.
 set group_root [dict create]
 foreach inst [$block getInsts] {

@@ -5,6 +5,10 @@ source $root/flow/corner_rc.tcl
 source $root/flow/halmahera_dmc/clock.tcl
 source $root/flow/clock_balance.tcl
 source $root/flow/clock_trim.tcl
+# the slow-stage search and the driver buffer of the ECO rounds, with the
+# settings of the second round
+set round 2
+source $root/flow/halmahera_dmc/eco.tcl
 
 # The second ECO round routes every net again after its repair, and the
 # repair never sees those routes. On signoff-17 that reroute took the
@@ -156,6 +160,22 @@ for {set pass 1} {$pass <= $final_passes} {incr pass} {
             -location [pin_location [sta::sta_to_db_pin $driver]] -buffer_name eco_final -net_name eco_final_net
         dict set buffered $driver_name 1
     }
+    # A path that still misses setup at slow gets a buffer beside each slow
+    # stage on it, as in the ECO rounds. On signoff-21 the second round's
+    # routes left an a21oi_1 driving 171 fF for 1.92 ns on the way to a read
+    # buffer macro's A_MEN, -0.108 ns at slow, and no stage after it repaired
+    # setup.
+    dict for {pin stage} [slow_stages 0.0] {
+        if {[dict exists $buffered $pin]} {
+            continue
+        }
+        lassign $stage cell delay load
+        puts [format "eco_final: %s (%s) %.3f ns into %.1f fF on a path under zero slack, %s beside it" \
+            $pin $cell $delay [expr {$load * 1e3}] $eco_stage_buffer]
+        buffer_driver $pin $eco_stage_buffer
+        dict set buffered $pin 1
+    }
+
     if {[dict size $buffered] == 0 && [llength $trimmed] == 0 && $pass == 1} {
         puts "eco_final: no pin within the margins, the second round's database is passed on"
         file copy -force $input_db $output_dir/eco.odb

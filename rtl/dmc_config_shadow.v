@@ -21,6 +21,7 @@ module dmc_config_shadow (
     output reg         running,
     output reg         ports_open,
     output reg         core_ready,
+    output reg         status_idle,
     input  wire        direct_toggle,
     input  wire [2:0]  direct_op,
     input  wire [2:0]  direct_bank,
@@ -149,9 +150,11 @@ module dmc_config_shadow (
         if (!boundary_rst_n) begin
             running <= 1'b0;
             core_ready <= 1'b0;
+            status_idle <= 1'b0;
         end else begin
             running <= state_next != STOPPED;
             core_ready <= 1'b1;
+            status_idle <= traffic_idle;
         end
     end
 

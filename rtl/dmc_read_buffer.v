@@ -136,7 +136,10 @@ module dmc_read_buffer #(
     end
 
     wire credit = credits != 3'd0;
-    wire issue_read = (pointer_moved ? ready_following & read_valid : ready_read) & credit & ~arrived_valid;
+    // A returning word takes the macro port, so a read uses it only when none arrives. The port's enable takes
+    // issue_ready, which leaves arrived_valid one gate from the macro pin.
+    wire issue_ready = (pointer_moved ? ready_following & read_valid : ready_read) & credit;
+    wire issue_read = issue_ready & ~arrived_valid;
     wire issue = issue_read | (ready_failed & ~pointer_moved & credit);
     wire [3:0] read_errors = slot_error[read_index];
 
@@ -165,7 +168,7 @@ module dmc_read_buffer #(
 
     dmc_sram_256x64 u_sram (
         .clk(clk),
-        .enable(arrived_valid | issue_read),
+        .enable(arrived_valid | issue_ready),
         .write(arrived_valid),
         .address(arrived_valid ? {1'b0, arrived_slot, arrived_word} : {1'b0, read_slot, beat_word}),
         .write_data(arrived_data),

@@ -19,12 +19,13 @@ module dmc_reset_sync (
         sync_second <= sync_first;
     end
 
-    // boundary registers enter reset one edge before the rest of the domain and leave it one edge after
-    // boundary_held is the second stage for assertion, so it takes sync_first
-    // directly. Its release also waits for sync_second, so it never rises on the
-    // edge where internal_held falls, even after a pulse shorter than the minimum.
+    // Boundary registers enter reset one edge before the rest of the domain and
+    // leave it one edge after. Only sync_second feeds them, so assertion passes both
+    // synchronizer stages before it reaches boundary_held. A pulse that sync_second
+    // holds low for one cycle only, shorter than the minimum length, resets the
+    // boundary registers for that cycle alone.
     always @(posedge clk) begin
-        boundary_held <= sync_first & sync_second & internal_held;
+        boundary_held <= sync_second & internal_held;
         internal_held <= sync_second | boundary_held;
     end
 

@@ -222,6 +222,7 @@ module halmahera_dmc #(
     wire [3:0]   return_error;
     wire         datapath_idle;
     wire         traffic_idle;
+    wire         status_idle;
     wire         ports_open;
     wire [11:0]  bank_first;
     wire [11:0]  bank_second;
@@ -631,6 +632,7 @@ module halmahera_dmc #(
         .running           (running),
         .ports_open        (ports_open),
         .core_ready        (core_ready),
+        .status_idle       (status_idle),
         .direct_toggle     (direct_toggle),
         .direct_op         (direct_op),
         .direct_bank       (direct_bank),
@@ -747,7 +749,7 @@ module halmahera_dmc #(
         .direct_ack_toggle      (direct_ack_toggle),
         .direct_rejected        (direct_rejected),
         .status_running         (running),
-        .status_idle            (traffic_idle),
+        .status_idle            (status_idle),
         .status_init_done       (init_done),
         .core_ready             (core_ready),
         .ecc_corrected_toggle   (ecc_corrected_toggle),

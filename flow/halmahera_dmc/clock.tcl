@@ -8,6 +8,8 @@ set clock_cluster_size 8
 set clock_fanout_limit 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
+# A clock pin farther than this from its tree buffer gets a buffer halfway.
+set clock_pin_reach 350
 
 # a tree for each group and strip between macros, joined by a spine of taps
 # beside the columns

@@ -267,6 +267,30 @@ proc buffer_electrical_misses {} {
     return [dict size $buffered]
 }
 
+# Removal checks that hold repair leaves under its margin at fast get a
+# delay cell at the clear pin. On signoff-21 hold repair read the register
+# domain's reset at config_shadow.direct_rejected 0.011 ns inside the hold
+# margin, moved nothing, and sign-off read -0.002 ns at fast; the reset of
+# that register comes from the other clock, whose offset of up to 0.25 ns
+# the constraints carry as uncertainty.
+set eco_removal_delay sg13g2_dlygate4sd1_1
+proc delay_removal_misses {} {
+    global eco_hold_margin eco_removal_delay
+    set delayed 0
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        if {![regexp {/(RESET_B|SET_B)$} $name]} {
+            continue
+        }
+        puts [format "eco: removal at %s %.3f ns at fast, %s at the pin" $name [get_property $path slack] $eco_removal_delay]
+        buffer_load $name $eco_removal_delay
+        incr delayed
+    }
+    return $delayed
+}
+
 proc eco_edits {} {
     global eco_setup_margin eco_hold_margin eco_slew_margin eco_cap_margin
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -281,7 +305,8 @@ proc eco_edits {} {
     # out again as the route estimate of its nets changes.
     set stages [buffer_slow_stages]
     set pins [buffer_electrical_misses]
-    puts "eco: buffers beside $stages slow stages and at $pins pins near or over their limits"
+    set removals [delay_removal_misses]
+    puts "eco: buffers beside $stages slow stages and at $pins pins near or over their limits, delay cells at $removals clear pins"
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
