@@ -49,10 +49,11 @@ Clocks and resets
        that has no meaning outside shift.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles and ``reg_rst_n`` for
-at least 8 ``reg_clk`` cycles. Both clocks must run during either reset.
-The length covers the two-stage reset synchronizer, the boundary-first
-assertion order (one more edge), the longest handshake between the two
-domains (four ``reg_clk`` cycles) and the DFI command register.
+at least 9 ``reg_clk`` cycles. Both clocks must run during either reset.
+The length covers the two-stage reset synchronizer and the boundary flop
+behind it, the boundary-first assertion order (one more edge), the longest
+handshake between the two domains (four ``reg_clk`` cycles) and the DFI
+command register.
 
 Each reset is synchronized to its own clock. Registers whose outputs are
 sampled by logic that keeps running (every DFI output, the AXI4 and AXI4-Lite
@@ -430,7 +431,7 @@ Resets
      - Outcome
    * - ``rst_n`` low alone
      - All core-domain traffic is dropped without responses. The DFI outputs
-       go to deselect with ``dfi_cke`` low at the second ``clk`` edge after
+       go to deselect with ``dfi_cke`` low at the third ``clk`` edge after
        ``rst_n`` falls. The AXI4 ports close. The
        register file keeps its contents, ``STATUS.RUNNING`` reads 0 and
        ``STATUS.CORE_RESET`` reads 1 until the reset has ended. ECC events
@@ -757,11 +758,11 @@ out::
 Reset tests
 -----------
 
-Each reset test holds a reset at its minimum length (16 ``clk`` cycles, which
-are also 8 ``reg_clk`` cycles) and asserts it at a random point within a
-``clk`` cycle, unless the table below says otherwise. From the second edge of
-the reset's own clock until the reset ends, the outputs of the reset's own
-domain must be low. For ``rst_n`` these are every AXI4 ready and valid
+Each reset test holds a reset at its minimum length (16 ``clk`` cycles for
+``rst_n``, 9 ``reg_clk`` or 18 ``clk`` cycles for ``reg_rst_n``) and asserts it
+at a random point within a ``clk`` cycle, unless the table below says
+otherwise. From the third edge of the reset's own clock until the reset
+ends, the outputs of the reset's own domain must be low. For ``rst_n`` these are every AXI4 ready and valid
 output, every DFI command and both DFI data enables, and for ``reg_rst_n``
 every AXI4-Lite ready and valid output and ``irq``. After the reset the
 testbench requires the outcomes of the Resets table above and no response
@@ -884,7 +885,7 @@ for reset assertion come from the sign-off bench of run function-21.
      - ``spacing_across_reset``
      - pass
    * - Each reset falling 40% and 97% into a cycle of its clock, with every
-       output of its domain held until the second edge
+       output of its domain held until the third edge
      - ``reset_assertion``
      - pass
 

@@ -461,6 +461,9 @@ The minimum lengths follow from the stages that a reset must pass and clear.
    * - two-stage synchronizer
      - 2
      - 2
+   * - boundary flop behind the synchronizer
+     - 1
+     - 1
    * - boundary registers ahead of the internal ones
      - 1
      - 1
@@ -471,11 +474,11 @@ The minimum lengths follow from the stages that a reset must pass and clear.
      - 1
      - 0
    * - sum
-     - 13
-     - 8
+     - 14
+     - 9
    * - minimum length (*Halmahera-DMC interface*, Clocks and resets)
      - 16
-     - 8
+     - 9
 
 Scan
 ----

@@ -491,8 +491,9 @@ dmc_reset_sync
 Inputs ``clk``, ``reset_n`` (the pin), ``test_mode``. Outputs
 ``boundary_rst_n`` and ``rst_n``. Only the first stage samples the pin, and
 no flop of the unit has an asynchronous clear, so the clock must run while
-the pin is low. ``boundary_rst_n`` falls at the second edge after the pin
-falls (first stage, then the boundary flop) and ``rst_n`` one edge later.
+the pin is low. ``boundary_rst_n`` falls at the third edge after the pin
+falls (first and second stage, then the boundary flop) and ``rst_n`` one edge
+later.
 ``rst_n`` rises at the third edge after the pin rises (first and second
 stage, then the internal flop) and ``boundary_rst_n`` one edge later. Both
 assertion and release therefore pass two flops before any register sees

@@ -153,7 +153,7 @@ module regfile_ar_offered (
 
     always @(posedge clk) begin
         started <= 1'b1;
-        if (reset_cycles != 4'd8)
+        if (reset_cycles != 4'd9)
             reset_cycles <= reset_cycles + 4'd1;
     end
 
@@ -166,23 +166,41 @@ module regfile_ar_offered (
             assume (original_state == mutant_state);
             assume (original_outputs == mutant_outputs);
         end
-        if (reset_cycles != 4'd8) begin
+        if (reset_cycles != 4'd9) begin
             assume (!reg_rst_n);
             assume (!boundary_rst_n_free);
             assume (!internal_rst_n_free);
         end
     end
 
-    // the synchronizer passes the pin's assertion to the boundary registers on the second edge
+    // every later reset of the pin lasts its minimum length too, since a shorter pulse can reset the boundary
+    // registers alone
+    reg [3:0] low_cycles = 4'd0;
+
+    always @(posedge clk) begin
+        if (reg_rst_n)
+            low_cycles <= 4'd0;
+        else if (low_cycles != 4'd9)
+            low_cycles <= low_cycles + 4'd1;
+    end
+
     always @(*) begin
-        if (reset_cycles >= 4'd2)
+        if (low_cycles != 4'd0 && low_cycles != 4'd9)
+            assume (!reg_rst_n);
+        assert (low_cycles <= 4'd9);
+        assert (reset_cycles <= 4'd9);
+    end
+
+    // the synchronizer passes the pin's assertion to the boundary registers on the third edge
+    always @(*) begin
+        if (reset_cycles >= 4'd3)
             assert (original_outputs == mutant_outputs);
     end
 
     // internal state can part before the first reset reaches the copies, and is compared once it has
 `ifndef PORTS_ONLY
     always @(*) begin
-        if (reset_cycles == 4'd8)
+        if (reset_cycles == 4'd9)
             assert (original_state == mutant_state);
     end
 `endif
