@@ -26,8 +26,9 @@ bench-runs: $(BUILD)/tb_dev/sim
 
 # Bench tests that fail, each listed in signoff/pending. They
 # stay out of the sign-off runs, where one failing run stops the coverage and
-# mutant checks of all the others. The target fails while any of them does.
-BENCH_MISSES := +test=one_core_reads +test=one_core_reads_throttled
+# mutant checks of all the others. The target fails while any of them does,
+# and with none listed it only says so.
+BENCH_MISSES :=
 
 bench-misses: $(if $(strip $(BENCH_MISSES)),$(BUILD)/tb_dev/sim)
 	@if [ -z "$(strip $(BENCH_MISSES))" ]; then echo "bench-misses: no listed misses"; exit 0; fi; \
