@@ -103,3 +103,122 @@ proc trim_early_sinks {} {
     }
     return [lmap iterm $chosen { pin_name $iterm }]
 }
+
+# late registers
+# On signoff-22 four core 2 write-buffer registers arrived 0.394 ns over
+# their group's mean at slow, behind a root delay that took 0.472 ns once
+# routed and two skew buffers that the tree stage had added on placement
+# estimates (design review S10). A skew buffer whose registers all lie more
+# than clock_trim_lead over their group's mean is taken out, one
+# clock_skew_stage each and no further than the mean, if every check that an
+# earlier clock costs at those registers keeps clock_trim_margin after it and
+# the net ahead stays within the fanout limit.
+
+# Worst slack at one corner of the checks that an earlier clock at the
+# register costs: hold of the paths it launches and setup of those it
+# captures.
+proc early_slack {iterm corner} {
+    set cell [get_cells [[$iterm getInst] getName]]
+    set worst 1e30
+    foreach {direction delay} {-from min -to max} {
+        foreach path [find_timing_paths $direction $cell -path_delay $delay -corner $corner -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+proc trim_late_sinks {} {
+    global block clock_trim_lead clock_trim_margin clock_skew_stage clock_fanout_limit
+    # a stage at fast, scaled from the slow stage by the tree's latency
+    set latency [dict create]
+    foreach corner {slow fast} {
+        set values {}
+        foreach {gate clock latencies} [group_sink_latencies $corner] {
+            lappend values {*}[lmap entry $latencies { lindex $entry 1 }]
+        }
+        dict set latency $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set stage [dict create slow $clock_skew_stage fast [expr {$clock_skew_stage * [dict get $latency fast] / [dict get $latency slow]}]]
+
+    set at_sink [dict create]
+    foreach {gate clock latencies} [group_sink_latencies slow] {
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies { lindex $entry 1 }]] / [llength $latencies]}]
+        foreach entry $latencies {
+            lassign $entry iterm latency
+            dict set at_sink [pin_name $iterm] [list $gate $mean $latency]
+        }
+    }
+
+    # skew buffers over late registers, grouped by the registers they serve
+    set chains [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match clock_skew_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set sinks [lsort [lmap iterm [tree_sinks [$output getNet]] { pin_name $iterm }]]
+        if {![llength $sinks] || [llength [lmap pin $sinks { if {[dict exists $at_sink $pin]} { continue } else { set pin } }]]} {
+            continue
+        }
+        set gates [lsort -unique [lmap pin $sinks { lindex [dict get $at_sink $pin] 0 }]]
+        if {[llength $gates] != 1} {
+            continue
+        }
+        set mean [lindex [dict get $at_sink [lindex $sinks 0]] 1]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $sinks { lindex [dict get $at_sink $pin] 2 }]]
+        if {$earliest - $mean <= $clock_trim_lead} {
+            continue
+        }
+        dict lappend chains $sinks [list $inst [expr {$earliest - $mean}]]
+    }
+
+    set trimmed {}
+    dict for {sinks buffers} $chains {
+        set excess [lindex $buffers 0 1]
+        set count [expr {min([llength $buffers], int($excess / $clock_skew_stage))}]
+        if {$count == 0} {
+            continue
+        }
+        set short {}
+        foreach corner {slow fast} {
+            set slack [tcl::mathfunc::min {*}[lmap pin $sinks { early_slack [sta::sta_to_db_pin [get_pins $pin]] $corner }]]
+            dict set worst $corner $slack
+            if {$slack < $count * [dict get $stage $corner] + $clock_trim_margin} {
+                lappend short $corner
+            }
+        }
+        set slack [format "%.3f ns at slow and %.3f ns at fast" [dict get $worst slow] [dict get $worst fast]]
+        if {[llength $short]} {
+            puts [format "clock_trim: %d registers %.3f ns over the mean, left untrimmed, since the checks at them have %s" \
+                [llength $sinks] $excess $slack]
+            continue
+        }
+        set removed 0
+        foreach entry [lrange $buffers 0 [expr {$count - 1}]] {
+            set inst [lindex $entry 0]
+            set input [[cell_input $inst] getNet]
+            set output [[$inst findITerm X] getNet]
+            set loads [input_iterms $output]
+            if {[llength [input_iterms $input]] - 1 + [llength $loads] > $clock_fanout_limit} {
+                continue
+            }
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            puts [format "clock_trim: %s taken out ahead of %d registers %.3f ns over the mean (%s), worst checks at them %s" \
+                [$inst getName] [llength $sinks] $excess [lindex $sinks 0] $slack]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+        if {$removed} {
+            lappend trimmed {*}$sinks
+        }
+    }
+    return $trimmed
+}

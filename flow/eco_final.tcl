@@ -129,6 +129,8 @@ for {set pass 1} {$pass <= $final_passes} {incr pass} {
         report_clock_groups "second round"
         set trimmed [trim_early_sinks]
         set trimmed_pins $trimmed
+        set late_pins [trim_late_sinks]
+        lappend trimmed {*}$late_pins
     }
 
     # A pin near its limit gets a buffer at its net's driver for every load.
@@ -289,7 +291,14 @@ for {set pass 1} {$pass <= $final_passes} {incr pass} {
     read_corner_spefs $output_dir/eco.spef
     sta::find_timing
     report_limits "pass $pass, after the edits, extracted"
-    if {[llength $trimmed_pins]} {
+    if {[llength $late_pins]} {
+        foreach pin $late_pins {
+            set slack [expr {min([early_slack [sta::sta_to_db_pin [get_pins $pin]] slow], [early_slack [sta::sta_to_db_pin [get_pins $pin]] fast])}]
+            puts [format "eco_final: %s after its clock trim, latency %s at slow, worst check at the register %.3f ns%s" \
+                $pin [pin_latencies $pin slow] $slack [expr {$slack < 0 ? ", VIOLATED" : ""}]]
+        }
+    }
+    if {[llength $trimmed_pins] || [llength $late_pins]} {
         report_clock_groups "pass $pass"
         foreach pin $trimmed_pins {
             set slack [trim_slack [sta::sta_to_db_pin [get_pins $pin]]]
