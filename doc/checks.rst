@@ -267,9 +267,8 @@ func SDC, which leaves ``dfi_cs_n`` 1.0 ns of the cycle::
 
 On the clock-tree database at fast it printed ``port from boundary_held
 worst -1.270 ns at dfi_cs_n`` and ``check_reset_clear: FAIL``. On the final
-layout of run signoff-21 the check fails at slow on one path, from the core
-internal reset through ``slice1.slice_idle`` to ``axil_rdata[1]``
-(-1.180 ns), and passes at fast.
+layout of run signoff-22 it passes, with +0.362 ns at worst at slow and
++0.279 ns at fast.
 
 Clock offset between ``clk`` and ``reg_clk``
 --------------------------------------------
@@ -293,9 +292,8 @@ The bad input is ``tests/cases/reg_clk_offset_wide.sdc``, which asks for
 On the clock-tree database at fast it printed ``reg_clk may arrive from
 0.220 ns before to 0.406 ns after clk at the pins`` and
 ``check_clock_offset: FAIL: the crossings do not meet the SDC's offset``.
-On the final layout of run signoff-21 the window is 0.690 ns before to
-1.126 ns after at slow, and 0.248 ns before to 0.404 ns after at fast,
-where the check fails by the 0.002 ns removal miss at ``direct_rejected``.
+On the final layout of run signoff-22 the window is 0.834 ns before to
+0.923 ns after at slow, and 0.296 ns before to 0.350 ns after at fast.
 
 Results
 -------

@@ -1688,9 +1688,11 @@ the findings of the plan. R6 to R12 come from the later review of the
        every mode, and signoff-19 passes them at every corner. ``make
        check-reset-clear`` also times the clear arcs from both resets'
        synchronizers to the ports and the other domain at slow and fast in
-       func. On signoff-21 removal at ``direct_rejected`` misses by
-       0.002 ns at fast, and the clear check fails at slow (S8), so the
-       item is open again.
+       func. On signoff-21 removal at ``direct_rejected`` missed by
+       0.002 ns at fast and the clear check failed at slow (S8). On
+       signoff-22 both pass: removal there reads +0.084 ns at fast, and the
+       ECO rounds would put a delay cell on any clear pin under the hold
+       margin at fast.
    * - R5
      - The change touched ``rtl/`` only, and the interface description,
        ``signoff/pending``, the bench list and ``tb/tb.mk`` still described
@@ -1985,8 +1987,11 @@ proofs, the two new check scripts or any layout.
      - Let only ``sync_second`` feed ``boundary_held`` and derive the
        minimum lengths again, which leaves ``reg_rst_n`` one cycle short of
        its 8, or keep the design for pulses of the specified length.
-     - Open. Sign-off's crossing check fails on it in run signoff-21
-       (listed in ``signoff/pending``).
+     - Closed. ``boundary_held`` samples ``sync_second`` only (c09f535),
+       and the stage sum, and with it the ``reg_rst_n`` minimum, is now 9
+       ``reg_clk`` cycles. A pulse that ``sync_second`` holds low for one
+       cycle, shorter than the minimum, still resets the boundary
+       registers alone. Sign-off's crossing check passes on signoff-22.
    * - S2
      - The hold-off covers every spacing between commands, since every
        grant passes ``rfc_ready`` and every other timer is at most 33
@@ -2037,7 +2042,9 @@ proofs, the two new check scripts or any layout.
      - low
      - Derive them.
      - Open. ``make check-reset-clear`` times the paths they stand for on
-       the final layout.
+       the final layout. On signoff-22 the 2.0 ns bound reads -0.17 ns
+       at the clear pins of ``dfi_wrdata`` in the flow SDC after
+       ``eco_final``, while the clear check passes.
    * - S8
      - ``slice_idle`` of each core slice is reset by the core's internal
        reset and feeds ``STATUS.IDLE`` in the AXI4-Lite read data, so its
@@ -2047,7 +2054,10 @@ proofs, the two new check scripts or any layout.
      - medium
      - Reset the registers read by the register file with the boundary
        reset, or pass them through boundary registers.
-     - Open. Needs an RTL change and a new layout.
+     - Closed. ``STATUS.IDLE`` is read from ``status_idle`` in
+       ``dmc_config_shadow``, a register on the core's boundary reset
+       (c09f535). ``make check-reset-clear`` passes on signoff-22, with
+       +0.362 ns at worst at slow and +0.279 ns at fast.
    * - S9
      - The read issue that enables the read buffer's SRAM now chooses
        between the current and the following slot's readiness on
@@ -2057,4 +2067,23 @@ proofs, the two new check scripts or any layout.
      - medium
      - Drop ``read_valid`` from the choice and register the chosen
        readiness.
-     - Open. Needs an RTL change and a new layout.
+     - Closed. The macro enable is ``arrived_valid`` or ``issue_ready``,
+       one gate from ``arrived_valid`` (c09f535), and ``eco_final`` now
+       buffers slow stages on any path under zero setup slack.
+       ``read_valid`` stays in the choice. Setup passes on signoff-22
+       (+0.065 ns at worst in func at slow, at ``axi3_arready``).
+   * - S10
+     - On signoff-22 four write-buffer registers of core 2
+       (``slice2.u_write_buffer.beats[3].beat[50]`` to ``[53]``) reach
+       3.031 ns at slow, 0.494 ns after the earliest of their group. Their
+       branch leaves ``clock_gate_driver_139`` on a 0.356 pF net shared with
+       another strip root, so the root delay buffer at its end
+       (``clock_root_delay_402``) takes 0.472 ns once routed, and the tree
+       stage had balanced it on placement estimates with two skew buffers
+       more.
+     - medium
+     - Split the gate driver's net by strip before the root rounds, or
+       let ``eco_final`` trim late registers as well as early ones (T4).
+     - Open. ``make check-clock-skew`` fails on it (group 0.494 ns, domain
+       0.522 ns, insertion 3.031 ns at slow). Sign-off's clock checks and
+       every timing check pass.

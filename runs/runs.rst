@@ -1474,3 +1474,47 @@ figure.
      - 
      - sign-off fails on slack, crossings and clocks; own checks fail on clock
        skew, the reset clear path at slow and the clock offset at fast
+   * - ci-6a2e6c9
+     - 6a2e6c9
+     - ``.ci/run`` on a clean clone with an empty HOME, pinned to 8 cores
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 13 min 39 s
+   * - formal-22
+     - eb2dd33 (RTL of c09f535)
+     - ``make formal-survivors``, one sby job at a time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15 of 15 tasks as expected in 16.6 min; the register file harness
+       holds the pin low for 9 cycles at every reset and compares outputs
+       from the third edge
+   * - function-22
+     - 6ea7a61 (RTL of c09f535)
+     - ``signoff run --only lock,design,bench,coverage,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 17 of 17, lines 100% (1,105) and branches 100% (487), mutants
+       90% (all) and 95% (control), the four survivors of formal-22; a lone
+       core reads a burst every 7.848 to 7.944 cycles
+   * - signoff-22
+     - c09f535 (layout), sign-off on 483fb4f
+     - ``make -j4 finish views chain-view ir-maps``, then ``make -j4
+       signoff SIGNOFF_ARGS=--record`` twice on the same clean clone
+       (``runs/signoff-22.rst``)
+     - +0.065 (func slow)
+     - 0
+     - +0.046 (func fast)
+     - 0
+     - 0
+     - SIGNOFF PASS with 30 checks; 36,872 cells in sign-off's synthesis,
+       1,238,108 um2; the own clock skew check fails (0.522 ns over
+       ``clk`` at slow)

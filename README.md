@@ -14,68 +14,69 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-20 (release 1.0, `make signoff` from a clean checkout), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-22 (the layout of c09f535, `make signoff` on a clean clone), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
 Figures come from the runs named, listed in `runs/runs.rst`. Layout figures
-are from run signoff-19, which passed sign-off in func, shift and capture at
-slow, typical and fast (`runs/signoff-19.rst`). Run signoff-20, `make
-signoff SIGNOFF_ARGS=--record` from a clean checkout of 345b6da with the
-IR map fix of 4c84739, rebuilt the same layout byte for byte and passed
-with the same figures (`runs/signoff-20.rst`). Both are of the RTL
-of 954050b, release 1.0, and the RTL changed after it (Status), so the
-layout figures are not yet of the current commit. The bench, coverage,
-mutant and formal figures are of the current RTL (function-21,
-outstanding-21, formal-21). The release run of
-sign-off is recorded in `runs/release-1.0.rst`.
+are from run signoff-22, the layout of the RTL and flow of c09f535, which
+passed sign-off in func, shift and capture at slow, typical and fast on
+commit 483fb4f (`runs/signoff-22.rst`). The RTL has not changed since
+c09f535. The bench, coverage, mutant and formal figures are of the same RTL
+(function-22, formal-22). Release 1.0 (signoff-19 and signoff-20, RTL of
+954050b) is recorded in `runs/release-1.0.rst`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | met in func, shift and capture at every corner; +0.073 ns at worst (func, slow) | signoff-19 |
-| hold 50 ps at slow and fast, every mode | hold, recovery, removal and output hold met in func, shift and capture at every corner (+0.067 ns at worst, hold in func and capture at fast) | signoff-19 |
-| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-19 |
+| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | met in func, shift and capture at every corner; +0.065 ns at worst (func, slow) | signoff-22 |
+| hold 50 ps at slow and fast, every mode | hold, recovery, removal and output hold met in func, shift and capture at every corner (+0.046 ns at worst, hold in func at fast) | signoff-22 |
+| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-22 |
 | grant path: 5.9 ns of logic and wire after clock-to-output | 6.110 ns placed, over the budget (5.86 ns on place-8r); setup of the path is met after routing | place-19, signoff-19 |
-| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | function-21 |
-| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | function-21 |
-| the same for reads | 4.000 cycles per burst | function-21 |
-| one core alone, either direction, a burst every 8 cycles | reads 7.85 to 7.94 cycles per burst, R beats with gaps inside bursts (listed) | function-21 |
+| row-hit read from AR to DFI command at most 8 cycles | 5 cycles | function-22 |
+| one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | function-22 |
+| the same for reads | 4.000 cycles per burst | function-22 |
+| one core alone, a burst every 8 cycles reading and every 14 writing | reads 7.848 to 7.944 cycles per burst, with R beats of a burst apart at times, as AXI4 allows; writes not measured, since no bench test runs a lone writer | function-22 |
 | throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads; a lone reader 7.944 at 8 and 7.748 at 24 | outstanding-21 |
-| about 31,000 cells, `OUTSTANDING` set nearest | 35,130 cells at 8 in sign-off's synthesis (35,142 in the flow's; 42,318 at 16) | signoff-19, synth-19, synth-16 |
-| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 52.3% placed, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes) | signoff-19 |
-| chain lengths within 5%, lockup latch at every group crossing | 640 to 667 flops, 4.0%; no chain crosses a group | signoff-19 |
-| static IR drop within 2% per rail at 1.25 times the larger load | 0.478% (VSS) at the write workload's own power, 107.9 mW (sign-off); 0.543% (func, VSS) at 1.25 times (own check) | signoff-19 |
-| hold buffers under 8% of cell area | 1.75% | signoff-19 |
-| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-19 |
-| slew and capacitance within the cells' limits | 0 pins over; at slow the nearest are an SRAM output at 54.4 of 64 fF and an SRAM input at 0.531 of 0.595 ns | signoff-19 |
-| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-19 |
-| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors are proven equivalent to the RTL by miters (`make formal-survivors`) | function-21, formal-21 |
-| coverage 90% of lines and branches | 100% lines, 100% branches | function-21 |
-| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow, read with sign-off's capacitance: 0.176 to 0.213 ns per core group, 0.333 ns over `clk`, 2.793 ns insertion on `clk`, 2.675 ns on `reg_clk`; SRAM offsets 0.777 to 0.896 ns; all inside at fast | signoff-19 |
+| about 31,000 cells, `OUTSTANDING` set nearest | 36,842 logic cells at 8 in sign-off's synthesis (42,318 at 16 before the repairs) | signoff-22, synth-16 |
+| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 54.1% placed, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes) | signoff-22 |
+| chain lengths within 5%, lockup latch at every group crossing | 678 to 706 flops, 4.1%; no chain crosses a group | signoff-22 |
+| static IR drop within 2% per rail at 1.25 times the larger load | 0.494% (VSS) at the write workload's own power, 116.2 mW (sign-off); 0.566% (func, VSS) at 1.25 times (own check) | signoff-22 |
+| hold buffers under 8% of cell area | 2.05% | signoff-22 |
+| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-22 |
+| slew and capacitance within the cells' limits | 0 pins over; at slow the nearest are an SRAM input at 0.550 of 0.595 ns and an SRAM output at 48.3 of 64 fF; clock pins 60.2 ps at worst at typical | signoff-22 |
+| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-22 |
+| mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors are proven equivalent to the RTL by miters (`make formal-survivors`) | function-22, formal-22 |
+| coverage 90% of lines and branches | 100% lines, 100% branches | function-22 |
+| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | not met: at slow, read with sign-off's capacitance, 0.188 to 0.237 ns in core groups 0, 1 and 3 but 0.494 ns in core 2, 0.522 ns over `clk`, 3.031 ns insertion at the latest `clk` register (2.649 ns mean); SRAM offsets 0.759 to 0.907 ns | signoff-22 |
 
 ## Status
 
-The RTL and the SDC changed at bc882b8, after release 1.0. Run signoff-19
-is SIGNOFF PASS with 30 checks on the RTL of 954050b, and every own check
-passes on it; run signoff-20 repeated it from a clean checkout, and the
-release run of sign-off passed on the same layout, so that layout is
-release 1.0 (`runs/release-1.0.rst`). The layout of the current RTL, run
-signoff-21, fails sign-off on three checks (`runs/signoff-21.rst`, listed in
-`signoff/pending`), so the layout figures above are of release 1.0 and not
-of the current commit, and the views in `views/` are those of signoff-21.
-The changes of bc882b8 are:
+Run signoff-22 is SIGNOFF PASS with 30 checks on the layout of the RTL and
+flow of c09f535, the current RTL (`runs/signoff-22.rst`), and
+`signoff/pending` is empty. Every own check passes on it except the clock
+skew check (below). The views in `views/` are signoff-22's. Release 1.0
+(signoff-19 and signoff-20, RTL of 954050b) was the last layout released.
+The flow changed after signoff-22 at ee87db5, where `eco_final` also takes
+skew buffers out ahead of late registers; signoff-22 ran without it.
+Since release 1.0 the RTL and constraints changed as follows:
 
 - `dmc_read_buffer` holds four credits and judges the slot behind the
   current one ahead, and the R skid of `dmc_axi_front` holds three beats.
-  One core alone reads a burst every 7.85 to 7.94 cycles between refreshes
-  (`one_core_read_rate`, each core in turn; function-21), where it read one
-  every 11.40 to 11.44 (rate-a6c6a0b).
+  One core alone reads a burst every 7.848 to 7.944 cycles between
+  refreshes (`one_core_read_rate`, each core in turn; function-22), where
+  it read one every 11.40 to 11.44 (rate-a6c6a0b). R beats of a burst can
+  still leave with cycles between them, which AXI4 allows
+  (`one_core_reads` reports them as a figure).
 - `dmc_arbiter` holds every command for 254 cycles after `rst_n`, longer
   than any spacing the timing fields allow, so a core reset no longer cuts
   a spacing still owed to the device (`spacing_across_reset`).
 - `dmc_reset_sync` samples the pin in its first stage only, with no
-  asynchronous clear, so assertion passes two flops like release
-  (`reset_assertion`, `make bench-reset-probe`).
+  asynchronous clear, and the boundary flop samples the second stage, so
+  assertion passes both stages like release. The boundary registers enter
+  reset at the third edge after the pin falls, and `reg_rst_n` must now be
+  held for 9 `reg_clk` cycles (`reset_assertion`, `make
+  bench-reset-probe`).
+- `STATUS.IDLE` is read through a register on the core's boundary reset.
 - The flow SDC bounds each synchronizer's reset tree, and `make
   check-reset-clear` times the clear arcs to the ports and the other
   domain at slow and fast in func (`doc/checks.rst`).
@@ -93,25 +94,15 @@ which the locked limits hold as a goal.
 
 Open items and known weaknesses:
 
-- Run signoff-21, the layout of the current RTL, fails sign-off on the
-  reset synchronizers' structure (each first stage feeds two flops, review
-  item S1), on slack (setup -0.108 ns at slow at the read buffer's SRAM
-  enable, S9; removal -0.002 ns at fast at `direct_rejected`, R4) and on
-  clock slew (166.78 ps against 150 ps at typical at one sink). Its own
-  checks fail on the clock spread (0.400 ns over `clk` at slow against
-  0.40), on a reset clear path (-1.180 ns at slow from the core's internal
-  reset through `slice_idle` to `axil_rdata`, S8) and on the clock offset
-  window at fast (0.248 ns against 0.25). Each needs an RTL or flow change
-  and a new layout.
-
-- One core reading alone gets its R beats with gaps inside bursts while
-  `rready` is high (`one_core_reads` and `one_core_reads_throttled`, listed
-  in `make bench-misses` and `signoff/pending`). Returning words take the
-  read buffer's one SRAM port as they arrive, and READs to one row issue in
-  clumps at tCCD, so their words hold the port across the issue of a
-  burst's four beats. The burst rate meets the specification.
-- Review items S1 (a reset pulse shorter than the minimum, never cleanly
-  sampled, can reset the boundary registers alone), S5 (the flow SDC's
+- The own clock skew check fails on signoff-22: four core 2 write-buffer
+  registers reach 3.031 ns at slow, behind a root delay that routing made
+  0.472 ns (design review S10), so core 2 spreads over 0.494 ns, `clk` over
+  0.522 ns and insertion reaches 3.031 ns, against 0.30, 0.40 and 3.0.
+  Sign-off's clock and timing checks pass.
+- A reset pulse that the synchronizer holds low for one cycle only,
+  shorter than the specified minimum, resets the boundary registers alone
+  (design review S1).
+- Review items S5 (the flow SDC's
   comment on the tester's reset launch is out of date), S6 (the test modes
   keep a hold check to the synchronizer's first stage, whose output the
   bypass leaves unused) and S7 (the reset-tree bounds are not derived from
@@ -153,7 +144,7 @@ command, which is the project's sign-off.
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint checks, `signoff run --early` on the placed database, the floorplan and scan target check, and the reference model's check |
 | `make lint` | Verilator lint of the RTL with the kit's models |
 | `make bench-runs` | the twelve bench runs in Verilator, outside sign-off |
-| `make bench-misses` | the bench tests that the RTL fails, listed in `signoff/pending` |
+| `make bench-misses` | the bench tests that the RTL fails, listed in `signoff/pending` (none at present) |
 | `make bench-outstanding` | the workload, read-stream and lone-reader runs at `OUTSTANDING` 8 and 24 |
 | `make model`, `make model-check` | the Murphi ordering models (outside CI), and the reference model against its directed streams |
 | `make synth floorplan scan pdn place` | the flow stages, each saving a database under `build/halmahera_dmc/` |
