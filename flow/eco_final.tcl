@@ -125,13 +125,6 @@ for {set pass 1} {$pass <= $final_passes} {incr pass} {
     }
 
     set trimmed {}
-    if {$pass == 1} {
-        report_clock_groups "second round"
-        set trimmed [trim_early_sinks]
-        set trimmed_pins $trimmed
-        set late_pins [trim_late_sinks]
-        lappend trimmed {*}$late_pins
-    }
 
     # A pin near its limit gets a buffer at its net's driver for every load.
     set near [near_limit_pins]
@@ -176,6 +169,17 @@ for {set pass 1} {$pass <= $final_passes} {incr pass} {
             $pin $cell $delay [expr {$load * 1e3}] $eco_stage_buffer]
         buffer_driver $pin $eco_stage_buffer
         dict set buffered $pin 1
+    }
+
+    # The trims edit the database directly, which leaves the parasitics
+    # estimate out of step for insert_buffer, so they come after every
+    # buffer of the pass.
+    if {$pass == 1} {
+        report_clock_groups "second round"
+        set trimmed [trim_early_sinks]
+        set trimmed_pins $trimmed
+        set late_pins [trim_late_sinks]
+        lappend trimmed {*}$late_pins
     }
 
     if {[dict size $buffered] == 0 && [llength $trimmed] == 0 && $pass == 1} {
