@@ -267,7 +267,7 @@ func SDC, which leaves ``dfi_cs_n`` 1.0 ns of the cycle::
 
 On the clock-tree database at fast it printed ``port from boundary_held
 worst -1.270 ns at dfi_cs_n`` and ``check_reset_clear: FAIL``. On the final
-layout of run signoff-22 it passes, with +0.362 ns at worst at slow and
+layout of run signoff-23 it passes, with +0.362 ns at worst at slow and
 +0.279 ns at fast.
 
 Clock offset between ``clk`` and ``reg_clk``
@@ -292,7 +292,7 @@ The bad input is ``tests/cases/reg_clk_offset_wide.sdc``, which asks for
 On the clock-tree database at fast it printed ``reg_clk may arrive from
 0.220 ns before to 0.406 ns after clk at the pins`` and
 ``check_clock_offset: FAIL: the crossings do not meet the SDC's offset``.
-On the final layout of run signoff-22 the window is 0.834 ns before to
+On the final layout of run signoff-23 the window is 0.834 ns before to
 0.923 ns after at slow, and 0.296 ns before to 0.350 ns after at fast.
 
 Results

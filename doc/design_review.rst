@@ -2084,6 +2084,7 @@ proofs, the two new check scripts or any layout.
      - medium
      - Split the gate driver's net by strip before the root rounds, or
        let ``eco_final`` trim late registers as well as early ones (T4).
-     - Open. ``make check-clock-skew`` fails on it (group 0.494 ns, domain
-       0.522 ns, insertion 3.031 ns at slow). Sign-off's clock checks and
-       every timing check pass.
+     - Worked round. ``eco_final`` takes skew buffers out ahead of
+       registers more than 0.15 ns past their group's mean (6c65d54), and on
+       signoff-23 the skew check passes (core 2 0.255 ns, domain 0.363 ns,
+       insertion 2.872 ns). The shared net at the tree stage is not split.

@@ -1518,3 +1518,36 @@ figure.
      - SIGNOFF PASS with 30 checks; 36,872 cells in sign-off's synthesis,
        1,238,108 um2; the own clock skew check fails (0.522 ns over
        ``clk`` at slow)
+   * - outstanding-22
+     - 4871e90 (RTL of c09f535)
+     - ``make bench-outstanding``, pinned to 5 cores
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.0 cycles per burst writing and reading at ``OUTSTANDING`` 8 and 24;
+       a lone core reads a burst every 7.944 cycles at 8 and 7.748 at 24
+       (worst core)
+   * - signoff-23
+     - 6c65d54 (``eco_final`` on signoff-22's routed database), sign-off
+       on 6e808ba
+     - ``make -j4 signoff SIGNOFF_ARGS=--record`` twice on the clone of
+       signoff-22 (``runs/signoff-23.rst``)
+     - +0.065 (func slow)
+     - 0
+     - +0.046 (func fast)
+     - 0
+     - 0
+     - SIGNOFF PASS with 30 checks; every own check passes; 9 skew buffers
+       taken out ahead of 35 late registers, 0.363 ns over ``clk`` at slow
+   * - ci-6e808ba
+     - 6e808ba
+     - ``.ci/run`` on a clean clone with an empty HOME, pinned to 6 cores
+       beside the second sign-off pass of signoff-23
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4 of 4 steps pass in 13 min 5 s

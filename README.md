@@ -14,50 +14,48 @@ four staggered groups and twelve single-port SRAM macros.
 
 ![Routed layout from Metal4 up: twelve SRAMs in four stacks with Metal5 buses over them, the keep-out at the northeast corner, the TopMetal1 straps and the TopMetal2 landing bars on the north and south edges](doc/layout.png)
 
-*The routed design of run signoff-22 (the layout of c09f535, `make signoff` on a clean clone), 2163.84 x 1803.06 um, drawn by `make picture`.*
+*The routed design of run signoff-23 (the layout of the RTL of c09f535 and the flow of 6c65d54, `make signoff` on a clean clone), 2163.84 x 1803.06 um, drawn by `make picture`.*
 
 ## Targets and results
 
 Figures come from the runs named, listed in `runs/runs.rst`. Layout figures
-are from run signoff-22, the layout of the RTL and flow of c09f535, which
-passed sign-off in func, shift and capture at slow, typical and fast on
-commit 483fb4f (`runs/signoff-22.rst`). The RTL has not changed since
-c09f535. The bench, coverage, mutant and formal figures are of the same RTL
+are from run signoff-23, the layout of the RTL of c09f535 and the flow of
+6c65d54, which passed sign-off in func, shift and capture at slow,
+typical and fast on commit 6e808ba (`runs/signoff-23.rst`). It reran the
+last stage of signoff-22 (`runs/signoff-22.rst`), whose earlier stages it
+shares. Neither the RTL nor the flow has changed since. The bench, coverage, mutant and formal figures are of the same RTL
 (function-22, formal-22). Release 1.0 (signoff-19 and signoff-20, RTL of
 954050b) is recorded in `runs/release-1.0.rst`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | met in func, shift and capture at every corner; +0.065 ns at worst (func, slow) | signoff-22 |
-| hold 50 ps at slow and fast, every mode | hold, recovery, removal and output hold met in func, shift and capture at every corner (+0.046 ns at worst, hold in func at fast) | signoff-22 |
-| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-22 |
+| 140 MHz, setup at slow 1.08 V 125 C with 5% OCV, every mode | met in func, shift and capture at every corner; +0.065 ns at worst (func, slow) | signoff-23 |
+| hold 50 ps at slow and fast, every mode | hold, recovery, removal and output hold met in func, shift and capture at every corner (+0.046 ns at worst, hold in func at fast) | signoff-23 |
+| uncertainty 0.2 / 0.4 / 0.3 ns, AXI4 2.9 ns, DFI 2.5 ns, AXI4-Lite 7.1 ns, scan 4 ns | the SDC check passes | signoff-23 |
 | grant path: 5.9 ns of logic and wire after clock-to-output | 6.110 ns placed, over the budget (5.86 ns on place-8r); setup of the path is met after routing | place-19, signoff-19 |
 | row-hit read from AR to DFI command at most 8 cycles | 5 cycles | function-22 |
 | one BL8 burst every 4 cycles, four cores writing | 4.000 cycles per burst | function-22 |
 | the same for reads | 4.000 cycles per burst | function-22 |
 | one core alone, a burst every 8 cycles reading and every 14 writing | reads 7.848 to 7.944 cycles per burst, with R beats of a burst apart at times, as AXI4 allows; writes not measured, since no bench test runs a lone writer | function-22 |
-| throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads; a lone reader 7.944 at 8 and 7.748 at 24 | outstanding-21 |
-| about 31,000 cells, `OUTSTANDING` set nearest | 36,842 logic cells at 8 in sign-off's synthesis (42,318 at 16 before the repairs) | signoff-22, synth-16 |
-| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 54.1% placed, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes) | signoff-22 |
-| chain lengths within 5%, lockup latch at every group crossing | 678 to 706 flops, 4.1%; no chain crosses a group | signoff-22 |
-| static IR drop within 2% per rail at 1.25 times the larger load | 0.494% (VSS) at the write workload's own power, 116.2 mW (sign-off); 0.566% (func, VSS) at 1.25 times (own check) | signoff-22 |
-| hold buffers under 8% of cell area | 2.05% | signoff-22 |
-| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-22 |
-| slew and capacitance within the cells' limits | 0 pins over; at slow the nearest are an SRAM input at 0.550 of 0.595 ns and an SRAM output at 48.3 of 64 fF; clock pins 60.2 ps at worst at typical | signoff-22 |
-| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-22 |
+| throughput at `OUTSTANDING` 8 and 24 | 4.0 at both, writes and reads; a lone reader 7.944 at 8 and 7.748 at 24 | outstanding-22 |
+| about 31,000 cells, `OUTSTANDING` set nearest | 36,842 logic cells at 8 in sign-off's synthesis (42,318 at 16 before the repairs) | signoff-23, synth-16 |
+| 52% starting utilization, outline 1.2 wide to tall, fixed at RTL freeze | 54.1% placed, 2163.84 x 1803.06 um, 3,901,533 um2 (aspect 1.2001, the goal passes) | signoff-23 |
+| chain lengths within 5%, lockup latch at every group crossing | 678 to 706 flops, 4.1%; no chain crosses a group | signoff-23 |
+| static IR drop within 2% per rail at 1.25 times the larger load | 0.494% (VSS) at the write workload's own power, 116.2 mW (sign-off); 0.566% (func, VSS) at 1.25 times (own check) | signoff-23 |
+| hold buffers under 8% of cell area | 2.05% | signoff-23 |
+| DRC and LVS clean | clean with the kit's main rules; routing check clean; 0 antenna nets | signoff-23 |
+| slew and capacitance within the cells' limits | 0 pins over; at slow the nearest are an SRAM input at 0.550 of 0.595 ns and an SRAM output at 48.3 of 64 fF; clock pins 60.2 ps at worst at typical | signoff-23 |
+| keep-out clear through TopMetal1 | clear, with a guard band of one row and four sites | signoff-23 |
 | mutants 85% (all) and 70% (control) | 90% and 95%; the four survivors are proven equivalent to the RTL by miters (`make formal-survivors`) | function-22, formal-22 |
 | coverage 90% of lines and branches | 100% lines, 100% branches | function-22 |
-| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | not met: at slow, read with sign-off's capacitance, 0.188 to 0.237 ns in core groups 0, 1 and 3 but 0.494 ns in core 2, 0.522 ns over `clk`, 3.031 ns insertion at the latest `clk` register (2.649 ns mean); SRAM offsets 0.759 to 0.907 ns | signoff-22 |
+| clock skew 0.30 ns in a group, 0.40 ns over a domain, insertion 3.0 ns | at slow, read with sign-off's capacitance: 0.188 to 0.255 ns per core group, 0.363 ns over `clk`, 2.872 ns insertion at the latest `clk` register (2.649 ns mean), 2.705 ns on `reg_clk`; SRAM offsets 0.759 to 0.907 ns; all inside at fast | signoff-23 |
 
 ## Status
 
-Run signoff-22 is SIGNOFF PASS with 30 checks on the layout of the RTL and
-flow of c09f535, the current RTL (`runs/signoff-22.rst`), and
-`signoff/pending` is empty. Every own check passes on it except the clock
-skew check (below). The views in `views/` are signoff-22's. Release 1.0
+Run signoff-23 is SIGNOFF PASS with 30 checks on the layout of the current
+RTL and flow (`runs/signoff-23.rst`), `signoff/pending` is empty, and every
+own check passes on it. The views in `views/` are signoff-23's. Release 1.0
 (signoff-19 and signoff-20, RTL of 954050b) was the last layout released.
-The flow changed after signoff-22 at ee87db5, where `eco_final` also takes
-skew buffers out ahead of late registers; signoff-22 ran without it.
 Since release 1.0 the RTL and constraints changed as follows:
 
 - `dmc_read_buffer` holds four credits and judges the slot behind the
@@ -94,11 +92,11 @@ which the locked limits hold as a goal.
 
 Open items and known weaknesses:
 
-- The own clock skew check fails on signoff-22: four core 2 write-buffer
-  registers reach 3.031 ns at slow, behind a root delay that routing made
-  0.472 ns (design review S10), so core 2 spreads over 0.494 ns, `clk` over
-  0.522 ns and insertion reaches 3.031 ns, against 0.30, 0.40 and 3.0.
-  Sign-off's clock and timing checks pass.
+- The tree stage can still leave a branch late once routed. On
+  signoff-22 a root delay of 0.472 ns put four core 2 registers at
+  3.031 ns (design review S10), and only the trim of `eco_final`, with no
+  timing repair behind it, brought them back (0.363 ns over `clk` on
+  signoff-23). The cause in the tree stage is not fixed.
 - A reset pulse that the synchronizer holds low for one cycle only,
   shorter than the specified minimum, resets the boundary registers alone
   (design review S1).
@@ -113,8 +111,8 @@ Open items and known weaknesses:
 - The clock trim sits in the last stage, after both ECO rounds, with no
   timing repair behind it. A register whose checks are too tight would be
   left untrimmed and reported (design review T1, in part). The trim fires
-  on a lead over the group mean, not on a spread near its limit (T4), and
-  gives each early register a buffer of its own (T6).
+  on a lead or lag over the group mean, not on a spread near its limit
+  (T4), and gives each early register a buffer of its own (T6).
 - Review items P30 (the tree stage's group trim has never fired), P31 and
   P35 (the route stage repairs hold against a later clock than the routed
   one, so some hold buffers serve no check) and P34 (a feed root with one
